@@ -1,0 +1,203 @@
+.. ==========================================================================
+.. interface.rst  Warbler-RSE ports and registers
+.. ==========================================================================
+
+==================================
+Warbler-RSE interface specification
+==================================
+
+1 Ports
+=======
+
+Every port except the clocks is registered inside the block. Budgets are
+external delays against the mean clock arrival at the registers. In the scan
+shift mode every port has a 2.0 ns budget. Every input is driven by
+BUFx2_ASAP7_75t_R and every output drives 4 fF.
+
+The ports are listed below by interface.
+
+==================  =====  ======  ========  =======  =========================
+Port                Dir    Width   Clock     Budget   Description
+==================  =====  ======  ========  =======  =========================
+core_clk            in     1                          core clock, 1.0 GHz
+cfg_clk             in     1                          configuration clock,
+                                                      core_clk / 2, aligned
+core_rst_n          in     1       core_clk  500 ps   core reset, active low
+cfg_rst_n           in     1       cfg_clk   1000 ps  register reset, active low
+fill_valid          in     1       core_clk  400 ps   fill beat valid
+fill_ready          out    1       core_clk  400 ps   fill beat accepted
+fill_addr           in     10      core_clk  400 ps   {stream, bank, word[7:0]}
+fill_data           in     128     core_clk  400 ps   eight Q1.15 operands
+drain_valid         out    1       core_clk  450 ps   result word valid
+drain_ready         in     1       core_clk  450 ps   result word taken
+drain_data          out    64      core_clk  450 ps   result word
+s_axil_aw*          in     12      cfg_clk   1000 ps  write address, valid
+s_axil_awready      out    1       cfg_clk   1000 ps
+s_axil_w*           in     32, 4   cfg_clk   1000 ps  write data, strobes, valid
+s_axil_wready       out    1       cfg_clk   1000 ps
+s_axil_b*           out    2       cfg_clk   1000 ps  write response, valid
+s_axil_bready       in     1       cfg_clk   1000 ps
+s_axil_ar*          in     12      cfg_clk   1000 ps  read address, valid
+s_axil_arready      out    1       cfg_clk   1000 ps
+s_axil_r*           out    32, 2   cfg_clk   1000 ps  read data, response, valid
+s_axil_rready       in     1       cfg_clk   1000 ps
+done                out    1       core_clk  550 ps   job finished, one cycle
+irq                 out    1       core_clk  550 ps   interrupt, level, high
+scan_en             in     1       core_clk  500 ps   scan shift enable
+scan_in             in     8       core_clk  500 ps   scan chain inputs
+scan_out            out    8       core_clk  500 ps   scan chain outputs
+==================  =====  ======  ========  =======  =========================
+
+``scan_en`` must be low in functional use. The scan ports are stitched by the
+layout flow, and ``scan_out`` is low in the RTL.
+
+2 Operand fill port
+===================
+
+A beat transfers on a rising core_clk edge where ``fill_valid`` and
+``fill_ready`` are both high. ``fill_addr`` bit 9 selects the stream (0 = A,
+1 = B), bit 8 the bank and bits 7:0 the word. The beat's 128 bits are written
+to that word, replacing it.
+
+A beat to an operand bank that a job owns (from START acceptance to the end
+of the job) is held in a two-entry fill buffer and written when the job ends.
+``fill_ready`` is low while the buffer holds a beat and during a core reset,
+and rises in the cycle after both have cleared. Because ``fill_ready`` is
+registered, up to two beats can transfer after the first held beat. Beats to
+the other bank are written at once. A beat that transfers before the cycle in
+which the core accepts START is written before the job's first read. A core
+reset discards held beats.
+
+3 Result drain port
+===================
+
+A drain started over AXI4-Lite presents COUNT words of the chosen result bank
+from word FIRST, in address order, wrapping at 256. A word transfers on a
+rising core_clk edge where ``drain_valid`` and ``drain_ready`` are both high,
+and ``drain_data`` holds the word while ``drain_valid`` is high. The drain
+streams one word per cycle while ``drain_ready`` stays high. After its last
+word IRQ_STATUS.DRAIN_DONE is set. A core reset ends a drain and drops
+``drain_valid``.
+
+4 AXI4-Lite slave
+=================
+
+The slave has a 12-bit byte address and 32-bit data, without PROT. A write
+is accepted when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high:
+``s_axil_awready`` and ``s_axil_wready`` then rise together for one cycle.
+One write and one read may be outstanding. The write response follows the
+handshake after one cfg_clk cycle and is held until ``s_axil_bready``. The
+read data follows the address handshake after one cfg_clk cycle and is held
+until ``s_axil_rready``. A read and a write in the same cycle are both
+accepted, and the read returns the register's value from before the write.
+
+WSTRB selects the bytes written to a storage register. An address that no
+register uses reads as zero and ignores writes, with OKAY. A refused START or
+drain-start is answered with SLVERR (``bresp`` = 2). While cfg_rst_n is
+asserted every ready and valid of the slave is low.
+
+5 Registers
+===========
+
+The registers are listed below. Reset values apply after cfg_rst_n.
+
+======  ============  ======  =====================================  ==========
+Offset  Name          Access  Fields                                 Reset
+======  ============  ======  =====================================  ==========
+0x000   ID            RO      [31:16] 0x5253, [15:8] version 0x01,   0x5253010N
+                              [7:0] NUM_QUEUES
+0x004   CONTROL       WO      [0] START (write 1)                    0
+0x008   STATUS        RO      see below                              0
+0x00C   IRQ_STATUS    W1C     [0] JOB_DONE, [1] DRAIN_DONE,          0
+                              [2] REFUSED, [3] ABORTED
+0x010   IRQ_ENABLE    RW      [3:0], one bit for each IRQ_STATUS bit 0
+0x014   JOB           RW      [0] OPERAND_BANK, [4] RESULT_BANK,     0
+                              [8] EMIT
+0x018   LANE_MASK     RW      [7:0], bit l enables lane l            0xFF
+0x01C   DRAIN         RW      [7:0] FIRST, [16:8] COUNT, [24] BANK;  0
+                              a write starts a drain
+0x040   OPA_BASE      RW      [7:0]                                  0
+0x044   OPA_STRIDE    RW      [7:0] s0, [15:8] s1, [23:16] s2        0
+0x048   OPA_BOUND0    RW      [15:0] n0                              0
+0x04C   OPA_BOUND1    RW      [15:0] n1                              0
+0x050   OPA_BOUND2    RW      [15:0] n2                              0
+0x060   OPB_*         RW      as OPA, at 0x060 to 0x070              0
+0x080   RES_*         RW      as OPA, at 0x080 to 0x090              0
+0x0A8   REC_BOUND0    RW      [15:0] n0                              0
+0x0AC   REC_BOUND1    RW      [15:0] n1                              0
+0x0B0   REC_BOUND2    RW      [15:0] n2                              0
+======  ============  ======  =====================================  ==========
+
+Strides are taken modulo 256, so a stride of 0xFF steps back by one word.
+REC has no base or stride registers, and 0x0A0 and 0x0A4 read as zero.
+
+STATUS shows the live state of the core and the last refusal.
+
+=====  ============  ======================================================
+Bits   Field         Meaning
+=====  ============  ======================================================
+0      JOB_WAITING   a job is accepted and waits for a drain of its bank
+1      JOB_RUNNING   a job is running
+2      DRAIN_WAIT    a drain waits for the job that writes its bank
+3      DRAIN_RUN     a drain is streaming
+4      CORE_RESET    the core is in reset
+11:8   ERROR         code of the last refused START or drain-start
+=====  ============  ======================================================
+
+The error codes are listed below.
+
+====  ===============  ==================================================
+Code  Name             Cause
+====  ===============  ==================================================
+0     NONE             no request has been refused since cfg reset
+1     BOUND_ZERO       START with a bound of zero
+2     QUEUE_CAPACITY   START with n2 > 1 and ceil(n0 * n1 / NUM_QUEUES)
+                       above 16
+3     JOB_BUSY         START while a job is waiting or running
+4     CORE_RESET       START or drain-start while the core is in reset
+5     DRAIN_BUSY       drain-start while a drain is waiting or running
+6     DRAIN_COUNT      drain-start with COUNT of 0 or above 256
+====  ===============  ==================================================
+
+For START the codes rank 4, 3, 1, 2, and for a drain-start 4, 5, 6. A
+refusal sets IRQ_STATUS.REFUSED. ``irq`` is high while any IRQ_STATUS bit is
+set together with its IRQ_ENABLE bit. It follows the registers one core_clk
+cycle later.
+
+6 Requests that meet on one resource
+====================================
+
+The outcomes below hold wherever two requests meet on one address or
+resource. Every other pair of requests is independent.
+
+======================================  =====================================
+Request and what it meets               Outcome
+======================================  =====================================
+Fill beat to the operand bank of a      held in the fill buffer and written
+waiting or running job                  when the job ends; ``fill_ready`` low
+                                        while the buffer holds a beat
+Fill beat to the other operand bank     written at once
+during a job
+Drain of the result bank that a         the drain waits until the job ends
+waiting or running job writes
+START whose result bank is being        accepted and checked; the job waits
+drained, or has a drain waiting         until the drain ends
+Descriptor, JOB or LANE_MASK write      accepted; used by the next START
+during a job
+START during a waiting or running job   refused, code 3
+Drain-start during a waiting or         refused, code 5; the first drain is
+running drain                           unchanged
+START or drain-start while the core     refused with SLVERR, code 4
+is in reset
+START or drain-start in the first       handled as at any other time; the
+cycle after a core reset ends           core is out of reset
+AXI read and write in the same cycle    both accepted; the read returns the
+                                        value from before the write
+Write to IRQ_STATUS in the cycle in     the new event's bit stays set
+which an event sets a bit
+cfg reset during a waiting or running   the job runs to its end and ``done``
+job                                     rises; IRQ_STATUS stays clear
+Core reset during a job or drain        both end; IRQ_STATUS.ABORTED is set
+START accepted in the cycle before a    the job is aborted by the reset, and
+core reset takes effect                 IRQ_STATUS.ABORTED is set
+======================================  =====================================

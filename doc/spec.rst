@@ -1,0 +1,366 @@
+.. ==========================================================================
+.. spec.rst  Warbler-RSE block specification
+.. ==========================================================================
+
+==========================================
+Warbler-RSE recurrence stream engine (rse)
+==========================================
+
+1 Design
+========
+
+The recurrence stream engine computes eight-lane dot products of two operand
+streams held in on-block SRAM, adds each dot product to a partial from an
+earlier step of the same recurrence, and writes rounded results to a result
+bank. One engine serves each of the four DSP coprocessors of the radio SoC.
+The block ``rse`` is hardened in ASAP7 as one flat block at 1.0 GHz in the
+slow corner (SS, 0.63 V, 100 C), with about 48,000 standard cells and six
+SRAM macros.
+
+Software loads descriptors and the lane mask over AXI4-Lite, fills the
+operand banks over the fill port, writes START, and reads the results over
+the drain port once ``done`` has risen. Ports, registers and the outcome of
+requests that meet on one resource are specified in the interface
+specification. The integration notes give the hand-off views and the
+conditions of use.
+
+The main sizes are listed below.
+
+=============================  ===========================================
+Item                           Value
+=============================  ===========================================
+Lanes                          8, signed Q1.15 x Q1.15, 32-bit products
+Dot product                    35 bits, exact
+Partial and accumulator        48 bits, two's complement, wrapping
+Results                        rounded half to even to 15 fraction bits,
+                               saturated to signed 32 bits
+Recurrence queues              NUM_QUEUES (2 to 6) of 16 entries x 48 bits
+Loop latency L                 8 cycles
+Operand banks                  2 streams x 2 banks of 256 x 128 bits
+Result banks                   2 banks of 256 x 64 bits
+Clocks                         core_clk 1.0 GHz, cfg_clk 500 MHz
+=============================  ===========================================
+
+2 Function
+==========
+
+2.1 Jobs and steps
+------------------
+
+A job runs N steps, at most one per core_clk cycle. Each step reads word a
+from the job's operand bank of stream A and word b from the same bank of
+stream B. A word holds eight signed Q1.15 operands, lane l in bits
+16l+15 to 16l. The step forms
+
+    dot(t) = sum over enabled lanes l of a[l] * b[l]
+
+where each product is an exact 32-bit Q2.30 value and the sum is an exact
+35-bit value. A disabled lane contributes zero.
+
+2.2 Iterators
+-------------
+
+Four affine iterators step through three nested loop levels. Iterators OPA,
+OPB and RES each have a base, three strides and three bounds, and give the
+value
+
+    v = (base + s0*i0 + s1*i1 + s2*i2) mod 256
+
+with i0 innermost, 0 <= ik < nk and each bound nk from 1 to 65535. Values are
+formed by adding strides, never by multiplying. OPA and OPB give the operand
+word addresses of streams A and B and advance once per issued step. RES gives
+the result word address and advances once per result word written. Each of
+them wraps on its own bounds, so after n0*n1*n2 advances it starts again at
+its base.
+
+The recurrence iterator REC has three bounds and defines the job:
+
+    N    = n0 * n1 * n2        steps
+    pass = i2                  (0 to n2 - 1)
+    slot = i0 + n0 * i1        position within the pass (0 to D - 1)
+    D    = n0 * n1             dependence distance
+
+The recurrence index of a step is its slot. REC has no base or strides,
+because the queue that holds a partial is chosen by slot, and any other
+index could match a step that does not depend on it or miss one that does.
+
+2.3 Recurrence
+--------------
+
+The partial of step t is
+
+    p(t) = dot(t) + in(t)          (48 bits, wrapping)
+
+where in(t) is zero in pass 0 and otherwise the head popped from queue
+q = slot mod NUM_QUEUES. In every pass but the last, p(t) is pushed to queue
+q. Each queue therefore holds the partials of its slots for one pass, in slot
+order, and never more than ceil(D / NUM_QUEUES) of them.
+
+2.4 Results
+-----------
+
+The job's EMIT bit selects which partials become results: those of the last
+pass (EMIT = 0, accumulation across passes, D results) or every partial
+(EMIT = 1, a running recurrence, N results). A result is p(t) taken as a
+value with 30 fraction bits, rounded half to even to 15 fraction bits and
+saturated to the signed 32-bit range:
+
+    r = sat32( round_half_even( p(t) / 2^15 ) )
+
+Results are packed in emission order, even results in bits 31:0 and odd ones
+in bits 63:32 of a result word. A word is written to the result bank at the
+RES address when it is full or, for the last result of an odd count, with a
+zero upper half. ``done`` rises for one core_clk cycle after the job's last
+result word has been written.
+
+With bounds of 16 bits every limit of the arithmetic is reachable. Eight
+full-scale negative products add 2^33 per pass, so positive saturation is
+reached from 8,192 passes, negative saturation from 8,193 passes, and the
+48-bit wrap from 16,384 passes.
+
+2.5 START
+---------
+
+The descriptors are the four iterators, the JOB register (operand bank,
+result bank, EMIT) and the lane mask. They are checked and copied into
+shadow registers when START is accepted, so later register writes take
+effect at the next START. START is refused when:
+
+- the core is in reset (error code 4),
+- a job is waiting or running (error code 3),
+- any of the twelve bounds is zero (error code 1),
+- n2 > 1 and ceil(n0 * n1 / NUM_QUEUES) > 16, because the queues would
+  overflow (error code 2).
+
+The first cause in this list that applies gives the code. A refused START
+starts nothing and is answered with SLVERR.
+
+An accepted job waits while a drain of its result bank is waiting or
+running, and then runs. From its acceptance until it ends the job owns its
+operand bank in both streams and its result bank.
+
+2.6 Drain
+---------
+
+A write to the DRAIN register starts a drain of COUNT words (1 to 256) of
+one result bank from word FIRST, in address order and wrapping at 256. The
+drain waits while a job that writes that bank is waiting or running. It is
+refused with SLVERR while the core is in reset (code 4), while another drain
+is waiting or running (code 5), or when COUNT is 0 or above 256 (code 6).
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+A step passes the stages below. The stage names are used throughout the
+RTL.
+
+======  =====  ==========================================================
+Stage   Cycle  Work
+======  =====  ==========================================================
+C       0      next step's slot compared with the in-flight tags, issue
+               decision registered
+I       1      iterators step, SRAM addresses and read enables applied
+R       2      SRAM data, bank select, operand isolation, operand
+               registers
+M1      3      radix-4 Booth recoding, partial products
+M2      4      compressor tree to carry-save form
+M3      5      carry-propagate add, 32-bit product register
+T1      6      adder tree of eight products to carry-save form
+T2      7      carry-propagate add, 35-bit dot product register
+A       8      queue head select, zeroing in pass 0, 48-bit add (the
+               re-injection step)
+W       9      push to the queue, or round and saturate
+P       10     pairing of results into words
+S       11     result bank write at the RES address
+======  =====  ==========================================================
+
+The back end from R onwards never stalls. A step that is not issued leaves
+a bubble, and every lane stage loads only when the valid bit of the step
+entering it is set.
+
+3.2 Hazard comparator
+---------------------
+
+Each step from I to T2 carries a tag: a valid bit set when the step will push
+its partial, and the low seven bits of its slot. In stage C the next step is
+held back while it pops a queue (pass > 0) and any valid tag equals its slot.
+A queue is pushed only while D <= 16 * NUM_QUEUES <= 96, so seven bits hold
+every slot and only a true dependence can match.
+
+A producer issued from C in cycle c is in I to T2 during cycles c+1 to c+7
+and reaches A in cycle c+8. Its consumer is decided in cycle c+8 at the
+earliest and reaches A in cycle c+16, while the producer's partial is pushed
+at the end of W in cycle c+9. The loop latency is therefore L = 8 cycles from
+the issue of a step to the earliest issue of a step that uses its partial.
+There is no bypass from the accumulator to its input. A dependence of
+distance D >= 8 never stalls, and a lone distance-1 recurrence gives one
+result every 8 cycles. The path from the SRAM read in I to the re-entry at A
+is 8 cycles, within the 10 that the queues and comparator are sized for.
+
+3.3 Stall distribution
+----------------------
+
+The issue decision is registered in C and used in I. The iterators, each SRAM
+read enable and the first lane stage's clock gate have their own copy of that
+register. SRAM read data is used only in the cycle after an enabled read.
+
+3.4 Lane flush
+--------------
+
+A disabled lane has its 32 multiplier input bits forced to zero at R. Its
+stages load only with the job's first issued step, which carries zeros
+through the lane to its product register. The flush is timed from that
+step, not from START, so that a job which waits for a drain still clears a
+product left by the previous job.
+
+3.5 Queues
+----------
+
+Each queue is a FIFO of 16 flop entries of 48 bits, with a registered head so
+that stage A selects among NUM_QUEUES registers. A queue entry loads only on
+its own push, through its own clock gate. Consecutive pops of one queue occur
+when D mod NUM_QUEUES = 1, so the head is reloaded in one cycle.
+
+3.6 Throughput
+--------------
+
+From loaded banks, a job with D >= 8 issues one step per cycle and performs
+eight multiply-accumulates per cycle. The figure ``macs_per_cycle`` is eight
+times the steps over the core_clk cycles from the START write to ``done``.
+For 4,096 steps the fixed overhead of about 20 cycles gives 7.96. The figure
+``lone_cycles_per_result`` is the cycles from START to ``done`` over the
+results for n0 = n1 = 1, EMIT = 1 and at least 64 steps. It is 8 plus the
+overhead shared over the results.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+cfg_clk is a synchronous divide-by-two of core_clk made outside the block. It
+arrives on its own port with rising edges aligned to core_clk. Both clocks
+are created on their ports and timed together, and every path between them
+is timed in one core_clk period, so no synchronizer is used. The AXI4-Lite
+registers, shadow descriptors and their handshakes run on cfg_clk. All other
+logic, including ``done`` and ``irq``, runs on core_clk.
+
+A request from cfg_clk to core_clk is a flop held for one cfg_clk cycle, which
+core_clk samples on two edges. The core takes its rising edge, compared with
+a copy that has no reset, so that a reset ending in the middle of a request
+does not start it. An event from core_clk to cfg_clk is a flop held for two
+core_clk cycles, which exactly one cfg_clk edge samples.
+
+4.2 Clock gating
+----------------
+
+Flops are gated in two levels. Root gates near the tree root serve each
+lane, the adder tree and accumulator, each queue, the iterators, the shadow
+descriptors, the fill path, and the drain and result path. Each root gate's
+enable comes straight from a flop computed one cycle ahead, because the
+gate's clock arrives about 200 ps before the leaves. Second-level gates
+serve each lane stage (the step's valid bit), each queue entry (its push)
+and each descriptor register (its AXI write). The fill and AXI input
+registers sit behind leaf gates enabled by their port valids, so they do not
+clock in idle. The registered reset is ORed into every gate enable, so a
+synchronous reset reaches every gated flop. Every gate takes ``scan_en`` on
+its test input. Control, the issue registers, the comparator tags and the
+handshakes run free, and stay under 8% of the flops.
+
+4.3 Resets
+----------
+
+Both resets are synchronous and active low, and each is registered once on
+its own clock before use. Each can be asserted alone, with the effects below.
+
+==========  ==========================================  ==================
+Reset       Effect                                      Minimum length
+==========  ==========================================  ==================
+core_rst_n  aborts a waiting or running job and drain,  2 core_clk cycles
+            clears valids, iterators, queue pointers
+            and the fill buffer, holds ``fill_ready``
+            and ``drain_valid`` low. Registers keep
+            their values; IRQ_STATUS.ABORTED is set if
+            a job or drain was aborted.
+cfg_rst_n   resets the registers and IRQ state, holds   2 cfg_clk cycles
+            every AXI ready and valid low and drives
+            ``irq`` low. A waiting or running job and
+            drain finish, and ``done`` still rises.
+both        power-up state                              2 cfg_clk cycles
+==========  ==========================================  ==================
+
+The core reset must last two core_clk cycles so that a cfg_clk edge sees it
+and refuses a START or drain-start that would otherwise be lost. The cfg
+reset must last two cfg_clk cycles, which clears the AXI handshake and the
+registered reset copy used by ``irq``. SRAM contents are kept through both.
+After scan shift both resets are applied before functional use.
+
+5 Floorplan
+===========
+
+The outline is a rectangle with height to width of 1.5:1 at 54% starting
+utilization (cells, taps and macros over the core, measured after
+placement), derived from the synthesized netlist at the chosen NUM_QUEUES and
+fixed at RTL freeze.
+
+The macros are four fakeram_256x128 (16.72 x 84 um) and two fakeram_256x64
+(16.72 x 42 um). Their signal pins lie on M4 along one vertical edge and M1
+to M4 are obstructed, so they stay upright, face the logic with their pin
+edge and are crossed on M5 to M7. The result pair lies at the west edge
+beside the drain pins, followed by the stream A pair and the stream B pair,
+with channels of at least 10 um on each pin edge. The lanes lie east of the
+macros, with the adder tree at their east end and the accumulator and
+queues in the east centre. The iterators, comparator, control and AXI
+registers lie under the north edge. Fill and drain pins are on the west
+edge, AXI4-Lite, ``done``, ``irq`` and the clocks on the north edge, and scan
+on the south edge.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+rails, M5 and M6 straps that reach the macros' M4 supply pins, and an M8 and
+M9 mesh whose top stripes are the block's supply pins. Static drop is at most
+3% per rail (21 mV at TT, 0.7 V), with 2.0 mW for each 256x128 macro and
+1.2 mW for each 256x64 macro.
+
+6 Budgets and margins
+=====================
+
+6.1 Timing
+----------
+
+A core_clk path at SS has 1,000 ps less 30 ps of uncertainty, with 5% derate
+on cells and nets and 10% on the SRAMs. The SRAM read stage R starts with the
+macro's 218 ps clock-to-output (240 ps with derate) and leaves about 650 ps
+for the bank select, isolation and register setup. The re-injection step A is
+the hardest path: a NUM_QUEUES to one select of registered heads, the pass-0
+zeroing and a 48-bit add, about 800 ps from Liberty figures. A root gate's
+enable has about 300 ps after its flop, because its clock arrives about
+200 ps before the leaves.
+
+6.2 Sizes derived
+-----------------
+
+===========================  ============================================
+Size                         Derivation
+===========================  ============================================
+Dot product, 35 bits         eight products of magnitude at most 2^30
+Accumulator, 48 bits         the wrap is reached from 16,384 passes
+Queue depth, 16              ceil(D / NUM_QUEUES) <= 16 by the START check
+Tag, 7 bits                  pushing slots are below 16 * 6 = 96 < 128
+Tags, 7 (I to T2)            L = 8 with the decision cycle
+Fill buffer, 2 entries       ``fill_ready`` is registered, so two beats can
+                             arrive after the first held one
+Drain output buffer, 2       the bank read has one cycle of latency
+Minimum core reset, 2        one cfg_clk edge must see it
+===========================  ============================================
+
+6.3 Power
+---------
+
+Idle power (root clock, free-running flops and leakage) must stay under 12%
+of full-load power, and the two-lane run under 50%. Everything that scales
+with the lane count (the lanes, their operand registers and clock branches,
+and the first tree level) must therefore carry at least two thirds of
+full-load power. At least 92% of the flops sit behind clock gates.
