@@ -114,9 +114,10 @@ zero upper half. ``done`` rises for one core_clk cycle after the job's last
 result word has been written.
 
 With bounds of 16 bits every limit of the arithmetic is reachable. Eight
-full-scale negative products add 2^33 per pass, so positive saturation is
-reached from 8,192 passes, negative saturation from 8,193 passes, and the
-48-bit wrap from 16,384 passes.
+products of -1.0 by -1.0 add 2^33 per pass, so positive saturation is
+reached from 8,192 passes and the 48-bit wrap from 16,384 passes. Eight
+products of -1.0 by 1 - 2^-15 subtract slightly less than 2^33 per pass, so
+negative saturation is reached from 8,193 passes.
 
 2.5 START
 ---------
