@@ -1,0 +1,132 @@
+.. ==========================================================================
+.. design_review.rst  Findings of the plan reviews and their coverage
+.. ==========================================================================
+
+=============================
+Warbler-RSE design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed twice by reviewers who had no part in it and were
+given only the requirements and the plan. Each finding below was shown on a
+concrete case. The table gives the failing case in short, its severity, the
+fix now in the specification, and the testbench run or flow run that covers
+it. Runs named ``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lone D = 1 recurrence: a stall that froze every lane stage left
+       step 0 with a stale product while its tag moved on.
+     - high
+     - The stall reaches only the iterators, the SRAM read enables and the
+       first lane stage. Later stages load on the valid bit of the step
+       entering them, so a stall makes a bubble.
+     - ``test=stalls`` (D = 1, 2, 7, 8, 9, all lanes and two lanes)
+   * - DR-2
+     - A core reset with a partial queued and the queue's gate closed left
+       the pointers unchanged, and the next job popped the old partial.
+     - high
+     - The registered reset is ORed into every clock gate enable. Each
+       reset lasts at least two cycles of its clock.
+     - ``test=core_reset`` (reset with partials queued, then a D = 1 job),
+       gate-level runs from random starts
+   * - DR-3
+     - A START waiting for a drain copied descriptors rewritten during the
+       wait and overflowed the queues; after a cfg reset a second START was
+       not refused.
+     - high
+     - Descriptors are checked and copied when START is accepted, and a
+       waiting job counts as running.
+     - ``test=cfg_reset``, ``test=conflicts``
+   * - DR-4
+     - The kit's SRAM model ORs each write into the old word and returns X
+       after an idle cycle, so refills and reused result banks were wrong
+       in simulation only.
+     - high
+     - The project's own overwriting models stand behind the wrappers in
+       RTL and netlist runs. Read data is used only in the cycle after an
+       enabled read.
+     - ``test=conflicts`` (three jobs refilling words and reusing a bank)
+   * - DR-5
+     - Tags for C to W made a 10-cycle window against an 8-cycle loop, so
+       D = 8 stalled two cycles in eight.
+     - medium
+     - Seven tags, I to T2, give L = 8.
+     - ``test=stalls`` cycle counts at D = 7, 8, 9;
+       ``bench_lone_cycles_per_result`` goal
+   * - DR-6
+     - Beats to the bank in use were accepted before the registered
+       ``fill_ready`` fell.
+     - medium
+     - A two-entry fill buffer holds such beats until the job ends.
+     - ``test=conflicts``
+   * - DR-7
+     - Throughput counted on results measured 1,000 cycles per result for
+       a lone recurrence with 100 passes.
+     - medium
+     - The EMIT bit selects every partial or the last pass, and both
+       figures are defined from START to ``done``.
+     - ``test=workload``, ``test=lone``; the locked goals
+   * - DR-8
+     - A START written in the first cycle of a core reset completed with
+       OKAY and was lost.
+     - medium
+     - START and drain-start during a core reset get SLVERR and code 4.
+     - ``test=core_reset`` (every cycle of a reset and the first after)
+   * - DR-9
+     - With 12-bit bounds neither saturation limit nor the 48-bit wrap
+       could be reached.
+     - medium
+     - 16-bit bounds.
+     - ``test=stalls`` (8,192 and 8,193 passes, 16,384 passes, ties)
+   * - DR-10
+     - Fill and AXI input registers behind a gate enabled by ``fill_ready``
+       clocked in every idle cycle.
+     - medium
+     - Leaf gates enabled by the port valids.
+     - idle power estimate and the gated-flop share
+   * - DR-11
+     - Nearest 48,000 cells drove NUM_QUEUES to 6 and put the stated
+       outline at 57% utilization.
+     - medium
+     - The outline is derived from the trial netlist at the chosen
+       NUM_QUEUES.
+     - trial synthesis record in runs/
+   * - DR-12
+     - Job 1 leaves a product in lane 7; job 2 disables lane 7 and waits
+       for a drain. A flush timed from START ran while no step was issued,
+       and the stale product was added to every dot product.
+     - high
+     - A disabled lane's stages load with the job's first issued step,
+       which carries zeros through the lane.
+     - ``test=conflicts`` (disabled lane after a waiting START)
+   * - DR-13
+     - A job accepted but waiting for a drain did not own its operand bank,
+       so the next block's fill overwrote its operands.
+     - high
+     - The job owns its operand bank from START acceptance to its end.
+     - ``test=conflicts`` (fill while the job waits)
+   * - DR-14
+     - A drain-start during another drain had no defined outcome and could
+       lose the first drain's words.
+     - medium
+     - Refused with code 5, leaving the first drain unchanged; STATUS
+       shows drain busy.
+     - ``test=conflicts``, ``test=errors``
+   * - DR-15
+     - The comparator matched x while partials follow the slot, so a job
+       with D >= L whose x repeats inside a pass stalled at half rate.
+     - medium
+     - Tags hold the low seven bits of the slot, and only steps that push
+       are tagged. REC has no base or strides.
+     - ``test=stalls`` (n0 = n1 = 4, and a single-pass job with small D)
