@@ -1,0 +1,120 @@
+# ------------------------------------------------------------------
+# flow.mk  Layout stages, redone when their inputs' content changes
+# ------------------------------------------------------------------
+
+# Each stage's stamp holds the hashes of its script, the settings, the
+# previous database and its other inputs. The stamp is rewritten only
+# when that content differs, so a stage reruns on changed content and
+# never on a new date alone.
+
+LAYOUT_DIR      := flow
+LAYOUT_BUILD    ?= build/flow
+NETLIST         ?= build/synth/rse.v
+SDC_FILE        ?= constraints/func.sdc
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+PYTHON          ?= python3
+
+# Place and route command, named by the tools' make include; the
+# scripts take OpenROAD's commands alone, so OpenROAD runs them too
+PNR             ?= openroad
+PNR_FLAGS       ?= -no_splash -exit -threads 4
+IMAGE_TOOL      ?= openroad -no_splash -exit
+
+LAYOUT_COMMON   := $(LAYOUT_DIR)/settings.tcl $(LAYOUT_DIR)/load.tcl
+LAYOUT_VARS      = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) PNR=$(PNR) $(PNR_FLAGS)
+LAYOUT_ENV       = BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: layout layout-floorplan layout-macros layout-pins layout-pdn layout-taps \
+        layout-scan-swap layout-global-place layout-scan-stitch layout-place \
+        layout-image layout-check layout-check-selftest layout-clean layout-force
+
+layout-force:
+
+# ------------------------------------------------------------------
+# Stage template: name, script, previous database, other inputs
+# ------------------------------------------------------------------
+
+define layout_stage
+$(LAYOUT_BUILD)/$(1).stamp: $(3) $(4) layout-force
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@{ sha256sum $(LAYOUT_DIR)/$(2) $(LAYOUT_COMMON) $(3) $(4); echo "$(LAYOUT_VARS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_BUILD)/$(1).odb: $(LAYOUT_BUILD)/$(1).stamp
+	@rm -f $$@
+	@echo "[layout] $(1)"
+	@start=$$$$(date +%s); \
+	$(LAYOUT_ENV) $(PNR) $(PNR_FLAGS) $(LAYOUT_DIR)/$(2) > $(LAYOUT_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -n 25 $(LAYOUT_BUILD)/logs/$(1).log; echo "[layout] $(1) failed, log $(LAYOUT_BUILD)/logs/$(1).log"; exit 1; }; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	touch $(LAYOUT_BUILD)/reports/runtime.txt; sed -i '/^$(1) /d' $(LAYOUT_BUILD)/reports/runtime.txt; \
+	echo "$(1) $$$$seconds" >> $(LAYOUT_BUILD)/reports/runtime.txt; \
+	echo "[layout] $(1) done in $$$$seconds s"
+	@test -f $$@
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan.tcl,,$(NETLIST) $(SDC_FILE)))
+$(eval $(call layout_stage,2_macros,macros.tcl,$(LAYOUT_BUILD)/1_floorplan.odb,))
+$(eval $(call layout_stage,3_pins,pins.tcl,$(LAYOUT_BUILD)/2_macros.odb,))
+$(eval $(call layout_stage,4_pdn,pdn.tcl,$(LAYOUT_BUILD)/3_pins.odb,))
+$(eval $(call layout_stage,5_taps,taps.tcl,$(LAYOUT_BUILD)/4_pdn.odb,))
+$(eval $(call layout_stage,6_scan_swap,scan_swap.tcl,$(LAYOUT_BUILD)/5_taps.odb,))
+$(eval $(call layout_stage,7_global_place,global_place.tcl,$(LAYOUT_BUILD)/6_scan_swap.odb,$(SDC_FILE)))
+$(eval $(call layout_stage,8_scan_stitch,scan_stitch.tcl,$(LAYOUT_BUILD)/7_global_place.odb,))
+$(eval $(call layout_stage,9_place,detail_place.tcl,$(LAYOUT_BUILD)/8_scan_stitch.odb,$(SDC_FILE)))
+
+# The floorplan and placement stages write DEF beside their database
+$(LAYOUT_BUILD)/1_floorplan.def: $(LAYOUT_BUILD)/1_floorplan.odb
+$(LAYOUT_BUILD)/9_place.def: $(LAYOUT_BUILD)/9_place.odb
+
+layout-floorplan:    $(LAYOUT_BUILD)/1_floorplan.odb
+layout-macros:       $(LAYOUT_BUILD)/2_macros.odb
+layout-pins:         $(LAYOUT_BUILD)/3_pins.odb
+layout-pdn:          $(LAYOUT_BUILD)/4_pdn.odb
+layout-taps:         $(LAYOUT_BUILD)/5_taps.odb
+layout-scan-swap:    $(LAYOUT_BUILD)/6_scan_swap.odb
+layout-global-place: $(LAYOUT_BUILD)/7_global_place.odb
+layout-scan-stitch:  $(LAYOUT_BUILD)/8_scan_stitch.odb
+layout-place:        $(LAYOUT_BUILD)/9_place.odb
+
+# ------------------------------------------------------------------
+# Picture and floorplan check
+# ------------------------------------------------------------------
+
+$(LAYOUT_BUILD)/9_place.png.stamp: $(LAYOUT_BUILD)/9_place.odb layout-force
+	@{ sha256sum $(LAYOUT_DIR)/image.tcl $(LAYOUT_COMMON) $(LAYOUT_BUILD)/9_place.def; echo "$(IMAGE_TOOL)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_BUILD)/9_place.png: $(LAYOUT_BUILD)/9_place.png.stamp
+	@echo "[layout] picture"
+	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(LAYOUT_DIR)/image.tcl > $(LAYOUT_BUILD)/logs/image.log 2>&1 \
+	    || { tail -n 25 $(LAYOUT_BUILD)/logs/image.log; exit 1; }
+	@test -f $@
+
+layout-image: $(LAYOUT_BUILD)/9_place.png
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(LAYOUT_DIR)/settings.tcl \
+                  --platform $(PLATFORM_DIR) --start $(LAYOUT_BUILD)/1_floorplan.def
+
+layout-check: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/1_floorplan.def
+	@$(CHECK_FLOORPLAN) $(LAYOUT_BUILD)/9_place.def > $(LAYOUT_BUILD)/reports/check_floorplan.rpt; \
+	status=$$?; cat $(LAYOUT_BUILD)/reports/check_floorplan.rpt; exit $$status
+
+# The check must fail a layout whose first macro is turned R90
+layout-check-selftest: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/1_floorplan.def
+	@mkdir -p $(LAYOUT_BUILD)/selftest
+	@sed -E '0,/(fakeram_[0-9x]+ \+ FIXED \( [0-9]+ [0-9]+ \)) F?N ;/s//\1 W ;/' \
+	    $(LAYOUT_BUILD)/9_place.def > $(LAYOUT_BUILD)/selftest/turned.def
+	@grep -q 'FIXED ( [0-9]* [0-9]* ) W ;' $(LAYOUT_BUILD)/selftest/turned.def
+	@if $(CHECK_FLOORPLAN) $(LAYOUT_BUILD)/selftest/turned.def > $(LAYOUT_BUILD)/selftest/check.log 2>&1; then \
+	    echo "check_floorplan.py passed a macro turned R90"; exit 1; \
+	fi
+	@grep FAIL $(LAYOUT_BUILD)/selftest/check.log
+	@echo "check_floorplan.py fails the turned macro, as it must"
+
+layout: layout-place layout-image layout-check
+
+layout-clean:
+	rm -f $(LAYOUT_BUILD)/*.odb $(LAYOUT_BUILD)/*.def $(LAYOUT_BUILD)/*.stamp $(LAYOUT_BUILD)/*.png \
+	    $(LAYOUT_BUILD)/8_scan_chains.txt
+	rm -rf $(LAYOUT_BUILD)/logs $(LAYOUT_BUILD)/reports $(LAYOUT_BUILD)/selftest

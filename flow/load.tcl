@@ -1,0 +1,264 @@
+# ------------------------------------------------------------------
+# load.tcl  Libraries, session set-up and checks for every stage
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+file mkdir $build_dir/reports $build_dir/logs
+
+proc fail {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+# Threshold flavors by cell suffix, R always for taps and lockups
+proc netlist_flavors {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set found {R}
+    foreach {match flavor} [regexp -all -inline {_ASAP7_75t_(SL|L|R)\M} $text] {
+        if {$flavor ni $found} { lappend found $flavor }
+    }
+    return $found
+}
+
+proc block_flavors {} {
+    set found {R}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor] && $flavor ni $found} {
+                lappend found $flavor
+            }
+        }
+    }
+    return $found
+}
+
+proc cell_lef {flavor} {
+    return $::platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+proc macro_masters {} {
+    set masters {}
+    foreach {key master pattern} $::macros {
+        if {$master ni $masters} { lappend masters $master }
+    }
+    return $masters
+}
+
+proc read_libraries {flavors} {
+    foreach flavor $flavors {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            set files [glob -nocomplain $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_$::corner\_nldm_2*]
+            if {[llength $files] != 1} { fail "expected one $group $flavor library at $::corner, found [llength $files]" }
+            read_liberty [lindex $files 0]
+        }
+    }
+    foreach master [macro_masters] { read_liberty $::platform_dir/lib/NLDM/$master.lib }
+}
+
+# ------------------------------------------------------------------
+# Session
+# ------------------------------------------------------------------
+
+proc setup_session {{tracks 1}} {
+    set_dont_use $::dont_use
+    source $::platform_dir/setRC.tcl
+    foreach {layer resistance} $::layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+    }
+    if {$tracks} { set_routing_layers -signal $::signal_layers }
+}
+
+proc open_stage {odb} {
+    if {![file exists $odb]} { fail "missing database $odb" }
+    read_db $odb
+    read_libraries [block_flavors]
+    setup_session
+}
+
+proc save_stage {name {def 0}} {
+    set odb $::build_dir/$name.odb
+    write_db $odb.part
+    file rename -force $odb.part $odb
+    if {$def} {
+        write_def $::build_dir/$name.def.part
+        file rename -force $::build_dir/$name.def.part $::build_dir/$name.def
+    }
+}
+
+# Constraints are read under a log of their own: any warning, such as
+# a pattern that matches nothing, stops the stage
+proc read_constraints {stage} {
+    if {![file exists $::sdc_file]} { fail "missing constraints $::sdc_file" }
+    set log $::build_dir/logs/$stage.sdc.log
+    log_begin $log
+    set failed [catch {read_sdc $::sdc_file} message]
+    log_end
+    if {$failed} { fail "constraints: $message" }
+    set channel [open $log]
+    set lines [split [read $channel] \n]
+    close $channel
+    set bad [lsearch -all -inline -regexp $lines {WARNING|ERROR|Warning|Error}]
+    if {[llength $bad]} {
+        foreach line $bad { puts $line }
+        fail "[llength $bad] warnings while reading $::sdc_file"
+    }
+}
+
+# ------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------
+
+proc dbu {} { return [[ord::get_db_tech] getDbUnitsPerMicron] }
+proc um {value} { return [expr {double($value) / [dbu]}] }
+
+proc core_box {} {
+    set box [[ord::get_db_block] getCoreArea]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc die_box {} {
+    set box [[ord::get_db_block] getDieArea]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# One macro by master and name
+proc find_macro {key} {
+    foreach {name master pattern} $::macros {
+        if {$name ne $key} continue
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} { fail "macro $key: [llength $found] instances of $master match $pattern" }
+        return [lindex $found 0]
+    }
+    fail "macro $key is not in the settings"
+}
+
+# Pin edge of a master in R0
+proc master_pin_side {master} {
+    set width [$master getWidth]
+    set west 0
+    set east 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box xMin] <= 0} { incr west } elseif {[$box xMax] >= $width} { incr east }
+            }
+        }
+    }
+    if {$west && !$east} { return west }
+    if {$east && !$west} { return east }
+    fail "[$master getName] has signal pins on both or neither vertical edge"
+}
+
+proc pin_side {inst} {
+    set side [master_pin_side [$inst getMaster]]
+    switch [$inst getOrient] {
+        R0 { return $side }
+        MY { return [expr {$side eq "west" ? "east" : "west"}] }
+        default { return "" }
+    }
+}
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+# Macros legal, upright and fixed
+proc check_macros {} {
+    lassign [core_box] cx0 cy0 cx1 cy1
+    set boxes {}
+    set faults 0
+    foreach {key master pattern} $::macros {
+        set inst [find_macro $key]
+        set box [$inst getBBox]
+        lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+        set name [$inst getName]
+        if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} { puts "ERROR: $name lies outside the core"; incr faults }
+        if {[$inst getOrient] ni {R0 MY}} { puts "ERROR: $name is turned [$inst getOrient]"; incr faults }
+        if {[pin_side $inst] ne $::macro_pin_side} { puts "ERROR: $name has its pins on the [pin_side $inst] edge"; incr faults }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { puts "ERROR: $name is [$inst getPlacementStatus]"; incr faults }
+        set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+        if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} { puts "ERROR: $name is off the manufacturing grid"; incr faults }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} { puts "ERROR: $name overlaps $other"; incr faults }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    return $faults
+}
+
+# Supply pins on their nets
+proc check_supply_pins {} {
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                if {$faults < 20} { puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net" }
+                incr faults
+            }
+        }
+    }
+    return $faults
+}
+
+# Cells, taps and macros over the core
+proc utilization_line {} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
+    }
+    lassign [core_box] x0 y0 x1 y1
+    set core [expr {($x1 - $x0) * ($y1 - $y0)}]
+    return [format "cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+        $cells $macros $core [expr {100 * ($cells + $macros) / $core}]]
+}
+
+# ------------------------------------------------------------------
+# Timing report
+# ------------------------------------------------------------------
+
+proc report_timing_summary {file} {
+    set report [open $file w]
+    puts $report "corner  $::corner, ideal clocks, constraints [file tail $::sdc_file]"
+    puts $report ""
+    puts $report [format "%-10s %12s %12s %14s" clock setup_ps hold_ps setup_failing]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set slacks {}
+        foreach delay {max min} {
+            set ends [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1]
+            lappend slacks [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+        }
+        set failing [llength [find_timing_paths -path_group $name -path_delay max -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1]]
+        puts $report [format "%-10s %12s %12s %14d" $name {*}$slacks $failing]
+    }
+    puts $report ""
+    puts $report "setup_tns_ps  [format %.1f [total_negative_slack -max]]"
+    puts $report "hold_tns_ps   [format %.1f [total_negative_slack -min]]"
+    puts $report ""
+    close $report
+    foreach clock [all_clocks] {
+        report_checks -path_delay max -path_group [get_name $clock] -group_path_count $::report_paths \
+            -format full -fields {slew capacitance fanout} -digits 1 >> $file
+    }
+    report_checks -path_delay min -group_path_count $::report_paths -digits 1 >> $file
+}

@@ -1,0 +1,142 @@
+# ------------------------------------------------------------------
+# macros.tcl  Memory columns on the west side, keep-outs
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage $build_dir/1_floorplan.odb
+
+set block [ord::get_db_block]
+lassign [core_box] cx0 cy0 cx1 cy1
+lassign [die_box] dx0 dy0
+lassign $macro_grid grid_x grid_y
+
+proc snap {value origin step direction} {
+    set steps [expr {($value - $origin) / $step}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+    return [expr {$origin + $steps * $step}]
+}
+
+# ------------------------------------------------------------------
+# Columns
+# ------------------------------------------------------------------
+
+# Pins face the logic east of the columns, so each master is mirrored
+# or not by where its own pins lie
+set x $cx0
+foreach column $macro_columns {
+    set anchor [lindex $column 0]
+    set keys [lrange $column 1 end]
+    set column_width 0.0
+    set column_height 0.0
+    foreach key $keys {
+        set master [[find_macro $key] getMaster]
+        set column_width [expr {max($column_width, [um [$master getWidth]])}]
+        set column_height [expr {$column_height + [um [$master getHeight]]}]
+    }
+    if {$column_height > $cy1 - $cy0} { fail "column $keys is [format %.1f $column_height] um, the core [format %.1f [expr {$cy1 - $cy0}]] um" }
+    set x [snap $x $cx0 $grid_x up]
+
+    if {$anchor eq "north"} {
+        set top $cy1
+        foreach key $keys {
+            set inst [find_macro $key]
+            set master [$inst getMaster]
+            set y [snap [expr {$top - [um [$master getHeight]]}] $dy0 $grid_y down]
+            set orient [expr {[master_pin_side $master] eq $macro_pin_side ? "R0" : "MY"}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+            set top $y
+        }
+    } else {
+        set bottom $cy0
+        foreach key [lreverse $keys] {
+            set inst [find_macro $key]
+            set master [$inst getMaster]
+            set y [snap $bottom $dy0 $grid_y up]
+            set orient [expr {[master_pin_side $master] eq $macro_pin_side ? "R0" : "MY"}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+            set bottom [expr {$y + [um [$master getHeight]]}]
+        }
+    }
+    foreach key $keys { [find_macro $key] setPlacementStatus FIRM }
+    set x [expr {$x + $column_width + $macro_channel}]
+}
+
+if {[check_macros]} { fail "macro placement" }
+
+# Free channel on each pin edge
+foreach {key master pattern} $macros {
+    set box [[find_macro $key] getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+    if {[pin_side [find_macro $key]] eq "east"} {
+        set strip [list $x1 $y0 [expr {$x1 + $macro_channel_min}] $y1]
+    } else {
+        set strip [list [expr {$x0 - $macro_channel_min}] $y0 $x0 $y1]
+    }
+    lassign $strip sx0 sy0 sx1 sy1
+    if {$sx0 < $cx0 || $sx1 > $cx1} { fail "macro $key has no $macro_channel_min um channel inside the core" }
+    foreach {other omaster opattern} $macros {
+        set obox [[find_macro $other] getBBox]
+        if {$sx0 < [um [$obox xMax]] && [um [$obox xMin]] < $sx1 && $sy0 < [um [$obox yMax]] && [um [$obox yMin]] < $sy1} {
+            fail "macro $other lies in the pin channel of $key"
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Halos closed to placement
+
+foreach {key master pattern} $macros {
+    set box [[find_macro $key] getBBox]
+    create_blockage -region [list \
+        [expr {max($cx0, [um [$box xMin]] - $macro_halo)}] [expr {max($cy0, [um [$box yMin]] - $macro_halo)}] \
+        [expr {min($cx1, [um [$box xMax]] + $macro_halo)}] [expr {min($cy1, [um [$box yMax]] + $macro_halo)}]]
+}
+
+# Row pieces too short for a tap are closed to placement, merged into
+# one blockage for each run of rows of the same extent
+set short {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [expr {[$box xMax] - [$box xMin]}]] >= $tap_row_min} continue
+    dict lappend short [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+}
+set blocked 0
+dict for {span heights} $short {
+    lassign $span x0 x1
+    set heights [lsort -integer -index 0 $heights]
+    lassign [lindex $heights 0] y0 y1
+    foreach height [lrange $heights 1 end] {
+        lassign $height low high
+        if {$low > $y1} {
+            create_blockage -region [list [um $x0] [um $y0] [um $x1] [um $y1]]
+            incr blocked
+            set y0 $low
+        }
+        set y1 $high
+    }
+    create_blockage -region [list [um $x0] [um $y0] [um $x1] [um $y1]]
+    incr blocked
+}
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set report [open $build_dir/reports/2_macros.rpt w]
+foreach {key master pattern} $macros {
+    set inst [find_macro $key]
+    set box [$inst getBBox]
+    puts $report [format "%-4s %-24s %-16s %-3s %9.3f %9.3f %9.3f %9.3f  pins %s" $key [$inst getName] $master \
+        [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [pin_side $inst]]
+}
+puts $report "short row blockages  $blocked"
+puts $report "rows                 [llength [$block getRows]]"
+close $report
+puts [exec cat $build_dir/reports/2_macros.rpt]
+
+save_stage 2_macros

@@ -1,0 +1,108 @@
+# ------------------------------------------------------------------
+# pins.tcl  Ports on their edges, clocks at the north centre
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage $build_dir/2_macros.odb
+
+set block [ord::get_db_block]
+lassign [die_box] dx0 dy0 dx1 dy1
+lassign [core_box] cx0 cy0 cx1 cy1
+
+# ------------------------------------------------------------------
+# Edges beside macros
+# ------------------------------------------------------------------
+
+# No pins where a macro abuts the north or south edge: their wires
+# would have to climb over it
+set excluded {}
+foreach {key master pattern} $macros {
+    set box [[find_macro $key] getBBox]
+    set x0 [format %.3f [expr {max($dx0, [um [$box xMin]] - $macro_halo)}]]
+    set x1 [format %.3f [expr {min($dx1, [um [$box xMax]] + $macro_halo)}]]
+    if {[um [$box yMax]] > $cy1 - $macro_channel_min} { lappend excluded -exclude top:$x0-$x1 }
+    if {[um [$box yMin]] < $cy0 + $macro_channel_min} { lappend excluded -exclude bottom:$x0-$x1 }
+}
+
+# ------------------------------------------------------------------
+# Clocks and resets
+# ------------------------------------------------------------------
+
+set layer [[ord::get_db_tech] findLayer $pin_layer_ver]
+set pitch [um [$layer getPitchX]]
+set offset [um [$layer getOffset]]
+set count [llength $pin_centre_ports]
+set centre [expr {($dx0 + $dx1) / 2}]
+set index 0
+foreach name $pin_centre_ports {
+    if {[$block findBTerm $name] eq "NULL"} { fail "no port $name" }
+    set x [expr {$centre + ($index - ($count - 1) / 2.0) * $pin_centre_pitch}]
+    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    place_pin -pin_name $name -layer $pin_layer_ver -location [list $x $dy1] -force_to_die_boundary
+    incr index
+}
+
+# ------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------
+
+proc by_index {left right} {
+    set a [expr {[regexp {\[(\d+)\]$} $left -> index] ? $index : -1}]
+    set b [expr {[regexp {\[(\d+)\]$} $right -> index] ? $index : -1}]
+    if {$a != $b} { return [expr {$a - $b}] }
+    return [string compare $left $right]
+}
+
+set grouped $pin_centre_ports
+foreach {patterns edge from to order} $pin_groups {
+    set names {}
+    foreach port [get_ports $patterns] {
+        set name [get_full_name $port]
+        if {$name ni $grouped} { lappend names $name }
+    }
+    if {![llength $names]} { fail "pin group $patterns matches no port" }
+    lappend grouped {*}$names
+    if {$edge in {left right}} {
+        set low [expr {$dy0 + $from * ($dy1 - $dy0)}]
+        set high [expr {$dy0 + $to * ($dy1 - $dy0)}]
+    } else {
+        set low [expr {$dx0 + $from * ($dx1 - $dx0)}]
+        set high [expr {$dx0 + $to * ($dx1 - $dx0)}]
+    }
+    set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $low]-[format %.3f $high]
+    if {$order eq "index"} {
+        set_io_pin_constraint -pin_names [lsort -command by_index $names] -group -order
+    }
+}
+
+set stray {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $grouped} { lappend stray [$bterm getName] }
+}
+if {[llength $stray]} { fail "ports in no pin group: $stray" }
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $pin_corner_keep {*}$excluded
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set report [open $build_dir/reports/3_pins.rpt w]
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set placed 1
+            puts $report [format "%-24s %-3s %9.3f %9.3f" [$bterm getName] [[$box getTechLayer] getName] \
+                [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+    if {!$placed} { incr unplaced }
+}
+close $report
+if {$unplaced} { fail "$unplaced ports have no pin" }
+
+save_stage 3_pins

@@ -1,0 +1,167 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl  Eight balanced chains ordered by location
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage $build_dir/7_global_place.odb
+
+set block [ord::get_db_block]
+lassign $scan_flop_map plain scan
+
+# Clock port behind a clock pin
+proc clock_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# ------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------
+
+set domains {}
+foreach clock $scan_clocks { dict set domains $clock {} }
+foreach inst [$block getInsts] {
+    if {![string match ${scan}* [[$inst getMaster] getName]]} continue
+    set clock [clock_of [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $clock]} { fail "[$inst getName] is clocked from '$clock', not by $scan_clocks" }
+    if {[[$inst findITerm SI] getNet] ne "NULL"} { fail "[$inst getName] is already stitched" }
+    set box [$inst getBBox]
+    dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------
+# Order
+# ------------------------------------------------------------------
+
+# Each clock's flops run up and down strips of the core that hold half
+# a chain each, so that chains start and end at the south edge beside
+# their pins. The clocks follow one another and the chains cut the
+# whole run into equal lengths: only a chain that spans two clocks
+# gets a lockup latch.
+set total 0
+dict for {clock flops} $domains { incr total [llength $flops] }
+set half [expr {max(1, $total / (2 * $scan_chains))}]
+set order {}
+dict for {clock flops} $domains {
+    set xs [lsort -integer [lmap flop $flops { lindex $flop 1 }]]
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set strip [expr {[lsearch -sorted -integer -bisect $xs $x] / $half}]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $inst $clock $x $y]
+    }
+    # Tcl's sort is stable: by height in the strip, then by strip
+    lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+}
+
+if {$total < $scan_chains} { fail "$total scan flops for $scan_chains chains" }
+set base [expr {$total / $scan_chains}]
+set extra [expr {$total % $scan_chains}]
+
+# ------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------
+
+# Chains and their report
+set lockup_master [[ord::get_db] findMaster $scan_lockup]
+if {$lockup_master eq "NULL"} { fail "no lockup cell $scan_lockup" }
+set listing [open $build_dir/8_scan_chains.txt w]
+set report [open $build_dir/reports/8_scan_chains.rpt w]
+set columns "%-6s %8s[string repeat { %10s} [llength $scan_clocks]] %8s %10s"
+puts $report [format $columns chain flops {*}$scan_clocks lockups wire_um]
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$base + ($chain < $extra)}]
+    set members [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set in_port [$block findBTerm "$scan_in_port\[$chain\]"]
+    set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} { fail "no ports for chain $chain" }
+    set net [$in_port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+        $in_port connect $net
+    }
+
+    set previous ""
+    set lockups 0
+    set wire 0
+    set counts {}
+    foreach member $members {
+        lassign $member strip height inst clock x y
+        dict incr counts $clock
+        if {$previous ne ""} {
+            lassign $previous pinst pclock px py
+            set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
+            if {$clock ne $pclock} {
+                # Latch on the launching flop's clock, open while it is low
+                set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+                [$latch findITerm D] connect $net
+                [$latch findITerm CLK] connect [[$pinst findITerm CLK] getNet]
+                $latch setLocation {*}[$pinst getLocation]
+                $latch setPlacementStatus PLACED
+                set net [output_net $latch Q]
+                incr lockups
+                puts $listing "$chain lockup [$latch getName]"
+            }
+        }
+        [$inst findITerm SI] connect $net
+        puts $listing "$chain $clock [$inst getName]"
+        set net [output_net $inst QN]
+        set previous [list $inst $clock $x $y]
+    }
+
+    # Scan output off its tie-off
+    set tied [$out_port getNet]
+    if {$tied ne "NULL"} {
+        $out_port disconnect
+        set others 0
+        foreach iterm [$tied getITerms] {
+            if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} { incr others }
+        }
+        if {!$others && ![llength [$tied getBTerms]]} {
+            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tied
+        }
+    }
+    $out_port connect $net
+
+    set split [lmap clock $scan_clocks { expr {[dict exists $counts $clock] ? [dict get $counts $clock] : 0} }]
+    puts $report [format $columns $chain $length {*}$split $lockups [format %.1f [um $wire]]]
+}
+close $listing
+close $report
+global_connect
+puts [exec cat $build_dir/reports/8_scan_chains.rpt]
+
+save_stage 8_scan_stitch

@@ -1,0 +1,154 @@
+# ------------------------------------------------------------------
+# settings.tcl  Layout settings of the rse block, by stage
+# ------------------------------------------------------------------
+
+proc env_or {name value} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $value
+}
+
+# ------------------------------------------------------------------
+# Files and session
+# ------------------------------------------------------------------
+
+set platform_dir   [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set build_dir      [env_or BUILD_DIR build/flow]
+set netlist        [env_or NETLIST build/synth/rse.v]
+set sdc_file       [env_or SDC_FILE constraints/func.sdc]
+set top            rse
+set threads        4
+
+set tech_lef       asap7_tech_1x_201209.lef
+set site           asap7sc7p5t
+set corner         SS
+set signal_layers  M2-M7
+set supply_layers  {M8 M9}
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# ------------------------------------------------------------------
+# 1 Floorplan
+# ------------------------------------------------------------------
+
+set core_utilization  0.54
+set core_aspect       1.5
+# Die to core in x and y, in the ratio of the aspect so that the die
+# keeps it too; both are whole rows, sites and M4 pitches
+set core_margin       {2.16 3.24}
+
+# ------------------------------------------------------------------
+# 2 Macros
+# ------------------------------------------------------------------
+
+#   key  master           instance
+set macros {
+    r0   fakeram_256x64   *u_ram_r0*
+    r1   fakeram_256x64   *u_ram_r1*
+    a0   fakeram_256x128  *u_ram_a0*
+    a1   fakeram_256x128  *u_ram_a1*
+    b0   fakeram_256x128  *u_ram_b0*
+    b1   fakeram_256x128  *u_ram_b1*
+}
+
+# Columns from the west edge eastwards: the core edge that each one
+# abuts, then its macros from north to south
+set macro_columns {
+    {north r0 r1}
+    {south a0 a1}
+    {south b0 b1}
+}
+
+# A 20 um channel leaves rows of 16 um between the halos, long enough
+# for taps
+set macro_pin_side     east
+set macro_channel      20.0
+set macro_channel_min  10.0
+set macro_halo         2.0
+# Snap of macro origins: rows and M4 tracks meet every 2.16 um
+set macro_grid         {0.054 2.16}
+set tap_row_min        14.0
+
+# ------------------------------------------------------------------
+# 3 Pins
+# ------------------------------------------------------------------
+
+set pin_layer_hor     M4
+set pin_layer_ver     M5
+set pin_centre_ports  {core_clk cfg_clk core_rst_n cfg_rst_n}
+set pin_centre_pitch  1.152
+set pin_corner_keep   5.0
+
+# Shares of the edge; an indexed group keeps its pins together, in the
+# order of their bus index, so that scan_in[i] sits beside scan_out[i]
+#   ports                 edge    from  to    order
+set pin_groups {
+    {fill_*}              left    0.02  0.48  wire
+    {drain_*}             left    0.52  0.98  wire
+    {s_axil_* done irq}   top     0.02  0.98  wire
+    {scan_*}              bottom  0.02  0.98  index
+}
+
+# ------------------------------------------------------------------
+# 4 Power grid
+# ------------------------------------------------------------------
+
+set pdn_power       VDD
+set pdn_ground      VSS
+set pdn_voltage     0.63
+set pdn_rail_width  0.018
+set pdn_pin_layer   M9
+
+#   layer  width  spacing  pitch  offset
+set pdn_straps {
+    M5     0.120  0.072    5.40   0.300
+    M6     0.288  0.096    5.40   0.513
+    M7     0.544  4.856    10.80  1.000
+    M8     1.600  3.800    10.80  2.000
+    M9     1.600  3.800    10.80  2.000
+}
+
+# Cut pitches that keep the upper vias inside the deck's spacing
+set pdn_cut_pitch {
+    {M6 M7}  0.078
+    {M7 M8}  0.078
+    {M8 M9}  0.114
+}
+
+# Straps over the macros stay clear of the ends of their M4 stripes.
+# No halo above and below: the grids of a stacked pair would overlap
+# and cut each other short of the outer stripes.
+set pdn_macro_halo    {2.0 0.0}
+set pdn_macro_straps  {M5 0.120 0.072 3.24 1.08}
+
+# Resistance of the top layers, which the platform leaves out, from the
+# extraction rules
+set layer_resistance  {M8 8.4e-3 M9 8.9e-3}
+
+# ------------------------------------------------------------------
+# 5 Taps
+# ------------------------------------------------------------------
+
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25.0
+set tap_reach     30.0
+
+# ------------------------------------------------------------------
+# 6 and 8 Scan
+# ------------------------------------------------------------------
+
+set scan_enable        scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_chains        8
+set scan_clocks        {core_clk cfg_clk}
+set scan_flop_map      {DFFHQN SDFH}
+set scan_lockup        DLLx1_ASAP7_75t_R
+set scan_passthrough   {BUF* HB*}
+
+# ------------------------------------------------------------------
+# 7 and 9 Placement
+# ------------------------------------------------------------------
+
+set place_density             0.60
+set report_paths              5
+# Scan, repair and buffers may add this much to the floorplan's share
+set place_utilization_growth  0.10
