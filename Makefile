@@ -22,7 +22,7 @@ model-test:
 
 # tests/cases/model_jobs.hex is generated and committed; this rule remakes it
 cases:
-	$(PYTHON) model/gen_cases.py --output tests/cases/model_jobs.hex
+	$(PYTHON) model/gen_cases.py --num-queues 6 --output tests/cases/model_jobs.hex
 
 bench: tb-all
 

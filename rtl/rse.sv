@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rse #(
-  parameter int NUM_QUEUES = 4
+  parameter int NUM_QUEUES = 6
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
