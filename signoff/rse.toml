@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------
+# rse.toml  Sign-off configuration of the rse block
+# ------------------------------------------------------------------
+
+include = "signoff/rse.limits.toml"
+design  = "design.json"
+
+# cfg_clk is core_clk divided by two outside the block, edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/synth/rse.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the eight chains stitched by the layout flow"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
