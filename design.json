@@ -34,7 +34,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=two_lane",
+      "+test=lone",
+      "+test=random +seed=1",
+      "+test=model",
+      "+test=conflicts",
+      "+test=errors",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rse_model.py",
