@@ -11,6 +11,7 @@ LAYOUT_DIR      := flow
 LAYOUT_BUILD    ?= build/flow
 NETLIST         ?= build/synth/rse.v
 SDC_FILE        ?= constraints/func.sdc
+FLOW_SDC_FILE   ?= constraints/flow.sdc
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 PYTHON          ?= python3
 
@@ -21,11 +22,15 @@ PNR_FLAGS       ?= -no_splash -exit -threads 4
 IMAGE_TOOL      ?= openroad -no_splash -exit
 
 LAYOUT_COMMON   := $(LAYOUT_DIR)/settings.tcl $(LAYOUT_DIR)/load.tcl
-LAYOUT_VARS      = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) PNR=$(PNR) $(PNR_FLAGS)
-LAYOUT_ENV       = BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR)
+LAYOUT_VARS      = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) FLOW_SDC_FILE=$(FLOW_SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
+                   PNR=$(PNR) $(PNR_FLAGS)
+LAYOUT_ENV       = BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) FLOW_SDC_FILE=$(FLOW_SDC_FILE) \
+                   PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: layout layout-floorplan layout-macros layout-pins layout-pdn layout-taps \
         layout-scan-swap layout-global-place layout-scan-stitch layout-place \
+        layout-clock-tree layout-global-route layout-detail-route layout-eco layout-final \
+        layout-gds layout-route-image layout-clock-report layout-clock-report-selftest layout-routed \
         layout-image layout-check layout-check-selftest layout-clean layout-force
 
 layout-force:
@@ -62,10 +67,17 @@ $(eval $(call layout_stage,6_scan_swap,scan_swap.tcl,$(LAYOUT_BUILD)/5_taps.odb,
 $(eval $(call layout_stage,7_global_place,global_place.tcl,$(LAYOUT_BUILD)/6_scan_swap.odb,$(SDC_FILE)))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch.tcl,$(LAYOUT_BUILD)/7_global_place.odb,))
 $(eval $(call layout_stage,9_place,detail_place.tcl,$(LAYOUT_BUILD)/8_scan_stitch.odb,$(SDC_FILE)))
+$(eval $(call layout_stage,10_clock_tree,clock_tree.tcl,$(LAYOUT_BUILD)/9_place.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
+$(eval $(call layout_stage,11_global_route,global_route.tcl,$(LAYOUT_BUILD)/10_clock_tree.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
+$(eval $(call layout_stage,12_detail_route,detail_route.tcl,$(LAYOUT_BUILD)/11_global_route.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
+$(eval $(call layout_stage,13_eco,eco.tcl,$(LAYOUT_BUILD)/12_detail_route.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
+$(eval $(call layout_stage,final,final.tcl,$(LAYOUT_BUILD)/13_eco.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
 
-# The floorplan and placement stages write DEF beside their database
+# The floorplan, placement and final stages write DEF beside their
+# database, the final stage its netlist too
 $(LAYOUT_BUILD)/1_floorplan.def: $(LAYOUT_BUILD)/1_floorplan.odb
 $(LAYOUT_BUILD)/9_place.def: $(LAYOUT_BUILD)/9_place.odb
+$(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.v: $(LAYOUT_BUILD)/final.odb
 
 layout-floorplan:    $(LAYOUT_BUILD)/1_floorplan.odb
 layout-macros:       $(LAYOUT_BUILD)/2_macros.odb
@@ -76,22 +88,33 @@ layout-scan-swap:    $(LAYOUT_BUILD)/6_scan_swap.odb
 layout-global-place: $(LAYOUT_BUILD)/7_global_place.odb
 layout-scan-stitch:  $(LAYOUT_BUILD)/8_scan_stitch.odb
 layout-place:        $(LAYOUT_BUILD)/9_place.odb
+layout-clock-tree:   $(LAYOUT_BUILD)/10_clock_tree.odb
+layout-global-route: $(LAYOUT_BUILD)/11_global_route.odb
+layout-detail-route: $(LAYOUT_BUILD)/12_detail_route.odb
+layout-eco:          $(LAYOUT_BUILD)/13_eco.odb
+layout-final:        $(LAYOUT_BUILD)/final.odb
 
 # ------------------------------------------------------------------
-# Picture and floorplan check
+# Pictures and floorplan check
 # ------------------------------------------------------------------
 
-$(LAYOUT_BUILD)/9_place.png.stamp: $(LAYOUT_BUILD)/9_place.odb layout-force
-	@{ sha256sum $(LAYOUT_DIR)/image.tcl $(LAYOUT_COMMON) $(LAYOUT_BUILD)/9_place.def; echo "$(IMAGE_TOOL)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define layout_image
+$(LAYOUT_BUILD)/$(1).png.stamp: $(LAYOUT_BUILD)/$(1).odb layout-force
+	@{ sha256sum $(LAYOUT_DIR)/image.tcl $(LAYOUT_COMMON) $(LAYOUT_BUILD)/$(1).def; echo "$(IMAGE_TOOL)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(LAYOUT_BUILD)/9_place.png: $(LAYOUT_BUILD)/9_place.png.stamp
-	@echo "[layout] picture"
-	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(LAYOUT_DIR)/image.tcl > $(LAYOUT_BUILD)/logs/image.log 2>&1 \
-	    || { tail -n 25 $(LAYOUT_BUILD)/logs/image.log; exit 1; }
-	@test -f $@
+$(LAYOUT_BUILD)/$(1).png: $(LAYOUT_BUILD)/$(1).png.stamp
+	@echo "[layout] picture of $(1)"
+	@$(LAYOUT_ENV) IMAGE_NAME=$(1) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(LAYOUT_DIR)/image.tcl \
+	    > $(LAYOUT_BUILD)/logs/image_$(1).log 2>&1 || { tail -n 25 $(LAYOUT_BUILD)/logs/image_$(1).log; exit 1; }
+	@test -f $$@
+endef
+
+$(eval $(call layout_image,9_place))
+$(eval $(call layout_image,final))
 
 layout-image: $(LAYOUT_BUILD)/9_place.png
+layout-route-image: $(LAYOUT_BUILD)/final.png
 
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(LAYOUT_DIR)/settings.tcl \
                   --platform $(PLATFORM_DIR) --start $(LAYOUT_BUILD)/1_floorplan.def
@@ -114,7 +137,67 @@ layout-check-selftest: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/1_floorplan.d
 
 layout: layout-place layout-image layout-check
 
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The cells' layouts from the platform; the SRAMs have none and stay
+# black boxes drawn as their LEF pins
+GDS_TOOL        ?= klayout
+LAYOUT_FLAVORS  := R L SL
+LAYOUT_MACROS   := fakeram_256x128 fakeram_256x64
+GDS_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach flavor,$(LAYOUT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                   $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_LIBRARIES    = $(foreach flavor,$(LAYOUT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(LAYOUT_BUILD)/final.gds.stamp: $(LAYOUT_BUILD)/final.def layout-force
+	@{ sha256sum scripts/merge_gds.py $(LAYOUT_BUILD)/final.def $(GDS_LEFS) $(GDS_LIBRARIES); echo "$(GDS_TOOL)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.gds.stamp
+	@echo "[layout] GDS"
+	@start=$$(date +%s); \
+	$(GDS_TOOL) -zz -r scripts/merge_gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(LAYOUT_BUILD)/final.def -rd top_name=rse -rd out_file=$@.part \
+	    -rd lefs_given="$(GDS_LEFS)" -rd gds_given="$(GDS_LIBRARIES)" -rd empty_given="$(LAYOUT_MACROS)" \
+	    > $(LAYOUT_BUILD)/logs/gds.log 2>&1 || { tail -n 25 $(LAYOUT_BUILD)/logs/gds.log; exit 1; }; \
+	mv $@.part $@; \
+	seconds=$$(( $$(date +%s) - start )); \
+	sed -i '/^gds /d' $(LAYOUT_BUILD)/reports/runtime.txt; echo "gds $$seconds" >> $(LAYOUT_BUILD)/reports/runtime.txt; \
+	echo "[layout] GDS done in $$seconds s"
+
+layout-gds: $(LAYOUT_BUILD)/final.gds
+
+# ------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------
+
+# Insertion delay and skew on the extracted final layout; fails over the
+# specification's limits
+CLOCK_REPORT_RUN = $(LAYOUT_ENV) $(PNR) $(PNR_FLAGS) $(LAYOUT_DIR)/clock_report.tcl
+
+layout-clock-report: $(LAYOUT_BUILD)/final.odb
+	@rm -f $(LAYOUT_BUILD)/reports/clock_latency.rpt
+	@$(CLOCK_REPORT_RUN) > $(LAYOUT_BUILD)/logs/clock_report.log 2>&1; status=$$?; \
+	cat $(LAYOUT_BUILD)/reports/clock_latency.rpt 2>/dev/null || tail -n 25 $(LAYOUT_BUILD)/logs/clock_report.log; \
+	exit $$status
+
+# The report must fail a core_clk limit below the tree's latency
+layout-clock-report-selftest: $(LAYOUT_BUILD)/final.odb
+	@mkdir -p $(LAYOUT_BUILD)/selftest
+	@rm -f $(LAYOUT_BUILD)/selftest/clock_latency.rpt
+	@if CLOCK_LATENCY_LIMITS="core_clk 200 cfg_clk 420" CLOCK_REPORT=$(LAYOUT_BUILD)/selftest/clock_latency.rpt \
+	    $(CLOCK_REPORT_RUN) > $(LAYOUT_BUILD)/selftest/clock_report.log 2>&1; then \
+	    echo "clock_report.tcl passed a core_clk limit of 200 ps"; exit 1; \
+	fi
+	@grep FAIL $(LAYOUT_BUILD)/selftest/clock_latency.rpt
+	@echo "clock_report.tcl fails the lowered limit, as it must"
+
+layout-routed: layout-final layout-gds layout-route-image layout-clock-report
+
 layout-clean:
 	rm -f $(LAYOUT_BUILD)/*.odb $(LAYOUT_BUILD)/*.def $(LAYOUT_BUILD)/*.stamp $(LAYOUT_BUILD)/*.png \
+	    $(LAYOUT_BUILD)/*.spef $(LAYOUT_BUILD)/*.guide $(LAYOUT_BUILD)/final.v $(LAYOUT_BUILD)/final.gds \
 	    $(LAYOUT_BUILD)/8_scan_chains.txt
 	rm -rf $(LAYOUT_BUILD)/logs $(LAYOUT_BUILD)/reports $(LAYOUT_BUILD)/selftest

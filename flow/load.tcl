@@ -51,15 +51,32 @@ proc macro_masters {} {
     return $masters
 }
 
-proc read_libraries {flavors} {
-    foreach flavor $flavors {
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            set files [glob -nocomplain $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_$::corner\_nldm_2*]
-            if {[llength $files] != 1} { fail "expected one $group $flavor library at $::corner, found [llength $files]" }
-            read_liberty [lindex $files 0]
+proc liberty_file {group flavor corner} {
+    set version [dict get $::liberty_versions $group]
+    set files [glob -nocomplain $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_$version.lib*]
+    if {[llength $files] != 1} { fail "expected one $group $flavor library at $corner, found [llength $files]" }
+    return [lindex $files 0]
+}
+
+# The slow corner alone, or each named corner; the macros have one view
+# for all corners
+proc read_libraries {flavors {corners {}}} {
+    if {![llength $corners]} {
+        foreach flavor $flavors {
+            foreach group [dict keys $::liberty_versions] { read_liberty [liberty_file $group $flavor $::corner] }
         }
+        foreach master [macro_masters] { read_liberty $::platform_dir/lib/NLDM/$master.lib }
+        set ::session_corners [list $::corner]
+        return
     }
-    foreach master [macro_masters] { read_liberty $::platform_dir/lib/NLDM/$master.lib }
+    define_corners {*}$corners
+    set ::session_corners $corners
+    foreach corner $corners {
+        foreach flavor $flavors {
+            foreach group [dict keys $::liberty_versions] { read_liberty -corner $corner [liberty_file $group $flavor $corner] }
+        }
+        foreach master [macro_masters] { read_liberty -corner $corner $::platform_dir/lib/NLDM/$master.lib }
+    }
 }
 
 # ------------------------------------------------------------------
@@ -75,11 +92,17 @@ proc setup_session {{tracks 1}} {
     if {$tracks} { set_routing_layers -signal $::signal_layers }
 }
 
-proc open_stage {odb} {
+proc open_stage {odb {corners {}}} {
     if {![file exists $odb]} { fail "missing database $odb" }
     read_db $odb
-    read_libraries [block_flavors]
+    read_libraries [block_flavors] $corners
     setup_session
+}
+
+# Clock wires priced on their own layer, trunks routed above the leaves
+proc setup_clock_session {} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
 }
 
 proc save_stage {name {def 0}} {
@@ -94,11 +117,17 @@ proc save_stage {name {def 0}} {
 
 # Constraints are read under a log of their own: any warning, such as
 # a pattern that matches nothing, stops the stage
-proc read_constraints {stage} {
-    if {![file exists $::sdc_file]} { fail "missing constraints $::sdc_file" }
+proc read_constraints {stage {file {}}} {
+    if {$file eq ""} { set file $::sdc_file }
+    if {![file exists $file]} { fail "missing constraints $file" }
+    # The timing graph is built first, so that what the libraries report
+    # while they are bound to the cells stays out of this log
+    if {[info exists ::session_corners] && [llength $::session_corners] > 1} {
+        with_output_to_variable graph { report_worst_slack -max }
+    }
     set log $::build_dir/logs/$stage.sdc.log
     log_begin $log
-    set failed [catch {read_sdc $::sdc_file} message]
+    set failed [catch {read_sdc $file} message]
     log_end
     if {$failed} { fail "constraints: $message" }
     set channel [open $log]
@@ -107,7 +136,7 @@ proc read_constraints {stage} {
     set bad [lsearch -all -inline -regexp $lines {WARNING|ERROR|Warning|Error}]
     if {[llength $bad]} {
         foreach line $bad { puts $line }
-        fail "[llength $bad] warnings while reading $::sdc_file"
+        fail "[llength $bad] warnings while reading $file"
     }
 }
 
@@ -261,4 +290,104 @@ proc report_timing_summary {file} {
             -format full -fields {slew capacitance fanout} -digits 1 >> $file
     }
     report_checks -path_delay min -group_path_count $::report_paths -digits 1 >> $file
+}
+
+# Worst slack, total negative slack and failing ends of one group
+proc group_slacks {clock corner delay} {
+    set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
+    if {![llength $worst]} { return {none 0.0 0} }
+    set failing [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    set total 0.0
+    foreach end $failing { set total [expr {$total + [get_property $end slack]}] }
+    return [list [format %.1f [get_property [lindex $worst 0] slack]] [format %.1f $total] [llength $failing]]
+}
+
+# Failing limit checks of one kind
+proc limit_violations {kind} {
+    with_output_to_variable text { report_check_types -$kind -violators -max_count 100000 }
+    return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
+# Propagated timing at every corner of the session
+proc report_corner_timing {file stage} {
+    set report [open $file w]
+    puts $report "stage $stage, corners $::session_corners, propagated clocks, constraints [file tail $::flow_sdc_file]"
+    puts $report ""
+    puts $report [format "%-10s %-6s %10s %12s %8s %10s %12s %8s" clock corner setup_ps setup_tns_ps failing hold_ps hold_tns_ps failing]
+    foreach corner $::session_corners {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            puts $report [format "%-10s %-6s %10s %12s %8s %10s %12s %8s" $name $corner \
+                {*}[group_slacks $name $corner max] {*}[group_slacks $name $corner min]]
+        }
+    }
+    puts $report ""
+    foreach kind {max_slew max_capacitance max_fanout} {
+        puts $report [format "%-16s %d" ${kind}_violations [limit_violations $kind]]
+    }
+    puts $report ""
+    close $report
+    foreach corner $::session_corners {
+        report_checks -path_delay max -scenes $corner -group_path_count $::report_paths \
+            -format full_clock -fields {slew capacitance fanout} -digits 1 >> $file
+        report_checks -path_delay min -scenes $corner -group_path_count $::report_paths \
+            -format full_clock -digits 1 >> $file
+    }
+}
+
+# Violations of the router's rules, afresh on the finished wires
+proc drc_count {name} {
+    set file $::build_dir/reports/$name.rpt
+    file delete -force $file
+    drt::check_drc -output_file $file
+    if {![file exists $file]} { fail "the router's checker wrote no $file" }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# ------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------
+
+# Early and late arrival of the rising edge at each edge-triggered
+# register of a clock; clock gates and macros are no registers here
+proc register_arrivals {clock corner} {
+    set head "($clock ^) r "
+    set found {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
+        with_output_to_variable text { report_arrival -scene $corner $pin }
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            fail "no rising arrival of $clock at [get_full_name $pin] in '$text'"
+        }
+        lappend found [get_full_name $pin] $early $late
+    }
+    return $found
+}
+
+# Count, least early, mean midway, greatest late arrival and the spread
+# of the midway arrivals, in ps
+proc latency_figures {arrivals} {
+    set count 0
+    set sum 0.0
+    set low Inf
+    set high -Inf
+    set low_mid Inf
+    set high_mid -Inf
+    foreach {pin early late} $arrivals {
+        set mid [expr {($early + $late) / 2}]
+        incr count
+        set sum [expr {$sum + $mid}]
+        set low [expr {min($low, $early)}]
+        set high [expr {max($high, $late)}]
+        set low_mid [expr {min($low_mid, $mid)}]
+        set high_mid [expr {max($high_mid, $mid)}]
+    }
+    if {!$count} { return {0 0 0 0 0} }
+    return [list $count $low [expr {$sum / $count}] $high [expr {$high_mid - $low_mid}]]
 }

@@ -25,6 +25,9 @@ set signal_layers  M2-M7
 set supply_layers  {M8 M9}
 set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
+# Liberty releases by cell group, as the platform names them
+set liberty_versions {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
 # ------------------------------------------------------------------
 # 1 Floorplan
 # ------------------------------------------------------------------
@@ -152,3 +155,63 @@ set place_density             0.60
 set report_paths              5
 # Scan, repair and buffers may add this much to the floorplan's share
 set place_utilization_growth  0.10
+
+# ------------------------------------------------------------------
+# 10 Clock tree
+# ------------------------------------------------------------------
+
+set flow_sdc_file       [env_or FLOW_SDC_FILE constraints/flow.sdc]
+set timing_corners      {SS FF}
+set port_buffer         BUFx2_ASAP7_75t_R
+
+set cts_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer     BUFx12_ASAP7_75t_SL
+set clock_wire_layer    M5
+set clock_trunk_layers  M5-M7
+#   rule       width  spacing  layers
+set clock_ndr {
+    clock_2w2s  *2     *2       M5:M7
+}
+
+# Insertion delay at SS, the specification's limits
+set clock_latency_limits {core_clk 350 cfg_clk 420}
+
+# Slack in ps that repair keeps in hand, behind the tree and on the
+# global routes
+set setup_margin        10
+set hold_margin         10
+
+# ------------------------------------------------------------------
+# 11 Global route
+# ------------------------------------------------------------------
+
+# Capacity held back for the detailed router. M2 and M3 take the pin
+# access of every cell, M4 the macro pins. With 0.2 held back above M4,
+# 18 gcell edges of M6 over the memory columns, where the macro straps
+# stand, overflowed while M5 to M7 were a sixth used, so those keep 0.1.
+#   layers  adjustment
+set route_adjustments {
+    M2      0.30
+    M3      0.25
+    M4      0.20
+    M5-M7   0.10
+}
+set antenna_margin      10
+
+# ------------------------------------------------------------------
+# 12 and 13 Detailed route and ECO
+# ------------------------------------------------------------------
+
+# Worst setup slack on the global routes with which detailed routing starts
+set route_setup_floor   -20
+set eco_rounds          2
+
+# ------------------------------------------------------------------
+# 14 Final
+# ------------------------------------------------------------------
+
+# Fill of each threshold flavor in use, since the implant layers of
+# neighbours must match
+set fill_cells          {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set report_corners      {SS TT FF}
+set extraction_rules    rcx_patterns.rules

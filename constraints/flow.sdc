@@ -1,0 +1,20 @@
+# ============================================================================
+# flow.sdc  Layout constraints of rse, scan enable left free
+# ============================================================================
+# Times in ps, capacitances in fF. Read by the layout stages from the clock
+# tree on; sign-off times the mode files alone.
+
+source [file join [file dirname [info script]] func.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The functional mode holds scan_en at 0, which removes every path into the
+# SI pins, and the shift mode holds it at 1, under which the clock gates pass
+# no rising edge in the timer and their registers go untimed. The layout
+# therefore leaves scan_en free: the functional and the shift paths are then
+# timed in one session, the chains get hold repair and scan_en gets a buffer
+# tree that meets its functional budget.
+unset_case_analysis [get_ports scan_en]
+
