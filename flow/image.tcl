@@ -15,11 +15,13 @@ read_def $def
 
 # Cells, macros, keep-outs, pins and signal wires, without the supply
 # grid and the fill
-save_image -width 1600 \
+set width [env_or IMAGE_WIDTH 1600]
+set picture [env_or IMAGE_OUT $build_dir/$name.png]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
     -display_option [list {Instances/Physical/Fill cell} false] \
     $build_dir/$name.part.png
 if {![file exists $build_dir/$name.part.png]} { fail "no picture written" }
-file rename -force $build_dir/$name.part.png $build_dir/$name.png
+file rename -force $build_dir/$name.part.png $picture
