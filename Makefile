@@ -34,7 +34,7 @@ bench: tb-all
 .PHONY: test ci ci-signoff ci-early ci-layout
 
 ci-signoff:
-	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-layout: layout-place layout-check layout-check-selftest
 
