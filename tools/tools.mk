@@ -95,3 +95,8 @@ PNR := laypnr
 
 # Four-state simulation: file list $(1), top $(2), seed $(3)
 TB_SIM4_RUN = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Gate-level four-state run from X with the kit's cell models: file list
+# $(1), top $(2), seed $(3). The models' zero timing checks would flag
+# every clock edge that meets a data edge, so specify blocks are off.
+GATE_SIM4_RUN = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify
