@@ -91,8 +91,14 @@ read data follows the address handshake after one cfg_clk cycle and is held
 until ``s_axil_rready``. A read and a write in the same cycle are both
 accepted, and the read returns the register's value from before the write.
 
-WSTRB selects the bytes written to a storage register. An address that no
-register uses reads as zero and ignores writes, with OKAY. A refused START or
+WSTRB selects the bytes written to a storage register. START acts when
+WSTRB[0] is set and WDATA[0] is 1, and IRQ_STATUS bits clear only with
+WSTRB[0]. Every write to DRAIN starts a drain with the fields that the
+strobes merge in, and a refused drain-start leaves DRAIN as it was. An
+address that no register uses, including one whose bits 1:0 are not zero,
+reads as zero and ignores writes, with OKAY. The next write is accepted only
+after the previous write's response has completed, and the same holds for
+reads. A refused START or
 drain-start is answered with SLVERR (``bresp`` = 2). While cfg_rst_n is
 asserted every ready and valid of the slave is low.
 
@@ -131,7 +137,10 @@ Offset  Name          Access  Fields                                 Reset
 Strides are taken modulo 256, so a stride of 0xFF steps back by one word.
 REC has no base or stride registers, and 0x0A0 and 0x0A4 read as zero.
 
-STATUS shows the live state of the core and the last refusal.
+STATUS shows the live state of the core and the last refusal. An accepted
+START reaches the core within four core_clk cycles of its write response,
+and JOB_WAITING or JOB_RUNNING rises then. A second START in that window is
+still refused with code 3, and the same holds for drains and code 5.
 
 =====  ============  ======================================================
 Bits   Field         Meaning
@@ -200,4 +209,7 @@ job                                     rises; IRQ_STATUS stays clear
 Core reset during a job or drain        both end; IRQ_STATUS.ABORTED is set
 START accepted in the cycle before a    the job is aborted by the reset, and
 core reset takes effect                 IRQ_STATUS.ABORTED is set
+Core reset acting on the edge of a      the job or drain counts as aborted:
+job's last result write or a drain's    ``done`` does not rise, DRAIN_DONE
+last word transfer                      stays clear and ABORTED is set
 ======================================  =====================================

@@ -343,9 +343,13 @@ class RseModel:
 
         if address in self.storage:
             mask = self.storage[address][0] & byte_mask
-            self.registers[address] = self.registers[address] & ~mask | data & mask
+            previous = self.registers[address]
+            self.registers[address] = previous & ~mask | data & mask
             if address == REG_DRAIN:
                 code = self._request_drain()
+                # A refused drain-start leaves DRAIN as it was
+                if code:
+                    self.registers[address] = previous
         elif address == REG_IRQ_STATUS:
             self.irq_status &= ~(data & byte_mask & 0xF)
         elif address == REG_CONTROL and data & byte_mask & 1:
@@ -404,8 +408,12 @@ class RseModel:
 
     def drain(self, first, count, bank):
         """Drain-start through the DRAIN register; returns the error code."""
+        previous = self.registers[REG_DRAIN]
         self.registers[REG_DRAIN] = (first & 0xFF) | (count & 0x1FF) << 8 | (bank & 1) << 24
-        return self._request_drain()
+        code = self._request_drain()
+        if code:
+            self.registers[REG_DRAIN] = previous
+        return code
 
     def fill(self, address, data):
         """One fill beat: address {stream, bank, word[7:0]}, 128-bit data."""

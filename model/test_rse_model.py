@@ -453,6 +453,15 @@ def test_drain_errors_and_ranking():
     assert model.run() == []
 
 
+def test_refused_drain_start_leaves_drain_register():
+    model = RseModel()
+    assert model.write_register(REG_DRAIN, 1 << 24 | 4 << 8 | 3) == RESP_OKAY
+    assert model.write_register(REG_DRAIN, 9 << 8 | 7) == RESP_SLVERR
+    assert model.read_register(REG_DRAIN) == 1 << 24 | 4 << 8 | 3
+    assert model.drain(0, 0, 0) == ERROR_DRAIN_BUSY
+    assert model.read_register(REG_DRAIN) == 1 << 24 | 4 << 8 | 3
+
+
 def test_drain_waits_for_job_and_job_for_drain():
     model = RseModel()
     model.fill(0x000, lane0(1))
