@@ -127,7 +127,9 @@ puts [exec head -12 $build_dir/reports/10_clock_tree_timing.rpt]
 
 # Latency at the registers, held to the limits at the slow corner. The
 # builder takes the SRAM clock pins as leaves of the register tree, so
-# each must lie within the registers' spread of their mean.
+# each must lie near the registers' mean: a separate macro tree would
+# clock them 150 ps or more apart. Offsets below that are timed like any
+# other skew.
 set report [open $build_dir/reports/10_clock_latency.rpt w]
 puts $report [format "%-10s %-6s %6s %9s %9s %9s %9s" clock corner sinks min_ps mean_ps max_ps spread_ps]
 set strays {}
@@ -145,7 +147,7 @@ foreach scene $session_corners {
             with_output_to_variable text { report_arrival -scene $scene $pin }
             if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { fail "no clock at [get_full_name $pin]" }
             puts $report [format "%-10s %-6s %-22s %9.1f %9.1f" "" $scene [get_full_name $pin] $early $late]
-            if {abs(($early + $late) / 2 - $mean) > $spread} { lappend strays "[get_full_name $pin] at $scene" }
+            if {abs(($early + $late) / 2 - $mean) > $sram_clock_offset} { lappend strays "[get_full_name $pin] at $scene" }
         }
     }
 }

@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage $build_dir/6_scan_swap.odb
 read_constraints 7_global_place
 
-# Placement
-global_placement -timing_driven -density $place_density
+# Placement, spread where the routes would crowd: horizontal wires cross
+# the macro columns on M6 alone, since the macros obstruct M1 to M4
+global_placement -timing_driven -routability_driven -density $place_density
 
 # First repair and timing
 estimate_parasitics -placement

@@ -12,6 +12,27 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# The sliver that the grid leaves between stacked macros gets no global
+# routes below M5: the router counted its few M4 tracks, sent horizontal
+# wires through it and overflowed there. An obstruction would do the same
+# but breaks spacing to the macros' corner pins.
+set block [ord::get_db_block]
+foreach {key master pattern} $macros {
+    set box [[find_macro $key] getBBox]
+    foreach {other omaster opattern} $macros {
+        set obox [[find_macro $other] getBBox]
+        set gap [expr {[$obox yMin] - [$box yMax]}]
+        if {$gap <= 0 || [um $gap] >= $macro_stack_sliver} continue
+        if {[$obox xMin] >= [$box xMax] || [$box xMin] >= [$obox xMax]} continue
+        set region [list [um [expr {max([$box xMin], [$obox xMin])}]] [um [$box yMax]] \
+                         [um [expr {min([$box xMax], [$obox xMax])}]] [um [$obox yMin]]]
+        foreach layer $macro_obstructed_layers {
+            if {$layer eq "M1"} continue
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+    }
+}
+
 # Overflow of a route, from the total line of its last congestion table
 proc route {name args} {
     set log $::build_dir/logs/$name.grt.log

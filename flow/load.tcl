@@ -216,7 +216,7 @@ proc check_macros {} {
         set name [$inst getName]
         if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} { puts "ERROR: $name lies outside the core"; incr faults }
         if {[$inst getOrient] ni {R0 MY}} { puts "ERROR: $name is turned [$inst getOrient]"; incr faults }
-        if {[pin_side $inst] ne $::macro_pin_side} { puts "ERROR: $name has its pins on the [pin_side $inst] edge"; incr faults }
+        if {[pin_side $inst] ne [dict get $::macro_sides $key]} { puts "ERROR: $name has its pins on the [pin_side $inst] edge"; incr faults }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { puts "ERROR: $name is [$inst getPlacementStatus]"; incr faults }
         set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
         if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} { puts "ERROR: $name is off the manufacturing grid"; incr faults }

@@ -20,9 +20,10 @@ proc snap {value origin step direction} {
 # Columns
 # ------------------------------------------------------------------
 
-# Pins face the logic east of the columns, so each master is mirrored
-# or not by where its own pins lie
+# Each master is mirrored or not by where its own pins lie, so that its
+# pins face the side the settings give
 set x $cx0
+set index 0
 foreach column $macro_columns {
     set anchor [lindex $column 0]
     set keys [lrange $column 1 end]
@@ -42,7 +43,7 @@ foreach column $macro_columns {
             set inst [find_macro $key]
             set master [$inst getMaster]
             set y [snap [expr {$top - [um [$master getHeight]]}] $dy0 $grid_y down]
-            set orient [expr {[master_pin_side $master] eq $macro_pin_side ? "R0" : "MY"}]
+            set orient [expr {[master_pin_side $master] eq [dict get $macro_sides $key] ? "R0" : "MY"}]
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
             set top $y
         }
@@ -52,13 +53,15 @@ foreach column $macro_columns {
             set inst [find_macro $key]
             set master [$inst getMaster]
             set y [snap $bottom $dy0 $grid_y up]
-            set orient [expr {[master_pin_side $master] eq $macro_pin_side ? "R0" : "MY"}]
+            set orient [expr {[master_pin_side $master] eq [dict get $macro_sides $key] ? "R0" : "MY"}]
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
             set bottom [expr {$y + [um [$master getHeight]]}]
         }
     }
     foreach key $keys { [find_macro $key] setPlacementStatus FIRM }
-    set x [expr {$x + $column_width + $macro_channel}]
+    set gap [expr {$index < [llength $macro_channels] ? [lindex $macro_channels $index] : 0.0}]
+    set x [expr {$x + $column_width + $gap}]
+    incr index
 }
 
 if {[check_macros]} { fail "macro placement" }

@@ -91,6 +91,30 @@ set extra [expr {$total % $scan_chains}]
 # Stitch
 # ------------------------------------------------------------------
 
+# A net that drives no pin and no port is removed with its driver, and
+# so on back through the driver's inputs
+proc remove_dead_cone {net} {
+    if {[llength [$net getBTerms]]} { return }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    set inputs {}
+    if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        puts "scan: removed [$driver getName] ([[$driver getMaster] getName]) behind [$net getName]"
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs { remove_dead_cone $input }
+}
+
 # Chains and their report
 set lockup_master [[ord::get_db] findMaster $scan_lockup]
 if {$lockup_master eq "NULL"} { fail "no lockup cell $scan_lockup" }
@@ -141,18 +165,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [list $inst $clock $x $y]
     }
 
-    # Scan output off its tie-off
+    # Scan output off its tie-off. The tie cell and the port buffer that
+    # synthesis put behind it are removed with their nets, since a net
+    # left with the port's name would drive the port a second time.
     set tied [$out_port getNet]
     if {$tied ne "NULL"} {
         $out_port disconnect
-        set others 0
-        foreach iterm [$tied getITerms] {
-            if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} { incr others }
-        }
-        if {!$others && ![llength [$tied getBTerms]]} {
-            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
-            odb::dbNet_destroy $tied
-        }
+        remove_dead_cone $tied
     }
     $out_port connect $net
 

@@ -60,15 +60,29 @@ set macro_columns {
     {south b0 b1}
 }
 
-# A 20 um channel leaves rows of 16 um between the halos, long enough
-# for taps
-set macro_pin_side     east
-set macro_channel      20.0
+# Pin edge of each macro. The stream B pair faces west, into the channel
+# that it shares with the stream A pair, so that the operand registers
+# and lanes between them read both streams without crossing a column:
+# horizontal wires cross a column on M6 alone, and with both pairs facing
+# east the stream A buses crossed the stream B column and overflowed M6.
+set macro_sides {
+    r0 east  r1 east
+    a0 east  a1 east
+    b0 west  b1 west
+}
+# Space from each column to the next: the result pair's pin channel, then
+# the channel that the operand pairs share. 20 um leaves rows of 16 um
+# between the halos, long enough for taps.
+set macro_channels     {20.0 26.0}
 set macro_channel_min  10.0
 set macro_halo         2.0
 # Snap of macro origins: rows and M4 tracks meet every 2.16 um
 set macro_grid         {0.054 2.16}
 set tap_row_min        14.0
+# Gaps between stacked macros narrower than this get no global routes on
+# the layers that the macros obstruct
+set macro_stack_sliver       1.0
+set macro_obstructed_layers  {M1 M2 M3 M4}
 
 # ------------------------------------------------------------------
 # 3 Pins
@@ -100,10 +114,14 @@ set pdn_voltage     0.63
 set pdn_rail_width  0.018
 set pdn_pin_layer   M9
 
+# M6 is the only horizontal layer that crosses a macro column, so its
+# straps stand 10.8 um apart: at 5.4 um they took 14% of its tracks, and
+# gcell edges at the macro pin edges overflowed by one track, while the
+# drop was 0.8% of the 3% allowed.
 #   layer  width  spacing  pitch  offset
 set pdn_straps {
     M5     0.120  0.072    5.40   0.300
-    M6     0.288  0.096    5.40   0.513
+    M6     0.288  0.096    10.80  0.513
     M7     0.544  4.856    10.80  1.000
     M8     1.600  3.800    10.80  2.000
     M9     1.600  3.800    10.80  2.000
@@ -166,6 +184,9 @@ set port_buffer         BUFx2_ASAP7_75t_R
 
 set cts_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer     BUFx12_ASAP7_75t_SL
+# Greatest distance of an SRAM clock pin's arrival from the registers'
+# mean, in ps
+set sram_clock_offset   80
 set clock_wire_layer    M5
 set clock_trunk_layers  M5-M7
 #   rule       width  spacing  layers

@@ -300,7 +300,8 @@ class Checker:
 
     def check_macros(self, design):
         found = self.macros(design)
-        side = self.settings["macro_pin_side"]
+        words = self.settings["macro_sides"].split()
+        sides = dict(zip(words[0::2], words[1::2]))
         halo = float(self.settings["macro_halo"])
         channel = float(self.settings["macro_channel_min"])
         core = self.core(design)
@@ -316,10 +317,11 @@ class Checker:
             faces = pin_side(self.masters[component["master"]])
             if orient == "MY":
                 faces = {"west": "east", "east": "west"}.get(faces, faces)
-            self.result(f"macro_{key}_orient", orient in ("R0", "MY") and faces == side,
+            self.result(f"macro_{key}_orient", orient in ("R0", "MY") and faces == sides.get(key),
                         f"{name} {orient}, pins facing {faces if orient in ('R0', 'MY') else 'neither side'}")
             self.result(f"macro_{key}_fixed", component["status"] in ("FIXED", "FIRM"), f"{name} {component['status']}")
         for key, (x0, y0, x1, y1) in boxes.items():
+            side = sides.get(key)
             inside = core[0] - 1e-6 <= x0 and x1 <= core[2] + 1e-6 and core[1] - 1e-6 <= y0
             strip = (x1, y0, x1 + channel, y1) if side == "east" else (x0 - channel, y0, x0, y1)
             blocked = [other for other, box in boxes.items() if other != key and overlap(strip, box)]

@@ -49,6 +49,25 @@ stage  = "layout"
 reason = "scan flops are swapped in and the eight chains stitched by the layout flow"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to cfg_clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rresp", "s_axil_bresp[0]"]
+reason = "reads always answer OKAY, and writes answer OKAY or SLVERR, so these bits stay low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register has a field above bit 24"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
