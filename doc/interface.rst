@@ -49,7 +49,9 @@ scan_out            out    8       core_clk  500 ps   scan chain outputs
 ==================  =====  ======  ========  =======  =========================
 
 ``scan_en`` must be low in functional use. The scan ports are stitched by the
-layout flow, and ``scan_out`` is low in the RTL.
+layout flow. ``scan_out`` is low in the RTL, while in the layout each scan
+output shows the last flop of its chain in functional use too, so it has
+no functional meaning.
 
 2 Operand fill port
 ===================

@@ -720,7 +720,6 @@ module rse_tb;
     bit quiet;
     if ($isunknown({fill_ready, drain_valid, done, irq}))
       fail("unknown value on fill_ready, drain_valid, done or irq");
-    if (scan_out !== 8'h00) fail("scan_out not low");
 
     // outputs set by an edge at which the registered core reset was high
     reset_out = !core_history[2];
