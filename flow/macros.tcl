@@ -37,9 +37,22 @@ foreach column $macro_columns {
     if {$column_height > $cy1 - $cy0} { fail "column $keys is [format %.1f $column_height] um, the core [format %.1f [expr {$cy1 - $cy0}]] um" }
     set x [snap $x $cx0 $grid_x up]
 
-    if {$anchor eq "north"} {
+    # A split column has its first macro at the north edge and the rest at
+    # the south edge, with a corridor between them for horizontal wires
+    # and cells: M6 is the only horizontal layer over a macro
+    if {$anchor eq "split"} {
+        set north [lrange $keys 0 0]
+        set south [lrange $keys 1 end]
+    } elseif {$anchor eq "north"} {
+        set north $keys
+        set south {}
+    } else {
+        set north {}
+        set south $keys
+    }
+    if {[llength $north]} {
         set top $cy1
-        foreach key $keys {
+        foreach key $north {
             set inst [find_macro $key]
             set master [$inst getMaster]
             set y [snap [expr {$top - [um [$master getHeight]]}] $dy0 $grid_y down]
@@ -47,9 +60,10 @@ foreach column $macro_columns {
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
             set top $y
         }
-    } else {
+    }
+    if {[llength $south]} {
         set bottom $cy0
-        foreach key [lreverse $keys] {
+        foreach key [lreverse $south] {
             set inst [find_macro $key]
             set master [$inst getMaster]
             set y [snap $bottom $dy0 $grid_y up]

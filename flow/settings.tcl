@@ -53,11 +53,15 @@ set macros {
 }
 
 # Columns from the west edge eastwards: the core edge that each one
-# abuts, then its macros from north to south
+# abuts, then its macros from north to south. The operand pairs are split,
+# one macro at each edge, which leaves an 11 um corridor through each
+# column for the wires from the west side: with both macros stacked, every
+# such wire crossed on M6 and global routing overflowed at the column's
+# edge.
 set macro_columns {
     {north r0 r1}
-    {south a0 a1}
-    {south b0 b1}
+    {split a0 a1}
+    {split b0 b1}
 }
 
 # Pin edge of each macro. The stream B pair faces west, into the channel

@@ -47,6 +47,14 @@ module rse_queue (
     end
   end
 
+  // Write data isolation. The partial reaches the entries only in a cycle
+  // that pushes this queue, so the other queues' inputs stay still: the
+  // shared partial bus into every entry of every queue took a fifth of
+  // full-load power, whatever the lane mask.
+  logic [47:0] write_data;
+
+  assign write_data = push_data & {48{push}};
+
   // Entries
   logic [47:0] entry [Depth];
 
@@ -62,7 +70,7 @@ module rse_queue (
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= push_data;
+      value <= write_data;
     end
 
     assign entry[i] = value;
@@ -85,7 +93,7 @@ module rse_queue (
   );
 
   always_ff @(posedge head_clk) begin
-    head <= several ? entry[read_pointer + 4'd1] : push_data;
+    head <= several ? entry[read_pointer + 4'd1] : write_data;
   end
 
 endmodule
