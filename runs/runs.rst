@@ -17,6 +17,7 @@ Run     Commit    Stage reached       WNS (ps)  TNS      Hold      Overflow  DRC
 R001    db06219   synthesis           +2 est.   n/a      n/a       n/a       n/a    11,263 with SRAMs
 R002    db06219   detailed placement  +19.1     0        -7.0 id.  n/a       n/a    5,344
 R003    0ee0d5c   routed, GDS         +44.3     0        +8.5 FF   0         0      5,801
+R004    8d8772c   routed, GDS         +26.9     0        +3.0 FF   0         0      5,825
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
