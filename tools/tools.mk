@@ -66,8 +66,9 @@ EQ_DIR     := build/eqcheck
 EQ_WALL_S  ?= 3600
 EQ_THREADS ?= 4
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
 eqcheck: $(EQ_DIR)/verdict.txt
+equivalence: eqcheck
 
 $(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/tools.mk scripts/remove_ports.py
 	@rm -rf $(EQ_DIR)
