@@ -1,0 +1,287 @@
+# ============================================================================
+# signoff.mk  Own checks beside the sign-off command
+# ============================================================================
+# Included from the project's Makefile after tools/tools.mk. Override
+# OWN_DEF and OWN_NETLIST (and OWN_SPEF) to judge the routed layout.
+
+OWN_BUILD     ?= build/own
+OWN_LAYOUT    ?= build/flow
+OWN_DEF       ?= $(OWN_LAYOUT)/9_place.def
+OWN_NETLIST   ?= $(OWN_BUILD)/layout/rse.v
+OWN_CHAINS    ?= $(OWN_LAYOUT)/8_scan_chains.txt
+OWN_SPEF      ?=
+OWN_SDC       ?= constraints/func.sdc
+OWN_PYTHON    ?= python3
+OWN_THREADS   ?= 4
+OWN_OPENROAD  ?= openroad -no_splash -exit -threads $(OWN_THREADS)
+
+OWN_RESULTS   := $(OWN_BUILD)/results
+OWN_LOGS      := $(OWN_BUILD)/logs
+OWN_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+OWN_KIT_CELLS := $(OWN_PLATFORM)/verilog/stdcell
+OWN_MACROS    := fakeram_256x128 fakeram_256x64
+OWN_MODELS    := sim/fakeram_256x128.sv sim/fakeram_256x64.sv
+OWN_LEF       := $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavor,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                 $(foreach macro,$(OWN_MACROS),$(OWN_PLATFORM)/lef/$(macro).lef)
+OWN_TT_LIBS   := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                   $(wildcard $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+OWN_SEQ_LIBS  := $(filter %_SEQ_RVT_TT_nldm_220123.lib %_SEQ_LVT_TT_nldm_220123.lib \
+                   %_SEQ_SLVT_TT_nldm_220123.lib,$(OWN_TT_LIBS))
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# The specification's power budget, section 6.3
+OWN_IDLE_MAX_PCT      := 12
+OWN_TWO_LANE_MAX_PCT  := 50
+OWN_LANE_MIN_PCT      := 66.67
+OWN_GATED_MIN_PCT     := 92
+OWN_SLVT_MAX_PCT      := 25
+OWN_POWER_VOLTS       := 0.7
+
+# Outline of the specification, section 5, and the layout settings'
+# 54% floorplan share with ten points of growth for scan and repair
+OWN_ASPECT            := 1.5
+OWN_ASPECT_TOL_PCT    := 1
+OWN_UTIL_MAX_PCT      := 64
+
+OWN_CHAIN_COUNT       := 8
+OWN_SHIFT_EXTRA       := 300
+
+# ----------------------------------------------------------------------------
+# Netlist of the layout
+# ----------------------------------------------------------------------------
+
+.PHONY: own-checks own-selftest own-power own-gated own-slvt own-outline own-reset-x own-scan own-force \
+        own-sim4-tool
+
+# The layout's files are read, never made, here: their stamps change
+# with their content alone, so no layout stage reruns for these checks
+own-force:
+
+define own_stamp
+$(OWN_BUILD)/stamps/$(1).sha256: own-force
+	@mkdir -p $$(@D)
+	@for file in $(2); do test -f $$$$file || { echo "own: missing $$$$file"; exit 1; }; done
+	@{ echo "$(2)"; sha256sum $(2) /dev/null; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call own_stamp,def,$(OWN_DEF)))
+$(eval $(call own_stamp,chains,$(OWN_CHAINS)))
+$(eval $(call own_stamp,spef,$(OWN_SPEF)))
+OWN_DEF_DEP    := $(OWN_BUILD)/stamps/def.sha256
+OWN_CHAINS_DEP := $(OWN_BUILD)/stamps/chains.sha256
+OWN_SPEF_DEP   := $(OWN_BUILD)/stamps/spef.sha256
+
+ifeq ($(OWN_NETLIST),$(OWN_BUILD)/layout/rse.v)
+OWN_NETLIST_DEP := $(OWN_NETLIST)
+else
+$(eval $(call own_stamp,netlist,$(OWN_NETLIST)))
+OWN_NETLIST_DEP := $(OWN_BUILD)/stamps/netlist.sha256
+endif
+
+$(OWN_BUILD)/layout/rse.v: $(OWN_DEF_DEP) scripts/write_netlist.tcl flow/load.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(OWN_LOGS)
+	@DEF=$(OWN_DEF) NETLIST_OUT=$@ BUILD_DIR=$(OWN_BUILD)/layout $(OWN_OPENROAD) scripts/write_netlist.tcl \
+	    > $(OWN_LOGS)/netlist.log 2>&1 || { tail -n 20 $(OWN_LOGS)/netlist.log; exit 1; }
+	@grep -E '^(WARNING: net|netlist )' $(OWN_LOGS)/netlist.log
+
+# ----------------------------------------------------------------------------
+# 1 Power of three workloads
+# ----------------------------------------------------------------------------
+# The bench runs on the layout's netlist in Verilator with sequential
+# cells from Liberty. Each run is simulated twice: in full to check it
+# and find its workload window, then again to dump that window alone.
+
+OWN_POWER      := $(OWN_BUILD)/power
+OWN_POWER_RUNS := workload idle two_lane
+OWN_POWER_FULL := workload
+OWN_SCOPE      := rse_tb.dut
+OWN_VERILATOR  := verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
+                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+                  -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) --top-module rse_tb
+
+$(OWN_POWER)/models/cells.f: $(OWN_NETLIST_DEP) scripts/gate_models.py
+	@mkdir -p $(@D)
+	@$(OWN_PYTHON) scripts/gate_models.py $(OWN_NETLIST) --kit $(OWN_KIT_CELLS) --macros $(OWN_MACROS) \
+	    --liberty $(OWN_SEQ_LIBS) --out $(@D)
+
+$(OWN_POWER)/obj/Vrse_tb: $(OWN_POWER)/models/cells.f $(OWN_MODELS) tb/rse_tb.sv tests/power_window.sv mk/signoff.mk
+	@mkdir -p $(OWN_LOGS)
+	@{ cat $(OWN_POWER)/models/cells.f; printf '%s\n' $(OWN_MODELS) $(OWN_NETLIST) tb/rse_tb.sv \
+	    tests/power_window.sv; } > $(OWN_POWER)/files.f
+	@echo "[own] building the gate-level bench"
+	@$(OWN_VERILATOR) --Mdir $(OWN_POWER)/obj -f $(OWN_POWER)/files.f > $(OWN_LOGS)/power_build.log 2>&1 \
+	    || { tail -n 30 $(OWN_LOGS)/power_build.log; exit 1; }
+
+$(OWN_POWER)/%.window.txt: $(OWN_POWER)/obj/Vrse_tb scripts/bench_window.py
+	@$(OWN_POWER)/obj/Vrse_tb +test=$* +period_ns=1 > $(OWN_POWER)/$*.log 2>&1; \
+	  $(OWN_PYTHON) scripts/bench_window.py $(OWN_POWER)/$*.log --run test=$* -o $@
+
+.PRECIOUS: $(OWN_POWER)/%.window.txt
+
+# Dump of the window, cut to the netlist's scope, then its power. The
+# dumps run to hundreds of megabytes, so they are removed.
+$(OWN_POWER)/%.instances.json: $(OWN_POWER)/%.window.txt $(OWN_DEF_DEP) $(OWN_SDC) $(OWN_SPEF_DEP) scripts/power.tcl \
+                               scripts/vcd_scope.py
+	@rm -f $@
+	@from=$$(awk '$$1 == "from_ns" {print $$2}' $<); to=$$(awk '$$1 == "to_ns" {print $$2}' $<); \
+	  $(OWN_POWER)/obj/Vrse_tb +test=$* +period_ns=1 +dump_from_ns=$$from +dump_to_ns=$$to \
+	    +dump_file=$(OWN_POWER)/$*.raw.vcd > $(OWN_POWER)/$*.dump.log 2>&1 \
+	    || { tail -n 5 $(OWN_POWER)/$*.dump.log; exit 1; }
+	@$(OWN_PYTHON) scripts/vcd_scope.py $(OWN_POWER)/$*.raw.vcd --scope $(OWN_SCOPE) -o $(OWN_POWER)/$*.vcd \
+	    && rm -f $(OWN_POWER)/$*.raw.vcd
+	@echo "[own] power of test=$*"
+	@DEF=$(OWN_DEF) VCD=$(OWN_POWER)/$*.vcd SCOPE=$(subst .,/,$(OWN_SCOPE)) SDC_FILE=$(OWN_SDC) \
+	  SPEF="$(OWN_SPEF)" POWER_OUT=$(OWN_POWER)/$* POWER_VOLTS=$(OWN_POWER_VOLTS) BUILD_DIR=$(OWN_POWER)/session \
+	  $(OWN_OPENROAD) scripts/power.tcl > $(OWN_LOGS)/power_$*.log 2>&1 \
+	  || { tail -n 20 $(OWN_LOGS)/power_$*.log; exit 1; }
+	@grep '^activity' $(OWN_LOGS)/power_$*.log
+	@rm -f $(OWN_POWER)/$*.vcd
+
+OWN_POWER_ARGS = $(foreach run,$(OWN_POWER_RUNS),--run $(run) $(OWN_POWER)/$(run)) --full $(OWN_POWER_FULL) \
+                 --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --clocks core_clk cfg_clk \
+                 --max-ratio-pct idle $(OWN_IDLE_MAX_PCT) --max-ratio-pct two_lane $(OWN_TWO_LANE_MAX_PCT) \
+                 --min-lane-share-pct $(OWN_LANE_MIN_PCT)
+
+$(OWN_RESULTS)/power.txt: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json) \
+                          scripts/power_summary.py scripts/netlist.py
+	@$(OWN_PYTHON) scripts/power_summary.py $(OWN_POWER_ARGS) --result $@ --report $(OWN_BUILD)/power.rpt
+
+own-power: $(OWN_RESULTS)/power.txt
+
+# ----------------------------------------------------------------------------
+# 2 to 4 Clock gating, threshold flavors and outline
+# ----------------------------------------------------------------------------
+
+$(OWN_RESULTS)/gated_flops.txt: $(OWN_NETLIST_DEP) scripts/gated_flops.py scripts/netlist.py
+	@$(OWN_PYTHON) scripts/gated_flops.py $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) \
+	    --min-pct $(OWN_GATED_MIN_PCT) --result $@ --report $(OWN_BUILD)/gated_flops.rpt
+
+$(OWN_RESULTS)/slvt_share.txt: $(OWN_NETLIST_DEP) scripts/slvt_share.py scripts/netlist.py
+	@$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST) --lef $(OWN_LEF) --max-pct $(OWN_SLVT_MAX_PCT) \
+	    --result $@ --report $(OWN_BUILD)/slvt_share.rpt
+
+OWN_OUTLINE_ARGS = --lef $(OWN_LEF) --aspect $(OWN_ASPECT) --aspect-tolerance-pct $(OWN_ASPECT_TOL_PCT) \
+                   --max-utilization-pct $(OWN_UTIL_MAX_PCT)
+
+$(OWN_RESULTS)/outline.txt: $(OWN_DEF_DEP) scripts/outline.py scripts/netlist.py
+	@$(OWN_PYTHON) scripts/outline.py $(OWN_DEF) $(OWN_OUTLINE_ARGS) --result $@ --report $(OWN_BUILD)/outline.rpt
+
+own-gated: $(OWN_RESULTS)/gated_flops.txt
+own-slvt: $(OWN_RESULTS)/slvt_share.txt
+own-outline: $(OWN_RESULTS)/outline.txt
+
+# ----------------------------------------------------------------------------
+# 5 and 6 Four-state runs: reset from X, scan shift
+# ----------------------------------------------------------------------------
+
+OWN_SIM4 := $(OWN_BUILD)/sim4
+
+$(OWN_SIM4)/models/cells.f: $(OWN_NETLIST_DEP) scripts/gate_models.py
+	@mkdir -p $(@D)
+	@$(OWN_PYTHON) scripts/gate_models.py $(OWN_NETLIST) --kit $(OWN_KIT_CELLS) --macros $(OWN_MACROS) --out $(@D)
+
+$(OWN_SIM4)/%.f: $(OWN_SIM4)/models/cells.f tests/%.sv
+	@{ cat $<; printf '%s\n' $(OWN_MODELS) $(OWN_NETLIST) tests/$*.sv; } > $@
+
+own-sim4-tool:
+	@test -n "$(if $(value GATE_SIM4_RUN),set)" || { echo "GATE_SIM4_RUN is not set (tools make include)"; exit 1; }
+
+$(OWN_SIM4)/reset_x.log: $(OWN_SIM4)/reset_x_tb.f | own-sim4-tool
+	@$(call GATE_SIM4_RUN,$<,reset_x_tb,1) > $@ 2>&1 || true
+
+$(OWN_RESULTS)/reset_x.txt: $(OWN_SIM4)/reset_x.log scripts/sim_result.py
+	@$(OWN_PYTHON) scripts/sim_result.py $< --key rse_reset_x --result $@
+
+OWN_SHIFT_CYCLES = $$(( $$(awk '$$2 != "lockup" {n[$$1]++} END {for (c in n) if (n[c] > m) m = n[c]; print m + 0}' \
+                   $(OWN_CHAINS)) + $(OWN_SHIFT_EXTRA) ))
+
+$(OWN_SIM4)/scan_shift.log: $(OWN_SIM4)/scan_shift_tb.f $(OWN_CHAINS_DEP) | own-sim4-tool
+	@$(call GATE_SIM4_RUN,$<,scan_shift_tb,1) +cycles=$(OWN_SHIFT_CYCLES) > $@ 2>&1 || true
+
+OWN_SCAN_ARGS = --chains $(OWN_CHAINS) --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --count $(OWN_CHAIN_COUNT)
+
+$(OWN_RESULTS)/scan_shift.txt: $(OWN_SIM4)/scan_shift.log $(OWN_CHAINS_DEP) scripts/scan_check.py scripts/netlist.py
+	@$(OWN_PYTHON) scripts/scan_check.py $< $(OWN_SCAN_ARGS) --result $@ --report $(OWN_BUILD)/scan_shift.rpt
+
+own-reset-x: $(OWN_RESULTS)/reset_x.txt
+own-scan: $(OWN_RESULTS)/scan_shift.txt
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+# Every check runs even when another misses. A check that leaves no
+# result line is written down as one that did not run.
+
+OWN_CHECKS := power:rse_power_full gated_flops:rse_gated_flops slvt_share:rse_slvt_share \
+              outline:rse_outline reset_x:rse_reset_x scan_shift:rse_scan_shift
+
+own-checks:
+	@mkdir -p $(OWN_RESULTS) $(OWN_LOGS)
+	@rm -f $(OWN_RESULTS)/*.txt
+	@for check in $(OWN_CHECKS); do \
+	  name=$${check%%:*}; key=$${check##*:}; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(OWN_RESULTS)/$$name.txt > $(OWN_LOGS)/$$name.make.log 2>&1; \
+	  if [ ! -s $(OWN_RESULTS)/$$name.txt ]; then \
+	    reason=$$(grep -E 'ERROR|[Ee]rror|FAIL|^[a-z_]+: ' $(OWN_LOGS)/$$name.make.log | grep -v '^make' | tail -n 1); \
+	    [ -n "$$reason" ] || reason=$$(grep -v '^make' $(OWN_LOGS)/$$name.make.log | tail -n 1); \
+	    echo "FAIL $$key did not run: $$(echo "$$reason" | cut -c1-120)" > $(OWN_RESULTS)/$$name.txt; \
+	  fi; \
+	done
+	@{ echo "# generated by mk/signoff.mk (make own-checks)"; \
+	   echo "# layout $(OWN_DEF), netlist $(OWN_NETLIST), parasitics $(or $(OWN_SPEF),estimated from placement)"; \
+	   cat $(foreach check,$(OWN_CHECKS),$(OWN_RESULTS)/$(firstword $(subst :, ,$(check))).txt); \
+	 } > $(OWN_BUILD)/summary.txt
+	@{ echo "# generated by mk/signoff.mk (make own-checks): rows for signoff/pending"; \
+	   awk '$$1 == "FAIL" { key = $$2; $$1 = ""; $$2 = ""; sub(/^ +/, ""); printf "%-24s %s\n", key, $$0 }' \
+	     $(OWN_BUILD)/summary.txt; } > $(OWN_BUILD)/pending_rows.txt
+	@cat $(OWN_BUILD)/summary.txt
+	@! grep -q '^FAIL' $(OWN_BUILD)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Each check on a bad input
+# ----------------------------------------------------------------------------
+# Every check must miss here. The inputs are copies, spoilt on purpose:
+# workload and idle swapped, every flop clocked from the port, every cell
+# made SLVT, the die twice as wide, both resets one cycle short, and one
+# flop taken out of the listing of chain 3.
+
+OWN_SELFTEST := $(OWN_BUILD)/selftest
+
+define own_expect_miss
+@if $(2) > $(OWN_SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): a bad input passed"; exit 1; fi; \
+	  grep '^FAIL' $(OWN_SELFTEST)/$(1).log | grep -qv 'did not run' \
+	    || { echo "selftest $(1): no miss reported"; tail -n 3 $(OWN_SELFTEST)/$(1).log; exit 1; }; \
+	  echo "selftest $(1): $$(grep '^FAIL' $(OWN_SELFTEST)/$(1).log | head -n 1 | cut -c1-160)"
+endef
+
+own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json) $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) \
+              $(OWN_SIM4)/reset_x_tb.f $(OWN_SIM4)/scan_shift.log | own-sim4-tool
+	@mkdir -p $(OWN_SELFTEST)
+	$(call own_expect_miss,power,$(OWN_PYTHON) scripts/power_summary.py \
+	    $(subst --run workload $(OWN_POWER)/workload --run idle $(OWN_POWER)/idle,\
+	      --run workload $(OWN_POWER)/idle --run idle $(OWN_POWER)/workload,$(OWN_POWER_ARGS)) \
+	    --result $(OWN_SELFTEST)/power.txt --report $(OWN_SELFTEST)/power.rpt)
+	@sed -E 's/\.CLK\([^)]*\)/.CLK(core_clk)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/ungated.v
+	$(call own_expect_miss,gated_flops,$(OWN_PYTHON) scripts/gated_flops.py $(OWN_SELFTEST)/ungated.v \
+	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) \
+	    --result $(OWN_SELFTEST)/gated_flops.txt --report $(OWN_SELFTEST)/gated_flops.rpt)
+	@sed -E 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(OWN_NETLIST) > $(OWN_SELFTEST)/slvt.v
+	$(call own_expect_miss,slvt_share,$(OWN_PYTHON) scripts/slvt_share.py $(OWN_SELFTEST)/slvt.v \
+	    --lef $(OWN_LEF) --max-pct $(OWN_SLVT_MAX_PCT) \
+	    --result $(OWN_SELFTEST)/slvt_share.txt --report $(OWN_SELFTEST)/slvt_share.rpt)
+	@awk '$$1 == "DIEAREA" { $$7 = 2 * $$7 } 1' $(OWN_DEF) > $(OWN_SELFTEST)/wide.def
+	$(call own_expect_miss,outline,$(OWN_PYTHON) scripts/outline.py $(OWN_SELFTEST)/wide.def $(OWN_OUTLINE_ARGS) \
+	    --result $(OWN_SELFTEST)/outline.txt --report $(OWN_SELFTEST)/outline.rpt)
+	@$(call GATE_SIM4_RUN,$(OWN_SIM4)/reset_x_tb.f,reset_x_tb,1) +core_reset_cycles=1 +cfg_reset_cycles=1 \
+	    > $(OWN_SELFTEST)/reset_x.sim.log 2>&1 || true
+	$(call own_expect_miss,reset_x,$(OWN_PYTHON) scripts/sim_result.py $(OWN_SELFTEST)/reset_x.sim.log \
+	    --key rse_reset_x --result $(OWN_SELFTEST)/reset_x.txt)
+	@awk '$$1 == 3 && $$2 != "lockup" && !dropped { dropped = 1; next } 1' $(OWN_CHAINS) > $(OWN_SELFTEST)/chains.txt
+	$(call own_expect_miss,scan_shift,$(OWN_PYTHON) scripts/scan_check.py $(OWN_SIM4)/scan_shift.log \
+	    $(subst --chains $(OWN_CHAINS),--chains $(OWN_SELFTEST)/chains.txt,$(OWN_SCAN_ARGS)) \
+	    --result $(OWN_SELFTEST)/scan_shift.txt --report $(OWN_SELFTEST)/scan_shift.rpt)

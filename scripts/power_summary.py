@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_summary.py  Power by unit and workload, against the power budget
+# ============================================================================
+
+import argparse
+import collections
+import csv
+import json
+import re
+
+import netlist as nl
+from results import Results
+
+ESTIMATE = "estimate, resting on the SRAM views and models"
+
+
+def read_instances(path):
+    text = open(path).read()
+    # The power tool escapes bus brackets in names, which JSON does not allow
+    text = re.sub(r'\\(?![\\"/bfnrtu])', "", text)
+    return {entry["name"]: entry for entry in json.loads(text)}
+
+
+def read_ports(path):
+    with open(path) as handle:
+        return {row["port"]: float(row["switching_w"]) for row in csv.DictReader(handle, delimiter="\t")}
+
+
+def read_window(path):
+    window = dict(re.findall(r"^(from_ns|to_ns|run)\s+(\S+)", open(path).read(), re.M))
+    if not {"from_ns", "to_ns", "run"} <= window.keys():
+        raise nl.ReadError(f"{path}: no run window")
+    return window
+
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+def connectivity(design, views):
+    def direction(master, pin, full):
+        view = views.get(master)
+        found = view and (view["pins"].get(full) or view["pins"].get(pin))
+        if not found:
+            raise nl.ReadError(f"no LEF pin {master}/{full}")
+        return found["direction"].lower()
+    return design.connectivity(direction)
+
+
+def clock_network(design, kinds, loads, clocks):
+    """Clock cells (gates, buffers, inverters reached from the clock
+    ports) with the set of units of the registers and macros they clock."""
+    served = {}
+
+    def sinks_of(net, depth=0):
+        units = set()
+        if depth > 128:
+            raise nl.ReadError(f"clock net {net} runs through more than 128 cells")
+        for name, pin in loads.get(design.resolve(net), []):
+            if name == "port":
+                continue
+            instance = design.instances[name]
+            kind = kinds.get(instance.master, {"kind": "block", "clocks": [], "outputs": []})
+            if kind["kind"] in ("gate", "buffer", "inverter") and (kind["kind"] != "gate" or pin in kind["clocks"]):
+                if name not in served:
+                    served[name] = set()
+                    for output in kind["outputs"]:
+                        served[name] |= sinks_of(instance.pins.get(output), depth + 1)
+                units |= served[name]
+            else:
+                units.add(nl.unit_of(name))
+        return units
+
+    for clock in clocks:
+        if clock not in design.ports:
+            raise nl.ReadError(f"no clock port {clock}")
+        sinks_of(clock)
+    return served
+
+
+def load_units(design, kinds, loads, unit):
+    """Unit of a cell without a unit name: that of most cells it drives."""
+    found = {}
+
+    def of(name, depth=0):
+        if name in found:
+            return found[name]
+        own = unit(name)
+        if own != "top" or depth > 64:
+            return own
+        found[name] = "top"
+        votes = collections.Counter()
+        instance = design.instances[name]
+        for output in kinds.get(instance.master, {}).get("outputs", []):
+            for load, _ in loads.get(design.resolve(instance.pins.get(output)), []):
+                if load != "port":
+                    votes[of(load, depth + 1)] += 1
+        votes.pop("top", None)
+        found[name] = min(votes, key=lambda key: (-votes[key], key)) if votes else "top"
+        return found[name]
+    return of
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Power of the workloads by unit")
+    parser.add_argument("--run", nargs=2, action="append", metavar=("NAME", "PREFIX"), required=True,
+                        help="a run's name and the prefix of its power reports")
+    parser.add_argument("--full", required=True, help="name of the full-load run")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--lane-unit", default="lanes")
+    parser.add_argument("--max-ratio-pct", nargs=2, action="append", metavar=("NAME", "PCT"), default=[])
+    parser.add_argument("--min-lane-share-pct", type=float, required=True)
+    parser.add_argument("--result", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    results = Results(args.result)
+    names = [name for name, _ in args.run]
+    if args.full not in names:
+        results.cannot_run("rse_power_full", f"no run named {args.full}")
+    try:
+        design = nl.Netlist(args.netlist)
+        views = nl.read_lef(args.lef)
+        kinds = nl.read_liberty_kinds(args.liberty)
+        _, loads = connectivity(design, views)
+        served = clock_network(design, kinds, loads, args.clocks)
+        runs = {name: (read_instances(prefix + ".instances.json"), read_ports(prefix + ".ports.tsv"),
+                       read_window(prefix + ".window.txt")) for name, prefix in args.run}
+    except (OSError, ValueError, KeyError, nl.ReadError) as error:
+        results.cannot_run("rse_power_full", str(error))
+
+    # Each instance's unit; a clock cell takes the unit it alone serves
+    def unit(name):
+        if name in served:
+            return next(iter(served[name])) if len(served[name]) == 1 else "clock, shared"
+        return nl.unit_of(name)
+
+    # Cells that synthesis or repair named outside every unit, mostly
+    # buffers, go with the unit they drive
+    driven_unit = load_units(design, kinds, loads, unit)
+    units_of = {}
+    for name, instance in design.instances.items():
+        view = views.get(instance.master)
+        if view is None:
+            results.cannot_run("rse_power_full", f"no LEF view of {instance.master}")
+        if nl.is_block(view):
+            continue
+        units_of[name] = driven_unit(name)
+
+    # Totals by run
+    table = {}
+    for name, (instances, ports, window) in runs.items():
+        missing = [instance for instance in units_of if instance not in instances]
+        if missing:
+            results.cannot_run("rse_power_full", f"{name}: no power for {len(missing)} cells, e.g. {missing[0]}")
+        by_unit = collections.Counter()
+        clock = 0.0
+        for instance, unit_name in units_of.items():
+            watts = instances[instance]["total"]
+            by_unit[unit_name] += watts
+            if instance in served:
+                clock += watts
+        for port, watts in ports.items():
+            if port in args.clocks:
+                by_unit["clock, shared"] += watts
+                clock += watts
+            else:
+                by_unit["input ports"] += watts
+        table[name] = {"total": sum(by_unit.values()), "clock": clock, "units": by_unit, "window": window,
+                       "leakage": sum(instances[instance]["leakage"] for instance in units_of)}
+
+    # Report
+    full = table[args.full]
+    columns = names
+    with open(args.report, "w") as report:
+        report.write(f"Power at TT, standard cells only: the SRAM macros are left out ({ESTIMATE}).\n")
+        report.write("Cells named outside every unit count with the unit they drive, clock cells with the unit\n"
+                     "they alone clock. Nets driven by input ports are priced from their load and activity.\n"
+                     f"The lane share is the row '{args.lane_unit}' over the total.\n")
+        report.write(f"netlist {args.netlist}\n\n")
+        for name in columns:
+            window = table[name]["window"]
+            report.write(f"{name:10s} {window['run']}, {window['from_ns']} to {window['to_ns']} ns\n")
+        report.write("\n" + f"{'mW':24s}" + "".join(f"{name:>12s}" for name in columns) + "\n")
+        units = sorted(set().union(*(table[name]["units"] for name in columns)), key=lambda item: -full["units"][item])
+        for unit_name in units:
+            report.write(f"{unit_name:24s}" + "".join(f"{1e3 * table[name]['units'][unit_name]:12.3f}"
+                                                       for name in columns) + "\n")
+        for label, key in (("total", "total"), ("of which clock network", "clock"), ("of which leakage", "leakage")):
+            report.write(f"{label:24s}" + "".join(f"{1e3 * table[name][key]:12.3f}" for name in columns) + "\n")
+        report.write(f"{'share of full load':24s}" + "".join(
+            f"{100.0 * table[name]['total'] / full['total']:11.1f}%" for name in columns) + "\n")
+
+    # Figures and limits
+    window = full["window"]
+    results.note("rse_power_full",
+                 f"{1e3 * full['total']:.2f} mW at TT, clock network {1e3 * full['clock']:.2f} mW, standard cells only "
+                 f"with the macros left out, {window['run']} from {window['from_ns']} to {window['to_ns']} ns "
+                 f"({ESTIMATE})")
+    for name, limit in args.max_ratio_pct:
+        if name not in table:
+            results.cannot_run(f"rse_power_{name}", f"no run named {name}")
+        ratio = 100.0 * table[name]["total"] / full["total"]
+        results.judge(f"rse_power_{name}", ratio <= float(limit),
+                      f"{ratio:.1f}% of full load, {1e3 * table[name]['total']:.2f} mW against "
+                      f"{1e3 * full['total']:.2f} mW ({ESTIMATE}); limit {float(limit):g}%")
+    lanes = 100.0 * full["units"][args.lane_unit] / full["total"]
+    results.judge("rse_power_lane_share", lanes >= args.min_lane_share_pct,
+                  f"{lanes:.1f}% of full-load power in the lanes and their own clock branches, "
+                  f"{1e3 * full['units'][args.lane_unit]:.2f} mW ({ESTIMATE}); "
+                  f"limit at least {args.min_lane_share_pct:.1f}%")
+    results.close()
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# ============================================================================
+# vcd_scope.py  Nets and cell pins of one VCD scope, for power
+# ============================================================================
+
+import argparse
+import sys
+
+
+def fail(message):
+    print(f"vcd_scope: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Keep the nets of one scope of a VCD")
+    parser.add_argument("vcd")
+    parser.add_argument("--scope", required=True, help="dotted path, e.g. rse_tb.dut.netlist")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    target = args.scope.split(".")
+    depth = len(target)
+    path, kept, declarations, timescale = [], set(), [], ""
+    changes = 0
+    try:
+        source = open(args.vcd, errors="replace")
+    except OSError as error:
+        fail(str(error))
+
+    with source, open(args.output, "w") as out:
+        # Header: the scope's nets and the pins of the cells in it
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$timescale":
+                timescale = line if "$end" in line else line + next(source)
+            elif words[0] == "$scope":
+                path.append(words[2])
+                if len(path) == depth + 1 and path[:depth] == target:
+                    declarations.append(f"$scope module {words[2]} $end\n")
+            elif words[0] == "$upscope":
+                if len(path) == depth + 1 and path[:depth] == target:
+                    declarations.append("$upscope $end\n")
+                path.pop()
+            elif (words[0] == "$var" and path[:depth] == target and len(path) <= depth + 1
+                  and words[1] in ("wire", "reg", "logic")):
+                kept.add(words[3])
+                declarations.append(line)
+            elif words[0] == "$enddefinitions":
+                break
+        if not kept:
+            fail(f"no nets in scope {args.scope} of {args.vcd}")
+        out.write(timescale)
+        for name in target:
+            out.write(f"$scope module {name} $end\n")
+        out.writelines(declarations)
+        out.write("$upscope $end\n" * depth)
+        out.write("$enddefinitions $end\n")
+
+        # Changes of the kept nets
+        for line in source:
+            first = line[:1]
+            if first == "#":
+                out.write(line)
+            elif first in "01xzXZ":
+                if line[1:].strip() in kept:
+                    out.write(line)
+                    changes += 1
+            elif first in "bB":
+                value, _, code = line.partition(" ")
+                if code.strip() in kept:
+                    out.write(line)
+                    changes += 1
+            elif first == "$":
+                out.write(line)
+            elif first in "rR" or not line.strip():
+                continue
+            else:
+                fail(f"unread line: {line.strip()[:60]}")
+    print(f"vcd_scope: {len(kept)} signals of {args.scope} and its cells, {changes} changes")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,32 @@
+# ------------------------------------------------------------------
+# write_netlist.tcl  Verilog netlist of a placed or routed DEF
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+set def $::env(DEF)
+set out $::env(NETLIST_OUT)
+if {![file exists $def]} { fail "missing $def" }
+read_lef $platform_dir/lef/$tech_lef
+foreach flavor [netlist_flavors $def] { read_lef [cell_lef $flavor] }
+foreach master [macro_masters] { read_lef $platform_dir/lef/$master.lef }
+read_def $def
+
+# Nets that carry a port's name but not its pin
+# A port moved to another net can leave its old net behind under the
+# port's name, which the Verilog writer then joins to the port. Such a
+# net is renamed in this session only.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+    set name "[$bterm getName]_detached"
+    $net rename $name
+    puts "WARNING: net [$bterm getName] is not on its port; written as $name"
+    incr renamed
+}
+
+write_verilog $out.part
+file rename -force $out.part $out
+puts "netlist $out, [llength [$block getInsts]] instances, $renamed nets renamed"
