@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include mk/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and testbench
@@ -41,7 +42,7 @@ ci-layout: layout-place layout-check layout-check-selftest
 ci-early: $(LAYOUT_BUILD)/9_place.def
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --early $(LAYOUT_BUILD)/9_place.def --out build/signoff/early
 
-ci: model-test ci-signoff synth eqcheck ci-layout ci-early
+ci: model-test ci-signoff synth equivalence ci-layout ci-early
 
 test: ci
 
@@ -49,10 +50,24 @@ test: ci
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+# make signoff rebuilds the block to GDS from the RTL, then runs the
+# sign-off command and the project's own checks on the routed layout. Both
+# run even when the first fails.
+
+.PHONY: signoff signoff-command signoff-own
+
+signoff-command: synth layout-routed
+	signoff run signoff/rse.toml -j $(SIGNOFF_CORES)
+
+signoff-own: synth layout-routed
+	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \
+	  OWN_CHAINS=$(LAYOUT_BUILD)/8_scan_chains.txt
 
 signoff:
-	signoff run signoff/rse.toml -j $(SIGNOFF_CORES)
+	@status=0; \
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents

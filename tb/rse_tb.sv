@@ -822,6 +822,11 @@ module rse_tb;
   // Background drivers
   // ==========================================================================
 
+  // The power runs hold the fill bus between beats, as a DMA engine does,
+  // so that only real transfers move it. The other runs drive random
+  // values there to check that the block ignores them.
+  bit quiet_fill;
+
   initial begin : fill_driver
     logic [31:0] draw;
     forever begin
@@ -833,8 +838,10 @@ module rse_tb;
       end
       if (!fill_valid) begin
         draw = background32();
-        fill_addr = draw[9:0];
-        fill_data = {draw, ~draw, draw ^ 32'h5A5A_5A5A, draw};
+        if (!quiet_fill) begin
+          fill_addr = draw[9:0];
+          fill_data = {draw, ~draw, draw ^ 32'h5A5A_5A5A, draw};
+        end
         if (fill_queue.size() > 0 && (fill_gap_percent == 0 || int'(draw[31:24]) % 100 >= fill_gap_percent)) begin
           fill_addr  = fill_queue[0].address;
           fill_data  = fill_queue[0].data;
@@ -2576,6 +2583,7 @@ module rse_tb;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     if (random_state == 0) random_state = 64'h1;
+    quiet_fill = test_name inside {"workload", "idle", "two_lane"};
     if (test_name == "stalls") max_cycles = 400000;
     else max_cycles = 200000;
 
