@@ -78,7 +78,7 @@ signoff:
 
 doc-images: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/final.def
 	mkdir -p doc/images
-	$(LAYOUT_ENV) IMAGE_NAME=9_place IMAGE_WIDTH=480 IMAGE_OUT=doc/images/placed.png \
+	$(LAYOUT_ENV) IMAGE_NAME=9_place IMAGE_WIDTH=800 IMAGE_OUT=doc/images/placed.png \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(LAYOUT_DIR)/image.tcl > $(LAYOUT_BUILD)/logs/doc_placed.log 2>&1
 	$(LAYOUT_ENV) IMAGE_NAME=final IMAGE_WIDTH=480 IMAGE_OUT=doc/images/routed.png \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(LAYOUT_DIR)/image.tcl > $(LAYOUT_BUILD)/logs/doc_routed.log 2>&1

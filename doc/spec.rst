@@ -310,18 +310,27 @@ fixed at RTL freeze.
 The macros are four fakeram_256x128 (16.72 x 84 um) and two fakeram_256x64
 (16.72 x 42 um). Their signal pins lie on M4 along one vertical edge and M1
 to M4 are obstructed, so they stay upright, face the logic with their pin
-edge and are crossed on M5 to M7. The result pair lies at the west edge
-beside the drain pins, followed by the stream A pair and the stream B pair,
-with channels of at least 10 um on each pin edge. The lanes lie east of the
-macros, with the adder tree at their east end and the accumulator and
-queues in the east centre. The iterators, comparator, control and AXI
-registers lie under the north edge. Fill and drain pins are on the west
-edge, AXI4-Lite, ``done``, ``irq`` and the clocks on the north edge, and scan
-on the south edge.
+edge and are crossed on M5 to M7. Of these, M6 is the only horizontal layer,
+which sets the arrangement below.
+
+The macros stand in three columns from the west edge. The result pair lies
+at the west edge beside the drain pins, flush with the north edge, and faces
+east into a 20 um channel. The stream A pair faces east and the stream B
+pair faces west, into a 26 um channel that they share. The operand
+registers, bank select, isolation and lanes sit in that channel, so they
+read both streams without crossing a column. Each operand pair is split,
+one macro at the north edge and one at the south edge, which leaves an
+11 um corridor through the column for the wires from the west side. The
+adder tree, accumulator and queues lie east of the stream B column, and
+the fill path in the south-west corner beside the fill pins. Fill and drain
+pins are on the west edge, AXI4-Lite, ``done``, ``irq`` and the clocks on the
+north edge, and scan on the south edge.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
-rails, M5 and M6 straps that reach the macros' M4 supply pins, and an M8 and
-M9 mesh whose top stripes are the block's supply pins. Static drop is at most
+rails, M5 straps every 5.4 um and M6 straps every 10.8 um that reach the
+macros' M4 supply pins, and an M8 and M9 mesh whose top stripes are the
+block's supply pins. The M6 straps are sparser, because M6 carries every
+wire that crosses a column. Static drop is at most
 3% per rail (21 mV at TT, 0.7 V), with 2.0 mW for each 256x128 macro and
 1.2 mW for each 256x64 macro.
 
