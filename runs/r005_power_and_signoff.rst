@@ -60,3 +60,43 @@ a pattern with their listed length.
 The whole sign-off command gave ``SIGNOFF PASS rse: 28 passed`` at commit
 6569e63, with setup +39.6 ps at SS, hold +6.0 ps at FF, insertion delay
 263 ps and skew 25 ps, and a static drop of 0.73%.
+
+The whole sign-off was run again on the final tree (commit c67bbed, the
+layout unchanged since 6569e63), with the record of runs/signoff.csv. Its
+verdict lines were::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 17 s
+  PASS  grid         7 of 7 items passed, 27 s
+  PASS  size         2 of 2 items passed, 30 s
+  PASS  structure    7 of 7 items passed, 31 s
+  PASS  design       14 of 14 items passed, 45 s
+  PASS  lvs          7 of 7 items passed, 101 s
+  PASS  crossings    2 of 2 items passed, 161 s
+  PASS  electrical   13 of 13 items passed, 197 s
+  PASS  parasitics   3 of 3 items passed, 199 s
+  PASS  slack        36 of 36 items passed, 201 s
+  PASS  corners      11 of 11 items passed, 201 s
+  PASS  coverage     3 of 3 items passed, 213 s
+  PASS  macros       11 of 11 items passed, 306 s
+  PASS  equiv        6 of 6 items passed, 323 s
+  PASS  exceptions   3 of 3 items passed, 416 s
+  PASS  constrained  19 of 19 items passed, 416 s
+  PASS  clocks       16 of 16 items passed, 416 s
+  PASS  sdc          21 of 21 items passed, 416 s
+  PASS  routing      6 of 6 items passed, 443 s
+  PASS  power        4 of 4 items passed, 477 s
+  PASS  rtl          6 of 6 items passed, 478 s
+  PASS  bench        16 of 16 items passed, 480 s
+  PASS  ir           2 of 2 items passed, 527 s
+  PASS  gatesim      24 of 24 items passed, 644 s
+  PASS  drc          3 of 3 items passed, 666 s
+  PASS  mutants      2 of 2 items passed, 727 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS rse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
