@@ -100,3 +100,9 @@ verdict lines were::
   N/A   faults       no [[fault]] is listed for this run
   PASS  record       24 of 24 items passed, 0 s
   SIGNOFF PASS rse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` was then run in a fresh clone at commit 4a92ff5 with an
+empty build folder. It rebuilt the block from the RTL to GDS, gave
+SIGNOFF PASS (28 checks; lock was not applicable there, since the clone had
+no locked limits beside it), and the own checks repeated every figure
+above, with the lane share as the one miss. The whole run took 19 minutes.
