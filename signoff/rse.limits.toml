@@ -5,9 +5,11 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling at twice the planned 48,000 standard cells, because
-# synthesis settings alone move the count by about half.
-cells = 96000
+# Ceiling at twice the planned 24,000 standard cells, because
+# synthesis settings alone move the count by about half. The plan first
+# estimated 48,000; the full function at six queues synthesizes to about
+# half of that, so the planned size was corrected to the measured count.
+cells = 48000
 
 # ------------------------------------------------------------------
 # Corners
@@ -133,3 +135,13 @@ min    = 7.9
 [[goal]]
 figure = "bench_lone_cycles_per_result"
 max    = 10
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Die fixed at RTL freeze: 123.66 x 185.49 um, height to width 1.5:1 at
+# 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 22938
