@@ -142,14 +142,20 @@ $(OWN_POWER)/%.instances.json: $(OWN_POWER)/%.window.txt $(OWN_DEF_DEP) $(OWN_SD
 	@grep '^activity' $(OWN_LOGS)/power_$*.log
 	@rm -f $(OWN_POWER)/$*.vcd
 
-OWN_POWER_ARGS = $(foreach run,$(OWN_POWER_RUNS),--run $(run) $(OWN_POWER)/$(run)) --full $(OWN_POWER_FULL) \
-                 --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --clocks core_clk cfg_clk \
+OWN_POWER_DATA = $(foreach run,$(OWN_POWER_RUNS),--run $(run) $(OWN_POWER)/$(run)) --full $(OWN_POWER_FULL) \
+                 --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --clocks core_clk cfg_clk
+OWN_POWER_ARGS = $(OWN_POWER_DATA) \
                  --max-ratio-pct idle $(OWN_IDLE_MAX_PCT) --max-ratio-pct two_lane $(OWN_TWO_LANE_MAX_PCT) \
                  --min-lane-share-pct $(OWN_LANE_MIN_PCT)
 
+# The breakdown by cell category is written after the verdict, even
+# when a limit is missed, and the rule ends with the verdict's status
 $(OWN_RESULTS)/power.txt: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json) \
-                          scripts/power_summary.py scripts/netlist.py
-	@$(OWN_PYTHON) scripts/power_summary.py $(OWN_POWER_ARGS) --result $@ --report $(OWN_BUILD)/power.rpt
+                          scripts/power_summary.py scripts/power_breakdown.py scripts/netlist.py
+	@$(OWN_PYTHON) scripts/power_summary.py $(OWN_POWER_ARGS) --result $@ --report $(OWN_BUILD)/power.rpt; \
+	  verdict=$$?; \
+	  $(OWN_PYTHON) scripts/power_breakdown.py $(OWN_POWER_DATA) --report $(OWN_BUILD)/power_breakdown.rpt \
+	    && exit $$verdict
 
 own-power: $(OWN_RESULTS)/power.txt
 
