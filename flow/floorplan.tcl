@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# floorplan.tcl  Outline, rows and tracks sized from the netlist
+# floorplan.tcl  Fixed outline, rows and tracks
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -53,45 +53,23 @@ set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
 # Outline
 # ------------------------------------------------------------------
 
-# Smallest step of sites and rows at the aspect
-set best {}
-for {set rows 1} {$rows <= 100 && $best eq ""} {incr rows} {
-    for {set sites 1} {$sites <= 1000} {incr sites} {
-        if {abs($rows * $row_height - $core_aspect * $sites * $site_width) < 1e-6} {
-            set best [list $sites $rows]
-            break
-        }
-    }
+# The outline is fixed, so a changed netlist moves the utilization
+# only. Taps are estimated per row for the starting figure.
+lassign $core_area x0 y0 x1 y1
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+lassign $core_margin margin_x margin_y
+if {abs($x0 - $die_x0 - $margin_x) > 1e-6 || abs($die_x1 - $x1 - $margin_x) > 1e-6 ||
+    abs($y0 - $die_y0 - $margin_y) > 1e-6 || abs($die_y1 - $y1 - $margin_y) > 1e-6} {
+    fail "core_area is not die_area less core_margin"
 }
-if {$best eq ""} { fail "no whole rows and sites give an aspect of $core_aspect" }
-lassign $best step_sites step_rows
-set step_width [expr {$step_sites * $site_width}]
-set step_height [expr {$step_rows * $row_height}]
+set width [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
+set rows [expr {round($height / $row_height)}]
+if {abs($rows * $row_height - $height) > 1e-6} { fail "core height $height is not a whole number of rows" }
+set taps [expr {$rows * (ceil($width / $tap_distance) + 2)}]
+set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($width * $height)}]
 
-# Outline nearest the target, with taps estimated per row
-proc outline_use {steps} {
-    set width [expr {$steps * $::step_width}]
-    set height [expr {$steps * $::step_height}]
-    set rows [expr {round($height / $::row_height)}]
-    set taps [expr {$rows * (ceil($width / $::tap_distance) + 2)}]
-    set used [expr {$::cell_area + $::macro_area + $taps * $::tap_area}]
-    return [list $width $height $taps [expr {$used / ($width * $height)}]]
-}
-
-set steps 1
-while {[lindex [outline_use $steps] 3] > $core_utilization} { incr steps }
-if {$steps > 1 && abs([lindex [outline_use [expr {$steps - 1}]] 3] - $core_utilization) <
-                  abs([lindex [outline_use $steps] 3] - $core_utilization)} {
-    incr steps -1
-}
-lassign [outline_use $steps] width height taps utilization
-
-# Die, core, rows and tracks
-lassign $core_margin x0 y0
-set x1 [expr {$x0 + $width}]
-set y1 [expr {$y0 + $height}]
-set die [list 0 0 [expr {$x1 + $x0}] [expr {$y1 + $y0}]]
-initialize_floorplan -site $site -die_area $die -core_area [list $x0 $y0 $x1 $y1]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
@@ -108,9 +86,9 @@ puts $report "cell_area_um2    [format %.1f $cell_area]"
 puts $report "macro_area_um2   [format %.1f $macro_area]"
 puts $report "taps_estimate    [format %.0f $taps]"
 puts $report "core_um          [format {%.3f x %.3f} $width $height]"
-puts $report "die_um           [format {%.3f x %.3f} [lindex $die 2] [lindex $die 3]]"
+puts $report "die_um           [format {%.3f x %.3f} [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]"
 puts $report "rows             [llength [$block getRows]]"
-puts $report "utilization_pct  [format %.2f [expr {100 * $utilization}]]"
+puts $report "utilization_pct  [format %.2f [expr {100 * $utilization}]] starting, target [format %.0f [expr {100 * $start_utilization}]]"
 close $report
 puts [exec cat $build_dir/reports/1_floorplan.rpt]
 

@@ -123,9 +123,16 @@ layout-check: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/1_floorplan.def
 	@$(CHECK_FLOORPLAN) $(LAYOUT_BUILD)/9_place.def > $(LAYOUT_BUILD)/reports/check_floorplan.rpt; \
 	status=$$?; cat $(LAYOUT_BUILD)/reports/check_floorplan.rpt; exit $$status
 
-# The check must fail a layout whose first macro is turned R90
+# The check must fail a layout whose first macro is turned R90, and one
+# whose outline is moved by a row and two sites
 layout-check-selftest: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/1_floorplan.def
 	@mkdir -p $(LAYOUT_BUILD)/selftest
+	@awk '$$1 == "DIEAREA" { $$7 += 108; $$8 += 270 } 1' $(LAYOUT_BUILD)/9_place.def > $(LAYOUT_BUILD)/selftest/moved.def
+	@if $(CHECK_FLOORPLAN) $(LAYOUT_BUILD)/selftest/moved.def > $(LAYOUT_BUILD)/selftest/moved.log 2>&1; then \
+	    echo "check_floorplan.py passed a moved outline"; exit 1; \
+	fi
+	@grep -E 'FAIL (die|core)_area' $(LAYOUT_BUILD)/selftest/moved.log
+	@echo "check_floorplan.py fails the moved outline, as it must"
 	@sed -E '0,/(fakeram_[0-9x]+ \+ FIXED \( [0-9]+ [0-9]+ \)) F?N ;/s//\1 W ;/' \
 	    $(LAYOUT_BUILD)/9_place.def > $(LAYOUT_BUILD)/selftest/turned.def
 	@grep -q 'FIXED ( [0-9]* [0-9]* ) W ;' $(LAYOUT_BUILD)/selftest/turned.def

@@ -32,11 +32,16 @@ set liberty_versions {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120
 # 1 Floorplan
 # ------------------------------------------------------------------
 
-set core_utilization  0.54
-set core_aspect       1.5
+# Outline fixed at RTL freeze, in um. The frozen netlist gave 54%
+# starting utilization at height to width 1.5:1 in this core.
+set die_area          {0 0 123.660 185.490}
+set core_area         {2.160 3.240 121.500 182.250}
 # Die to core in x and y, in the ratio of the aspect so that the die
 # keeps it too; both are whole rows, sites and M4 pitches
 set core_margin       {2.16 3.24}
+# Starting utilization of the specification: synthesized cells, taps
+# and macros over the core area
+set start_utilization 0.54
 
 # ------------------------------------------------------------------
 # 2 Macros

@@ -282,17 +282,37 @@ class Checker:
 
     # Utilization -----------------------------------------------------
 
+    def check_outline(self, design, stage):
+        die = [float(value) for value in tcl_list(self.settings["die_area"])]
+        core = [float(value) for value in tcl_list(self.settings["core_area"])]
+        self.result(f"die_area_{stage}", all(abs(a - b) < 1e-3 for a, b in zip(design.die, die)),
+                    f"die {' '.join(f'{v:.3f}' for v in design.die)}, fixed {' '.join(f'{v:.3f}' for v in die)}")
+        # Rows stop at macros and the first and last rows can carry no
+        # cells, so their extent lies within one row of the core's edges
+        if not design.rows:
+            self.result(f"core_area_{stage}", False, "no rows in the DEF")
+            return
+        height = self.row_height()
+        found = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
+                 max(row[2] for row in design.rows), max(row[1] for row in design.rows) + height)
+        inside = found[0] >= core[0] - 1e-3 and found[1] >= core[1] - 1e-3 and \
+            found[2] <= core[2] + 1e-3 and found[3] <= core[3] + 1e-3
+        near = all(abs(a - b) <= height + 1e-3 for a, b in zip(found, core))
+        self.result(f"core_area_{stage}", inside and near and self.core(design) == tuple(core),
+                    f"rows {' '.join(f'{v:.3f}' for v in found)}, fixed core {' '.join(f'{v:.3f}' for v in core)}")
+
     def check_utilization(self, start, placed):
-        target = float(self.settings["core_utilization"])
+        target = float(self.settings["start_utilization"])
         growth = float(self.settings["place_utilization_growth"])
         # Taps come after the floorplan, but the outline was sized for them
         x0, y0, x1, y1 = self.core(start)
         taps = sum(self.masters[c["master"]]["size"][0] * self.masters[c["master"]]["size"][1]
                    for c in placed.components.values() if c["master"] == self.settings["tap_master"])
         value = self.utilization(start) + taps / ((x1 - x0) * (y1 - y0))
-        self.result("utilization_start", abs(value - target) <= 0.01,
-                    f"{100 * value:.2f}% with the taps, target {100 * target:.0f}%")
+        print(f"FIGURE utilization_start: {100 * value:.2f}% (synthesized cells, taps and macros over the core), "
+              f"specification {100 * target:.0f}%")
         final = self.utilization(placed)
+        print(f"FIGURE utilization_placed: {100 * final:.2f}% (every placed cell and macro over the core)")
         self.result("utilization_placed", value - 0.005 <= final <= value + growth,
                     f"{100 * final:.2f}% placed, at most {100 * (value + growth):.1f}%")
 
@@ -533,6 +553,8 @@ def main():
         raise ValueError(f"masters without a LEF: {sorted(unknown)[:5]}")
 
     checker = Checker(settings, masters)
+    checker.check_outline(start, "floorplan")
+    checker.check_outline(placed, "placed")
     checker.check_utilization(start, placed)
     checker.check_macros(placed)
     checker.check_pins(placed)
