@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include mk/signoff.mk
+include mk/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and testbench
@@ -56,7 +57,7 @@ test: ci
 
 .PHONY: signoff signoff-command signoff-own
 
-signoff-command: synth layout-routed
+signoff-command: synth layout-routed handoff-views
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES)
 
 signoff-own: synth layout-routed

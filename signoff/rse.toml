@@ -73,3 +73,24 @@ reason = "no register has a field above bit 24"
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# make views copies them from the build of make handoff
+[[rebuilt]]
+committed = "views/rse.lef"
+built     = "build/handoff/rse.lef"
+
+[[rebuilt]]
+committed = "views/rse_SS.lib"
+built     = "build/handoff/rse_SS.lib"
+
+[[rebuilt]]
+committed = "views/rse_TT.lib"
+built     = "build/handoff/rse_TT.lib"
+
+[[rebuilt]]
+committed = "views/rse_FF.lib"
+built     = "build/handoff/rse_FF.lib"

@@ -1,0 +1,229 @@
+# ============================================================================
+# handoff.mk  Hand-off views of the routed rse block
+# ============================================================================
+# Included from the project's Makefile after flow/flow.mk and mk/signoff.mk.
+
+HANDOFF          ?= build/handoff
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_COMMIT   := views
+HANDOFF_HEADER   := Generated from the routed layout by mk/handoff.mk (make views)
+
+# The routed layout is read and never made here: the stamps below change
+# with its content alone, so no layout stage reruns for the views
+HANDOFF_ODB      := $(LAYOUT_BUILD)/final.odb
+HANDOFF_DEF      := $(LAYOUT_BUILD)/final.def
+HANDOFF_NETLIST  := $(LAYOUT_BUILD)/final.v
+HANDOFF_SPEF     := $(LAYOUT_BUILD)/final.spef
+HANDOFF_GDS      := $(LAYOUT_BUILD)/final.gds
+HANDOFF_MODES    := func shift
+HANDOFF_SDC_HELP := /opt/signoff/sdc.tcl
+
+HANDOFF_ENV       = BUILD_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
+                    HANDOFF_SPEF=$(HANDOFF_SPEF)
+HANDOFF_WORK     := $(HANDOFF)/work
+HANDOFF_LOGS     := $(HANDOFF)/logs
+
+HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib)
+HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).spef)
+HANDOFF_VIEWS    := rse.lef $(HANDOFF_LIBS)
+HANDOFF_FILES    := rse.gds rse.lef $(HANDOFF_LIBS) rse.v rse_physical.v $(HANDOFF_SPEFS) \
+                    $(foreach mode,$(HANDOFF_MODES),rse_$(mode).sdc) rse_power_TT.rpt
+
+.PHONY: handoff handoff-views views handoff-parent handoff-force
+
+handoff-force:
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+# Name, files, other words, prerequisites. A stamp holds the hashes of its
+# files and the words, and is rewritten only when they change.
+
+define handoff_stamp
+$(HANDOFF)/stamps/$(1).sha256: handoff-force $(4)
+	@mkdir -p $$(@D)
+	@for file in $(2); do test -f $$$$file || { echo "handoff: missing $$$$file"; exit 1; }; done
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# The writer's stamp line gives way to the project's header: header,
+# written file, result
+handoff_header = { echo '$(1)'; sed '1{/generated-by/d}' $(2); } > $(3).part && ! grep -q 'generated-by' $(3).part \
+                 && mv $(3).part $(3) || { echo "handoff: $(3) not written without the writer's stamp"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The SRAMs stay abstracts, as in sign-off. A merge older than the DEF
+# is refused rather than handed off.
+$(eval $(call handoff_stamp,gds,$(HANDOFF_GDS) $(HANDOFF_DEF)))
+
+$(HANDOFF)/rse.gds: $(HANDOFF)/stamps/gds.sha256
+	@grep -qxF "$$(sha256sum $(HANDOFF_DEF))" $(HANDOFF_GDS).stamp \
+	    || { echo "handoff: $(HANDOFF_GDS) was merged from another $(HANDOFF_DEF), see make layout-gds"; exit 1; }
+	@cp $(HANDOFF_GDS) $@.part && mv $@.part $@
+	@echo "[handoff] GDS"
+
+# ----------------------------------------------------------------------------
+# Abstract and netlists
+# ----------------------------------------------------------------------------
+
+$(eval $(call handoff_stamp,abstract,$(LAYOUT_DIR)/handoff_abstract.tcl $(LAYOUT_COMMON) $(HANDOFF_ODB),$(PNR) $(PNR_FLAGS)))
+
+$(HANDOFF)/rse.lef $(HANDOFF)/rse_physical.v &: $(HANDOFF)/stamps/abstract.sha256
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	@echo "[handoff] abstract and netlist with physical cells"
+	@$(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_WORK)/rse.lef HANDOFF_VERILOG=$(HANDOFF)/rse_physical.v \
+	    $(PNR) $(PNR_FLAGS) $(LAYOUT_DIR)/handoff_abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/abstract.log; exit 1; }
+	@$(call handoff_header,# $(HANDOFF_HEADER),$(HANDOFF_WORK)/rse.lef,$(HANDOFF)/rse.lef)
+
+# The final netlist without fill, decap and taps, as the final stage wrote it
+$(eval $(call handoff_stamp,netlist,$(HANDOFF_NETLIST)))
+
+$(HANDOFF)/rse.v: $(HANDOFF)/stamps/netlist.sha256
+	@cp $(HANDOFF_NETLIST) $@.part && mv $@.part $@
+	@echo "[handoff] netlist"
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# The views are written without the input drive: the model would count
+# the clock port's driving cell, a cell of the slow library, into every
+# arc (25 ps on ASAP7)
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
+
+$(eval $(call handoff_stamp,view_sdc,constraints/func.sdc))
+
+$(HANDOFF_VIEW_SDC): $(HANDOFF)/stamps/view_sdc.sha256
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' constraints/func.sdc > $@.part
+	@! grep -q 'set_driving_cell' $@.part || { echo "handoff: a set_driving_cell is left in $@"; exit 1; }
+	@mv $@.part $@
+
+# One session a corner, with only that corner's libraries loaded
+HANDOFF_TIMING_INPUTS := $(LAYOUT_DIR)/handoff_timing.tcl $(LAYOUT_COMMON) $(HANDOFF_ODB) $(HANDOFF_SPEF) \
+                         $(HANDOFF_VIEW_SDC) $(HANDOFF_SDC_HELP)
+
+define handoff_timing
+$(eval $(call handoff_stamp,timing_$(1),$(HANDOFF_TIMING_INPUTS),$(PNR) $(PNR_FLAGS),$(HANDOFF_VIEW_SDC)))
+
+$(HANDOFF)/rse_$(1).lib: $(HANDOFF)/stamps/timing_$(1).sha256
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	@echo "[handoff] timing view at $(1)"
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_LIB=$(HANDOFF_WORK)/rse_$(1).lib \
+	    $(PNR) $(PNR_FLAGS) $(LAYOUT_DIR)/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_$(1).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/timing_$(1).log; exit 1; }
+	@test "$$$$(grep -c 'timing_type : max_clock_tree_path' $(HANDOFF_WORK)/rse_$(1).lib)" = 2 \
+	    || { echo "handoff: rse_$(1).lib lacks the insertion delay of both clocks"; exit 1; }
+	@$(call handoff_header,/* $(HANDOFF_HEADER) */,$(HANDOFF_WORK)/rse_$(1).lib,$(HANDOFF)/rse_$(1).lib)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The ASAP7 kit has one set of extraction rules, so the final stage's
+# one extraction stands for every corner. Each corner still gets a file
+# of its own, as integration reads one a corner.
+$(eval $(call handoff_stamp,spef,$(HANDOFF_SPEF)))
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_SPEFS)) &: $(HANDOFF)/stamps/spef.sha256
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_SPEF) $(HANDOFF)/rse_$$corner.spef.part && mv $(HANDOFF)/rse_$$corner.spef.part $(HANDOFF)/rse_$$corner.spef; \
+	done
+	@echo "[handoff] parasitics"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Both modes source the sign-off helper $(HANDOFF_SDC_HELP) for
+# at_mean_arrival. Integration needs that file at the same path, and
+# ::clock_tree_built set to 1 ahead of the SDC, so that each budget
+# counts from the register nearest the mean clock arrival.
+$(eval $(call handoff_stamp,sdc,$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)))
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rse_$(mode).sdc) &: $(HANDOFF)/stamps/sdc.sha256
+	@for mode in $(HANDOFF_MODES); do \
+	  { echo "# Copy of constraints/$$mode.sdc, made by mk/handoff.mk (make handoff)."; \
+	    echo "# It sources $(HANDOFF_SDC_HELP) for at_mean_arrival: read it with that file in"; \
+	    echo "# place and ::clock_tree_built set to 1, on the routed netlist and its SPEF."; \
+	    cat constraints/$$mode.sdc; } > $(HANDOFF)/rse_$$mode.sdc; \
+	done
+	@echo "[handoff] constraints"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The own checks' rule runs on the routed layout and reruns the
+# simulation only where it finds its inputs changed. Its status is not
+# taken as the verdict here, since a missed power limit still leaves a
+# report. The report is copied only if that rule's stamps name this
+# layout and its parasitics and the report is newer than them and than
+# every run's activity.
+HANDOFF_POWER_RULE ?= $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-power \
+                      OWN_DEF=$(HANDOFF_DEF) OWN_SPEF=$(HANDOFF_SPEF)
+HANDOFF_POWER_AFTER = $(OWN_BUILD)/stamps/def.sha256 $(OWN_BUILD)/stamps/spef.sha256 \
+                      $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json)
+
+$(HANDOFF)/rse_power_TT.rpt: handoff-force
+	@$(HANDOFF_POWER_RULE) || echo "handoff: the power rule ended with status $$?"
+	@grep -qxF "$$(sha256sum $(HANDOFF_DEF))" $(OWN_BUILD)/stamps/def.sha256 \
+	    && grep -qxF "$$(sha256sum $(HANDOFF_SPEF))" $(OWN_BUILD)/stamps/spef.sha256 \
+	    || { echo "handoff: the power rule's stamps name another layout than $(HANDOFF_DEF)"; exit 1; }
+	@for file in $(HANDOFF_POWER_AFTER); do \
+	  test $(OWN_BUILD)/power.rpt -nt $$file || { echo "handoff: $(OWN_BUILD)/power.rpt is older than $$file"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@{ echo "ESTIMATE: these figures rest on the SRAM views and models, and leave the SRAM macros out."; \
+	   cat $(OWN_BUILD)/power.rpt; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "[handoff] power"; fi
+
+# ----------------------------------------------------------------------------
+# All views
+# ----------------------------------------------------------------------------
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > manifest.sha256
+	@echo "[handoff] $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.sha256"
+
+# The views that sign-off compares with the committed ones
+handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+
+# views/ holds the abstract and the timing views, committed for a
+# parent; this rule refreshes them from the build
+views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	@mkdir -p $(HANDOFF_COMMIT)
+	@for file in $(HANDOFF_VIEWS); do \
+	  if cmp -s $(HANDOFF)/$$file $(HANDOFF_COMMIT)/$$file; then echo "$(HANDOFF_COMMIT)/$$file unchanged"; \
+	  else cp $(HANDOFF)/$$file $(HANDOFF_COMMIT)/$$file; echo "$(HANDOFF_COMMIT)/$$file updated"; fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Parent load test
+# ----------------------------------------------------------------------------
+
+# The committed views in a one-instance parent, read by OpenROAD in a
+# session for each corner
+HANDOFF_PARENT      := $(HANDOFF)/parent
+HANDOFF_PARENT_TOOL ?= openroad -no_splash -exit -threads 4
+
+handoff-parent: $(addprefix $(HANDOFF_COMMIT)/,$(HANDOFF_VIEWS)) scripts/parent_load.tcl scripts/parent_load.sdc
+	@mkdir -p $(HANDOFF_PARENT)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef BLOCK_LEF=$(HANDOFF_COMMIT)/rse.lef \
+	    BLOCK_CORNER=$$corner BLOCK_LIB=$(HANDOFF_COMMIT)/rse_$$corner.lib \
+	    PARENT_SDC=scripts/parent_load.sdc PARENT_OUT=$(HANDOFF_PARENT) \
+	    $(HANDOFF_PARENT_TOOL) scripts/parent_load.tcl > $(HANDOFF_PARENT)/parent_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_PARENT)/parent_$$corner.log; exit 1; }; \
+	done
+	@cat $(HANDOFF_PARENT)/abstract.rpt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARENT)/timing_$(corner).txt) \
+	    > $(HANDOFF_PARENT)/parent.rpt
+	@cat $(HANDOFF_PARENT)/parent.rpt
