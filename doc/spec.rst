@@ -262,14 +262,64 @@ Flops are gated in two levels. Root gates near the tree root serve each
 lane, the adder tree and accumulator, each queue, the iterators, the shadow
 descriptors, the fill path, and the drain and result path. Each root gate's
 enable comes straight from a flop computed one cycle ahead, because the
-gate's clock arrives about 200 ps before the leaves. Second-level gates
-serve each lane stage (the step's valid bit), each queue entry (its push)
-and each descriptor register (its AXI write). The fill and AXI input
-registers sit behind leaf gates enabled by their port valids, so they do not
-clock in idle. The registered reset is ORed into every gate enable, so a
-synchronous reset reaches every gated flop. Every gate takes ``scan_en`` on
-its test input. Control, the issue registers, the comparator tags and the
-handshakes run free, and stay under 8% of the flops.
+gate's clock arrives about 200 ps before the leaves. Second-level gates below
+them serve each lane stage, each queue entry and head, each iterator level
+and each descriptor register. The fill and AXI input registers sit behind
+leaf gates enabled by their port valids, so they do not clock in idle.
+Control, the issue registers, the stage valid bits, the comparator tags and
+the handshakes run free, and stay under 8% of the flops.
+
+Clock activity sets the power targets, so each gate's enable is part of the
+function. A gate passes a clock edge exactly in the cycles listed below, and
+in every cycle of a registered reset of its clock domain, since the
+registered reset is ORed into every enable so that a synchronous reset
+reaches every gated flop. Every gate takes ``scan_en`` on its test input,
+which is low in functional use.
+
+======================  ======================================================
+Gate                    Passes an edge in a cycle where
+======================  ======================================================
+Lane root (each lane)   the lane loaded one of its stages I to M2 in the
+                        previous cycle
+Lane stage R, M1, M2,   a valid step enters the stage, and the lane is enabled
+M3 (each lane)          or the step is the job's first issued step
+Stage tags R to W       a valid step enters the stage
+Adder tree root         a valid step was in M3, T1 or T2 in the previous cycle
+Tree T1, T2 registers   a valid step enters the stage
+Accumulator select, A   a valid step enters the stage
+Queue root (each)       the queue is pushed or popped
+Queue entry i           the queue is pushed while its write pointer is i
+Queue head              the queue is popped while it holds another entry or is
+                        pushed in the same cycle, or it is pushed while empty
+Iterators root          a job is waiting or running
+Iterator level 0        the iterator loads at START or steps (OPA and OPB
+(OPA, OPB, RES)         with each issued step, RES with each result word)
+Iterator level 1        it loads, or it steps while level 0 is at its last
+                        count
+Iterator level 2        it loads, or it steps while levels 0 and 1 are both
+                        at their last count
+REC level 0             START is accepted or a step is issued
+REC level 1             START is accepted, or a step is issued while level 0
+                        is at its last count
+REC level 2             START is accepted, or a step is issued while levels 0
+                        and 1 are both at their last count
+Result root             an emitting step was in A or W in the previous cycle
+Result rounding (W)     an emitting step is in W
+Result word, low half   an even result is paired
+Result word, high half  an odd result is paired, or the job's last result is
+                        even
+Drain root              a drain is waiting or running
+Drain buffer entry k    a word read from the bank is pushed into entry k
+Fill input              a fill beat transfers
+Fill holding register   a beat is in the fill input register
+Fill buffer entry k     a held beat is pushed into entry k
+AXI AW, W, AR inputs    the port's valid is high
+Register file root      an AXI write is pending
+Each storage register   an AXI write to its address is pending
+DRAIN register          a drain-start is accepted
+Shadow descriptors      START is accepted
+AXI read data           an AXI read is pending
+======================  ======================================================
 
 4.3 Resets
 ----------

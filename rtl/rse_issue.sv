@@ -59,6 +59,8 @@ module rse_issue #(
   logic                 hazard;
   logic                 go;
   logic                 counter_clk;
+  logic                 row_clk;
+  logic                 plane_clk;
 
   assign last0     = count0 == 16'd1;
   assign last1     = count1 == 16'd1;
@@ -87,11 +89,26 @@ module rse_issue #(
     .gated_clk   (counter_clk)
   );
 
+  // Outer counters clock only when the level below wraps. Their gates
+  // sit beside the level-0 gate, not below it, so that no flop is three
+  // gates deep.
+  rse_clock_gate u_gate_row (
+    .clk         (iterator_clk),
+    .enable      (start | (go & last0) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  rse_clock_gate u_gate_plane (
+    .clk         (iterator_clk),
+    .enable      (start | (go & last0 & last1) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (plane_clk)
+  );
+
   always_ff @(posedge counter_clk) begin
     if (reset) begin
       count0     <= '0;
-      count1     <= '0;
-      count2     <= '0;
       slot       <= '0;
       queue      <= '0;
       pass0      <= 1'b1;
@@ -99,8 +116,6 @@ module rse_issue #(
       issued_all <= 1'b1;
     end else if (start) begin
       count0     <= bound0;
-      count1     <= bound1;
-      count2     <= bound2;
       slot       <= '0;
       queue      <= '0;
       pass0      <= 1'b1;
@@ -115,17 +130,36 @@ module rse_issue #(
         queue  <= queue_next;
       end else if (!last1) begin
         count0 <= bound0;
-        count1 <= count1 - 16'd1;
         slot   <= slot + 7'd1;
         queue  <= queue_next;
       end else begin
         count0 <= bound0;
-        count1 <= bound1;
-        count2 <= last2 ? bound2 : count2 - 16'd1;
         slot   <= '0;
         queue  <= '0;
         pass0  <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    if (reset) begin
+      count1 <= '0;
+    end else if (start) begin
+      count1 <= bound1;
+    end else if (!last1) begin
+      count1 <= count1 - 16'd1;
+    end else begin
+      count1 <= bound1;
+    end
+  end
+
+  always_ff @(posedge plane_clk) begin
+    if (reset) begin
+      count2 <= '0;
+    end else if (start) begin
+      count2 <= bound2;
+    end else begin
+      count2 <= last2 ? bound2 : count2 - 16'd1;
     end
   end
 
