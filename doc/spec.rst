@@ -149,6 +149,12 @@ drain waits while a job that writes that bank is waiting or running. It is
 refused with SLVERR while the core is in reset (code 4), while another drain
 is waiting or running (code 5), or when COUNT is 0 or above 256 (code 6).
 
+When no job that writes the bank is waiting or running, ``drain_valid``
+rises on the fourth rising core_clk edge after the edge on which
+``s_axil_bvalid`` rises for the accepted drain-start write, whatever the
+level of ``drain_ready``. The reference model gives the same latency as
+DRAIN_START_CYCLES.
+
 3 Pipeline
 ==========
 

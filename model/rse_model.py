@@ -45,6 +45,16 @@ IRQ_ABORTED    = 1 << 3
 RESP_OKAY   = 0
 RESP_SLVERR = 2
 
+# Cycle figures of the pipeline and the drain port, in core_clk cycles
+LOOP_LATENCY       = 8
+DRAIN_START_CYCLES = 4
+
+
+def drain_valid_edge(bvalid_edge):
+    """Core clock edge on which drain_valid rises for a drain-start whose
+    write response rises on bvalid_edge, with the result bank free."""
+    return bvalid_edge + DRAIN_START_CYCLES
+
 
 def storage_registers():
     """Byte address -> (writable mask, reset value) of every RW register."""

@@ -7,13 +7,14 @@ import random
 import pytest
 
 from rse_model import (
-    ERROR_BOUND_ZERO, ERROR_CORE_RESET, ERROR_DRAIN_BUSY, ERROR_DRAIN_COUNT,
+    DRAIN_START_CYCLES, LOOP_LATENCY, ERROR_BOUND_ZERO, ERROR_CORE_RESET,
+    ERROR_DRAIN_BUSY, ERROR_DRAIN_COUNT,
     ERROR_JOB_BUSY, ERROR_NONE, ERROR_QUEUE_CAPACITY, IRQ_ABORTED,
     IRQ_DRAIN_DONE, IRQ_JOB_DONE, IRQ_REFUSED, REG_CONTROL, REG_DRAIN,
     REG_ID, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_JOB, REG_LANE_MASK,
     REG_STATUS, RESP_OKAY, RESP_SLVERR, Iterator, JobDescriptor, RseModel,
     descriptor_writes, dot_product, pack_operands, result_of_partial,
-    round_half_even, run_job, wrap48)
+    round_half_even, run_job, wrap48, drain_valid_edge)
 
 FULL_NEGATIVE = -0x8000
 FULL_POSITIVE = 0x7FFF
@@ -534,3 +535,8 @@ def test_cfg_reset_during_job():
     model.run()
     assert model.done_count == 1 and model.irq_status == 0
     assert len(model.last_outcome.results) == 2
+
+
+def test_cycle_figures():
+    assert LOOP_LATENCY == 8
+    assert drain_valid_edge(100) == 100 + DRAIN_START_CYCLES == 104
