@@ -130,3 +130,60 @@ it. Runs named ``test=...`` are runs of the top-level testbench.
      - Tags hold the low seven bits of the slot, and only steps that push
        are tagged. REC has no base or strides.
      - ``test=stalls`` (n0 = n1 = 4, and a single-pass job with small D)
+
+2 Floorplan findings
+====================
+
+The findings below concern the floorplan and its description in the block
+specification, section 5. Each is of low severity, because the routed layout
+meets every limit with it, and none changes the layout. R009 is the final
+closure run, whose record carries the drop excerpt and the global-route
+usage that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - With M6 straps every 10.8 um, the M5 stubs over a macro flush with
+       the north or south core edge are fed from one side. The drop is
+       about 2.5 mV under an operand macro and 3.0 mV under a result macro,
+       against about 0.6 mV at 5.4 um. The specification gave as the
+       reason that M6 carries every wire that crosses a column, which does
+       not hold as a total, since about 17% of M6 over a column is used.
+     - low
+     - No change to the grid. The specification and the grid settings give
+       the real reason, local overflow at the gcell edges of the macro pin
+       edges (R004). The drop at the edge macros' supply pins is read from
+       sign-off's drop map into the run record.
+     - R009 (drop at the supply pins of the edge macros), sign-off's ir
+       check
+   * - FR-2
+     - The specification said that the corridor through a split operand
+       column takes the wires from the west side. The corridor holds about
+       160 M6 tracks at 11 um, and about 125 at the 8.88 um left between
+       the placed macros, while 224 to 300 wires cross the stream A column
+       (the fill bus of 139, the result write data of up to 150, and
+       control).
+     - low
+     - The specification and the macro settings name where each bus
+       crosses. The fill bus crosses through the corridor on M4 and M6, and
+       the result write data on M6 over the north macros, level with the
+       result pair.
+     - R009 (global-route usage over the columns and in the corridor)
+   * - FR-3
+     - "54% starting utilization, measured after placement" reads as
+       (5,700 + 7,022) / 21,363 = 59.6% on the routed layout of R005, so
+       the figure could not be checked as written.
+     - low
+     - The starting figure is the synthesized netlist's cells, the taps
+       and the macros over the core area (specification, section 5). The
+       floorplan check reports the placed figure beside it, and the routed
+       layout reaches about 60% before fill.
+     - the floorplan check's figures ``utilization_start`` and
+       ``utilization_placed`` in ``make ci``; R009

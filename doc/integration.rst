@@ -9,64 +9,314 @@ Warbler-RSE integration notes
 1 Block
 =======
 
-``rse`` is one flat hard block with six SRAM macros inside. It has no
-hierarchy of hardened partitions, so its timing views cover every path and
-there is no separate flat timing run across levels. The ports and registers
-are given in the interface specification, and the function in the block
-specification.
+``rse`` is one flat hard block for ASAP7 with six SRAM macros inside and,
+at NUM_QUEUES = 6, 23,823 standard cells after synthesis. It runs at
+1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It contains no hardened
+partition, so its timing views cover every path and no flat timing run
+across levels is needed. The ports and registers are given in the interface
+specification, and the function in the block specification.
 
-2 Clocks
+Every figure in these notes names the run in ``runs/`` that made it. Unless
+another run is named, it comes from the routed layout of run R005 (commit
+6569e63), on which the sign-off command gave SIGNOFF PASS.
+
+2 Hand-off views
+================
+
+``make handoff`` builds the views below into ``build/handoff/`` from the
+routed layout, and lists them with their checksums in ``manifest.sha256``.
+``make views`` copies the abstract and the three timing views into
+``views/``, where they are committed, and sign-off checks the committed
+copies equal to the build.
+
+======================  ====================  ===========================================
+View                    File                  Content and how it is built
+======================  ====================  ===========================================
+Layout                  ``rse.gds``           GDS merged from the routed DEF, with the
+                                              SRAMs as abstracts as in sign-off. A merge
+                                              older than the DEF is refused.
+Abstract                ``rse.lef``           outline, signal pins on their layer and
+                                              edge, supply pins on M8 and M9, and
+                                              obstructions over every used layer (M1
+                                              to M9), so the parent reaches the block
+                                              at its pins alone
+Timing                  ``rse_SS.lib``,       functional mode from the extracted
+                        ``rse_TT.lib``,       layout, one corner for each session, with
+                        ``rse_FF.lib``        the insertion delay of both clocks
+Netlist                 ``rse.v``             final netlist without fill, decap and taps
+Physical netlist        ``rse_physical.v``    final netlist with every physical-only cell
+Parasitics              ``rse_SS.spef``,      the final extraction, one file for each
+                        ``rse_TT.spef``,      corner. The kit has one set of extraction
+                        ``rse_FF.spef``       rules, so the three files are equal.
+Constraints             ``rse_func.sdc``,     the block's functional and scan shift
+                        ``rse_shift.sdc``     modes
+Power                   ``rse_power_TT.rpt``  power of the three workloads by unit at
+                                              TT. The figures are estimates that rest on
+                                              the SRAM views and leave the SRAMs out.
+======================  ====================  ===========================================
+
+The timing views are written without an input drive, because the model
+would otherwise count the driving cell of the clock port into every arc.
+The parent's own drivers apply instead. Both SDC files source sign-off's
+helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. They must be read
+with that file in place and ``::clock_tree_built`` set to 1, on the routed
+netlist and its SPEF, so that each budget counts from the mean clock
+arrival at the block's registers. ``make handoff-parent`` reads the
+committed views in a parent with one instance of the block.
+
+3 Outline and pins
+==================
+
+3.1 Outline
+-----------
+
+The outline is listed below (R005). Coordinates are in um from the
+south-west corner of the die.
+
+================  ==========================================================
+Item              Value
+================  ==========================================================
+Die               123.66 x 185.49 um (22,937.7 um2)
+Core              119.34 x 179.01 um, from (2.16, 3.24) to (121.50, 182.25)
+Signal routing    M2 to M7
+Signal pins       M4 on the west edge, M5 on the north and south edges, at
+                  the die edge. Shapes are 0.084 x 0.024 um on M4 and
+                  0.024 x 0.084 um on M5.
+Supply            M8 and M9 only, and no signal above M7
+East edge         no pins
+================  ==========================================================
+
+3.2 Signal pins
+---------------
+
+The 335 signal pins are listed below by edge. Each group may use the span
+given by its pin constraints, and the last column gives where its pins lie
+in R005. Spans run along the edge from the south-west corner, in y on the
+west edge and in x on the north and south edges.
+
+================================  =====  =====  =====  ===============  ===============
+Ports                             Edge   Layer  Pins   Span allowed     Span in R005
+================================  =====  =====  =====  ===============  ===============
+fill_valid, fill_ready,           west   M4     140    3.71 to 89.04    75.66 to 89.00
+fill_addr, fill_data
+drain_valid, drain_ready,         west   M4     66     96.45 to 181.78  133.74 to 172.14
+drain_data
+s_axil_*, done, irq               north  M5     108    2.47 to 121.19   20.94 to 118.48
+core_clk                          north  M5     1      fixed            60.108
+cfg_clk                           north  M5     1      fixed            61.260
+core_rst_n                        north  M5     1      fixed            62.412
+cfg_rst_n                         north  M5     1      fixed            63.564
+scan_en, scan_in, scan_out        south  M5     17     2.47 to 121.19   75.66 to 77.20
+================================  =====  =====  =====  ===============  ===============
+
+No pin stands where a macro abuts the north or south edge, 2 um either side
+included. On the north edge this excludes x from 0.16 to 20.88, 36.88 to
+57.60 and 79.65 to 100.37, and on the south edge the last two. Pins also
+keep 5 um from each corner. Within its span a group is placed for wire
+length, so the order and position of its pins can change from one run to
+the next. The clocks and resets are fixed at the north centre on a
+1.152 um pitch. ``scan_in[i]`` stands beside ``scan_out[i]``.
+
+3.3 Supply pins
+---------------
+
+The supply pins are listed below (R005). In the routed layout the pins are
+the M9 stripes. The abstract adds the M8 stripes to each pin, so a parent
+can land its grid on either layer.
+
+=====  =====  =======  ==========  ===================  ===================
+Net    Layer  Stripes  Width (um)  Centres (um)         Extent (um)
+=====  =====  =======  ==========  ===================  ===================
+VDD    M9     11       1.6         x = 9.56 to 117.56   y = 3.23 to 182.26
+VSS    M9     11       1.6         x = 4.16 to 112.16   y = 3.23 to 182.26
+VDD    M8     16       1.6         y = 10.64 to 172.64  x = 8.29 to 118.36
+VSS    M8     17       1.6         y = 5.24 to 178.04   x = 2.89 to 112.96
+=====  =====  =======  ==========  ===================  ===================
+
+Stripes of one net and layer stand 10.8 um apart, and VDD and VSS
+alternate at 5.4 um. The block's drop in section 7 assumes every M9 stripe
+held at the supply, so the parent must connect every stripe of both nets.
+
+4 Clocks
 ========
 
-core_clk (1.0 GHz) and cfg_clk (500 MHz) must come from one source, with
-cfg_clk a divide-by-two of core_clk whose rising edges are aligned with
-core_clk's at the block's ports. Paths between the clocks are timed in one
-core_clk period and the block has no synchronizer, so the two clocks must
-never be treated as asynchronous. The insertion delay inside the block is
-at most 350 ps on core_clk and 420 ps on cfg_clk, and the two trees are
-balanced to each other.
+core_clk runs at 1.0 GHz. cfg_clk is core_clk divided by two outside the
+block, and its rising edges must be aligned with core_clk's at the block's
+ports. Both clocks are timed together, every path between them is timed in
+one core_clk period, and the block has no synchronizer, so the parent must
+never treat them as asynchronous. An offset between the two edges at the
+ports counts against the crossing paths, whose hold slack is at least the
+block's worst of +6.0 ps at FF (R005).
 
-3 Reset and start-up
-====================
+The block is timed with 30 ps of setup uncertainty on core_clk, 60 ps on
+cfg_clk and 10 ps of hold uncertainty on both, and with derates of 5% on
+cells and nets and 10% on the SRAMs. With these, sign-off measured +39.6 ps
+of setup slack at SS and +6.0 ps of hold slack at FF in both modes (R005).
 
-Both resets are synchronous and active low. At power-up, and after scan
-shift, both must be asserted together for at least two cfg_clk cycles with
-both clocks running. Each reset can also be asserted alone, with the effects
-and minimum lengths given in the block specification, section 4.3.
+The insertion delay from each clock port to the registers is listed below
+for balancing with the neighbouring coprocessors (R005). Skew is the spread
+of the midway arrivals. The specification limits the greatest arrival at SS
+to 350 ps on core_clk and 420 ps on cfg_clk. The timing views carry the
+same insertion delay.
 
-A job is run as follows:
+========  ======  =========  =========  =========  ============  =========
+Clock     Corner  Registers  Least      Mean       Greatest      Skew
+                             (ps)       (ps)       (ps)          (ps)
+========  ======  =========  =========  =========  ============  =========
+core_clk  SS      8,504      230.3      263.3      297.4         26.7
+core_clk  FF      8,504      137.1      158.4      180.5         21.4
+cfg_clk   SS      734        219.1      240.6      265.7         9.8
+cfg_clk   FF      734        133.1      147.3      162.0         9.4
+========  ======  =========  =========  =========  ============  =========
 
-1. Fill the operand words of one bank of each stream over the fill port.
-2. Write the four iterators, JOB and LANE_MASK.
-3. Write CONTROL.START and check the write response (SLVERR means refused,
-   with the reason in STATUS.ERROR).
-4. Wait for ``done``, or for ``irq`` with IRQ_ENABLE.JOB_DONE set.
-5. Write DRAIN with the result bank, first word and count, and take the
+The SRAM clock pins are on the core_clk tree and arrive within 80 ps of the
+registers' mean (R004). In the scan shift mode both clocks run at 200 MHz,
+as section 8 describes.
+
+5 Resets and start-up
+=====================
+
+Both resets are synchronous and active low, and each is registered once on
+its own clock before use, so both clocks must run while a reset is
+asserted. The resets are listed below. Their effects are given in full in
+the block specification, section 4.3.
+
+==========  ========  ==================  ===============================================
+Reset       Clock     Minimum length      Effect
+==========  ========  ==================  ===============================================
+core_rst_n  core_clk  2 core_clk cycles   aborts a waiting or running job and drain,
+                                          clears the pipeline, iterators, queues and
+                                          fill buffer. The registers keep their values.
+cfg_rst_n   cfg_clk   2 cfg_clk cycles    resets the registers and interrupt state and
+                                          holds every AXI ready and valid and ``irq``
+                                          low. A job or drain runs to its end.
+both        both      2 cfg_clk cycles    power-up state
+==========  ========  ==================  ===============================================
+
+SRAM contents are kept through both resets. The block starts up as follows:
+
+1. Start both clocks, with the rising edges of cfg_clk aligned with
+   core_clk's, and hold ``scan_en`` low.
+2. Assert both resets together for at least two cfg_clk cycles, and release
+   them.
+3. Fill the operand words of one bank of each stream over the fill port.
+4. Write the four iterators, JOB and LANE_MASK.
+5. Write CONTROL.START and check the write response. SLVERR means that the
+   START was refused, and STATUS.ERROR gives the reason.
+6. Wait for ``done``, or for ``irq`` with IRQ_ENABLE.JOB_DONE set.
+7. Write DRAIN with the result bank, first word and count, and take the
    words from the drain port.
 
-The next job may use the other banks while the drain runs.
+The next job can use the other banks while the drain runs. After scan
+shift, step 2 is repeated before functional use.
 
-4 Port timing
+6 Port timing
 =============
 
-Every port is registered inside the block. The external budgets of the
-functional mode are the interface specification's port table. They count
-from the mean clock arrival at the block's registers. The neighbouring
-coprocessor logic must drive each input through no less than a
-BUFx2_ASAP7_75t_R and load each output with no more than 4 fF.
+Every port except the clocks is registered inside the block. The budgets
+below are the specification's limits for the functional mode. Each is the
+external delay allowed outside the block, counted from the mean clock
+arrival at the block's registers, which is 263.3 ps after the port edge for
+core_clk and 240.6 ps for cfg_clk at SS (R005). The minimum external delay
+is 0 on every port.
 
-5 Scan
+==================================  ====  ========  ===========
+Ports                               Dir   Clock     Budget (ps)
+==================================  ====  ========  ===========
+fill_valid, fill_addr, fill_data    in    core_clk  400
+fill_ready                          out   core_clk  400
+drain_ready                         in    core_clk  450
+drain_valid, drain_data             out   core_clk  450
+done, irq                           out   core_clk  550
+core_rst_n, scan_en, scan_in        in    core_clk  500
+scan_out                            out   core_clk  500
+s_axil_* inputs, cfg_rst_n          in    cfg_clk   1,000
+s_axil_* outputs                    out   cfg_clk   1,000
+==================================  ====  ========  ===========
+
+In the scan shift mode every port has a budget of 2,000 ps. In both modes
+every input is timed with a BUFx2_ASAP7_75t_R driving it and every output
+with a load of 4 fF, so the parent must drive each input no weaker and load
+each output no more.
+
+7 Power and supply drop
+=======================
+
+The power of the three workloads at TT (0.7 V, 25 C) on the routed layout
+is listed below (R005). The figures are estimates, because they leave the
+SRAM macros out and rest on the SRAM views and models. The breakdown by
+unit is in the hand-off power report.
+
+==========================  ==========  ==================
+Workload                    Power (mW)  Share of full load
+==========================  ==========  ==================
+Sustained, eight lanes      13.635      100%
+Idle                        0.756       5.5%
+Two lanes                   6.768       49.6%
+==========================  ==========  ==================
+
+The static drop is analysed at TT with ideal supplies on the M9 pins, and
+with 2.0 mW for each fakeram_256x128 and 1.2 mW for each fakeram_256x64
+(10.4 mW for the six). The block's own drop is 0.73% (5.09 mV) on VDD,
+worst at the result macro u_ram_r0, and 0.71% (4.97 mV) on VSS (R005),
+against the specification's limit of 3% (21 mV). In a hierarchy the limit
+is shared between the levels, and the parent's share, from its supply to
+the block's M9 pins, is what remains. With the figure of R005 that is
+2.27% (15.9 mV).
+
+8 Scan
 ======
 
 The block has full scan with eight chains from ``scan_in[i]`` to
-``scan_out[i]``, shifted at 200 MHz with ``scan_en`` high. Every clock gate
-is open while ``scan_en`` is high. core_clk and cfg_clk flops are on separate
-chains, so both clocks must pulse during shift.
+``scan_out[i]`` and 9,238 scan flops (R002, R005). The chains are shifted
+at 200 MHz with ``scan_en`` high, which opens every clock gate. Both clocks
+must pulse at 200 MHz during shift, with aligned rising edges, because
+chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
 
-6 Power
-=======
+======  =====================  ========  =======  ==============
+Chain   Flops                  core_clk  cfg_clk  Lockup latches
+======  =====================  ========  =======  ==============
+0 to 5  1,155 in each chain    1,155     0        0
+6       1,154                  1,154     0        0
+7       1,154                  420       734      1
+======  =====================  ========  =======  ==============
 
-Supply pins are the top stripes of the M8 and M9 mesh. The static IR drop is
-held to 3% per rail with 2.0 mW for each 256x128 macro and 1.2 mW for each
-256x64 macro. The power figures of the three workloads rest on these SRAM
-estimates and are marked as estimates.
+Chain 7 shifts its 420 core_clk flops first and then its 734 cfg_clk flops.
+Between them a lockup latch on core_clk (``scan_lockup_7_0``) holds the last
+core_clk bit through the next rising edge. A load takes 1,155 shift cycles.
+The order of the flops on each chain is written by the layout flow to
+``build/flow/8_scan_chains.txt``. Each scan output shows the last flop of
+its chain in functional use too, so it has no functional meaning. Both
+resets are applied after shift, as section 5 describes.
+
+9 What sign-off did not check
+=============================
+
+The sign-off command gave SIGNOFF PASS on the routed layout (R005). The
+items below were not checked, or were checked only in part.
+
+=========================  =================================================
+Item                       Extent and reason
+=========================  =================================================
+Design rules               The deck ran on 50 of the die's 247 windows,
+                           drawn by sign-off's own sampling. Another seed
+                           draws other windows.
+Design rules of the kit    35,503 markers in 14 rules that stock blocks
+                           also break were not judged.
+SRAM layout                The SRAMs are black boxes without layout. Design
+                           rules and LVS take them as their LEF pins.
+SRAM timing                The SRAMs have a typical view only, which is
+                           used at every corner with a derate of 10%.
+Antenna                    not checked, because ASAP7 has no antenna rules
+Power and drop             estimates, resting on the SRAM views and the
+                           assumed SRAM power of section 7. Sign-off's
+                           activity comes from a simulation without cell
+                           delays, so glitch power is left out.
+Levels of hierarchy        not applicable, because the block is flat
+Committed views            not compared in R005, which had no committed
+                           views
+=========================  =================================================
+
+The project's own check of the lanes' share of full-load power is open,
+at 65.3% against a budget of two thirds (R005). The two-lane target that the
+budget protects is met at 49.6%.

@@ -14,8 +14,9 @@ streams held in on-block SRAM, adds each dot product to a partial from an
 earlier step of the same recurrence, and writes rounded results to a result
 bank. One engine serves each of the four DSP coprocessors of the radio SoC.
 The block ``rse`` is hardened in ASAP7 as one flat block at 1.0 GHz in the
-slow corner (SS, 0.63 V, 100 C), with about 48,000 standard cells and six
-SRAM macros.
+slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
+about 24,000 standard cells after synthesis. The first estimate of 48,000
+cells is corrected in section 6.4.
 
 Software loads descriptors and the lane mask over AXI4-Lite, fills the
 operand banks over the fill port, writes START, and reads the results over
@@ -358,10 +359,14 @@ After scan shift both resets are applied before functional use.
 5 Floorplan
 ===========
 
-The outline is a rectangle with height to width of 1.5:1 at 54% starting
-utilization (cells, taps and macros over the core, measured after
-placement), derived from the synthesized netlist at the chosen NUM_QUEUES and
-fixed at RTL freeze.
+The outline is a rectangle with height to width of 1.5:1, derived from the
+synthesized netlist at the chosen NUM_QUEUES and fixed at RTL freeze. It is
+sized for 54% starting utilization, which is the area of the synthesized
+netlist's cells, the taps and the macros over the core area. Scan flops,
+repair and hold buffers and the clock tree are added later, so the placed
+utilization is higher. The floorplan check reports the placed figure beside
+the starting one, and the routed layout reaches about 60% before fill. The
+sizes are listed in section 6.4.
 
 The macros are four fakeram_256x128 (16.72 x 84 um) and two fakeram_256x64
 (16.72 x 42 um). Their signal pins lie on M4 along one vertical edge and M1
@@ -375,20 +380,31 @@ east into a 20 um channel. The stream A pair faces east and the stream B
 pair faces west, into a 26 um channel that they share. The operand
 registers, bank select, isolation and lanes sit in that channel, so they
 read both streams without crossing a column. Each operand pair is split,
-one macro at the north edge and one at the south edge, which leaves an
-11 um corridor through the column for the wires from the west side. The
-adder tree, accumulator and queues lie east of the stream B column, and
-the fill path in the south-west corner beside the fill pins. Fill and drain
-pins are on the west edge, AXI4-Lite, ``done``, ``irq`` and the clocks on the
-north edge, and scan on the south edge.
+one macro at the north edge and one at the south edge. The corridor between
+them is 8.88 um, the 11 um that the core height leaves less the snap of the
+macro origins to the 2.16 um grid. The adder tree, accumulator and queues
+lie east of the stream B column, and the fill path in the south-west corner
+beside the fill pins. Fill and drain pins are on the west edge, AXI4-Lite,
+``done``, ``irq`` and the clocks on the north edge, and scan on the south
+edge.
+
+Between 224 and 300 wires cross the stream A column, more than the corridor
+holds, so each bus crosses where its path is shortest. The fill bus (139
+wires) crosses through the corridor on M4 and M6. The result write data (up
+to 150 wires) crosses on M6 over the north macros, level with the result
+pair.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
 rails, M5 straps every 5.4 um and M6 straps every 10.8 um that reach the
 macros' M4 supply pins, and an M8 and M9 mesh whose top stripes are the
-block's supply pins. The M6 straps are sparser, because M6 carries every
-wire that crosses a column. Static drop is at most
-3% per rail (21 mV at TT, 0.7 V), with 2.0 mW for each 256x128 macro and
-1.2 mW for each 256x64 macro.
+block's supply pins. The M6 straps are sparser to avoid local overflow. At
+5.4 um the gcell edges at the macro pin edges overflowed by one track (run
+R004), although only about 17% of M6 over a column is used. At 10.8 um the
+M5 stubs over a macro at the north or south core edge are fed from one side,
+which gives about 2.5 mV of drop under an operand macro and 3.0 mV under a
+result macro, against about 0.6 mV at 5.4 um. Static drop is at most 3% per
+rail (21 mV at TT, 0.7 V), with 2.0 mW for each 256x128 macro and 1.2 mW for
+each 256x64 macro.
 
 6 Budgets and margins
 =====================
@@ -430,3 +446,30 @@ of full-load power, and the two-lane run under 50%. Everything that scales
 with the lane count (the lanes, their operand registers and clock branches,
 and the first tree level) must therefore carry at least two thirds of
 full-load power. At least 92% of the flops sit behind clock gates.
+
+6.4 Size and outline
+--------------------
+
+The planned size is about 24,000 standard cells after synthesis at
+NUM_QUEUES = 6. The first estimate was 48,000 cells (41,000 at four queues),
+which expected larger lanes and queues than synthesis builds, and the
+planned size is corrected to the synthesized count. Nothing is padded to
+reach a size. The cell ceiling is twice the planned size, because synthesis
+settings alone move the count by about half. The core and die were fixed
+at RTL freeze from the starting utilization and the aspect of section 5,
+and the die area ceiling holds them there.
+
+The sizes are listed below.
+
+=========================  ================================================
+Item                       Value
+=========================  ================================================
+Standard cells, planned    about 24,000 after synthesis at NUM_QUEUES = 6
+Standard cells, ceiling    48,000
+Starting utilization       54%
+Height to width            1.5:1
+Core                       119.34 x 179.01 um
+Die to core margin         2.16 um east and west, 3.24 um north and south
+Die                        123.66 x 185.49 um (22,937.7 um2)
+Die area, ceiling          22,938 um2
+=========================  ================================================

@@ -57,12 +57,11 @@ set macros {
     b1   fakeram_256x128  *u_ram_b1*
 }
 
-# Columns from the west edge eastwards: the core edge that each one
-# abuts, then its macros from north to south. The operand pairs are split,
-# one macro at each edge, which leaves an 11 um corridor through each
-# column for the wires from the west side: with both macros stacked, every
-# such wire crossed on M6 and global routing overflowed at the column's
-# edge.
+# Columns from the west edge eastwards, each with the core edge that it
+# abuts and its macros from north to south. The operand pairs are split,
+# one macro at each edge. The fill bus crosses the stream A column in the
+# corridor between them on M4 and M6, and the result write data crosses
+# on M6 over the north macros, level with the result pair.
 set macro_columns {
     {north r0 r1}
     {split a0 a1}
@@ -123,10 +122,10 @@ set pdn_voltage     0.63
 set pdn_rail_width  0.018
 set pdn_pin_layer   M9
 
-# M6 is the only horizontal layer that crosses a macro column, so its
-# straps stand 10.8 um apart: at 5.4 um they took 14% of its tracks, and
-# gcell edges at the macro pin edges overflowed by one track, while the
-# drop was 0.8% of the 3% allowed.
+# M6 straps stand 10.8 um apart because at 5.4 um the gcell edges at the
+# macro pin edges overflowed by one track, although M6 over a column is
+# only about a sixth used. The wider pitch feeds the M5 stubs over the
+# macros at the north and south edges from one side, about 2 mV more drop.
 #   layer  width  spacing  pitch  offset
 set pdn_straps {
     M5     0.120  0.072    5.40   0.300
