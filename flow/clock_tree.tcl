@@ -78,6 +78,98 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
 report_cts -out_file $build_dir/reports/10_cts.rpt
 
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# The builder hangs each SRAM clock pin on a leaf of the register tree,
+# at the registers' mean. The macros need 50 ps of hold on every input,
+# with a derate of 10% on their typical-only view, which took about 400
+# hold buffers on their address and data pins. Each pin gets a buffer of
+# its own fed from higher up its branch, to the first level at which it
+# leads the registers' mean by sram_clock_lead at the fast corner. The
+# buffer keeps the pin's load off the upper nets, which moved onto them
+# slowed the whole tree by 60 ps. The read and write paths of the macros
+# have hundreds of ps to spare at the slow corner.
+proc midway_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { fail "no clock at $pin" }
+    return [expr {($early + $late) / 2}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+estimate_parasitics -placement
+set fast_corner [lindex $timing_corners end]
+set slow_corner [lindex $timing_corners 0]
+set fast_mean [lindex [latency_figures [register_arrivals core_clk $fast_corner]] 2]
+set slow_mean [lindex [latency_figures [register_arrivals core_clk $slow_corner]] 2]
+set sram_buffer [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set sram_report [open $build_dir/reports/10_sram_clock.rpt w]
+puts $sram_report [format "%-18s %-28s %-28s %9s %9s" macro leaf fed_from fast_lead slow_lead]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
+foreach inst $srams {
+    set pin [$inst getName]/clk
+    set iterm [$inst findITerm clk]
+    set leaf [$iterm getNet]
+    set leaf_name [$leaf getName]
+    set leaf_driver [net_driver $leaf]
+    set fast_lead [expr {$fast_mean - [midway_arrival $pin $fast_corner]}]
+    set slow_lead [expr {$slow_mean - [midway_arrival $pin $slow_corner]}]
+    set fed [$leaf getName]
+    if {$fast_lead < $sram_clock_lead && $leaf_driver ne ""} {
+        set name [$inst getName]
+        regsub -all {[^A-Za-z0-9]} $name _ name
+        set own [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+        set own_net [odb::dbNet_create $block clknet_sram_$name]
+        $own_net setSigType CLOCK
+        $own setLocation {*}[$leaf_driver getLocation]
+        $own setPlacementStatus PLACED
+        $own setSourceType TIMING
+        [$own findITerm Y] connect $own_net
+        $iterm disconnect
+        $iterm connect $own_net
+        set feed [[$leaf_driver findITerm A] getNet]
+        [$own findITerm A] connect $feed
+        # Climb while the next level keeps the slow corner inside the offset
+        while {1} {
+            estimate_parasitics -placement
+            set fast_lead [expr {$fast_mean - [midway_arrival $pin $fast_corner]}]
+            set slow_lead [expr {$slow_mean - [midway_arrival $pin $slow_corner]}]
+            set fed [$feed getName]
+            if {$fast_lead >= $sram_clock_lead} break
+            set upper_driver [net_driver $feed]
+            if {$upper_driver eq "" || ![string match BUF* [[$upper_driver getMaster] getName]]} break
+            set upper [[$upper_driver findITerm A] getNet]
+            [$own findITerm A] disconnect
+            [$own findITerm A] connect $upper
+            estimate_parasitics -placement
+            if {$slow_mean - [midway_arrival $pin $slow_corner] > $sram_clock_offset} {
+                [$own findITerm A] disconnect
+                [$own findITerm A] connect $feed
+                break
+            }
+            set feed $upper
+        }
+        # The leaf left without loads goes with its net
+        if {[llength [$leaf getITerms]] == 1} {
+            odb::dbInst_destroy $leaf_driver
+            odb::dbNet_destroy $leaf
+        }
+    }
+    puts $sram_report [format "%-18s %-28s %-28s %9.1f %9.1f" [$inst getName] $leaf_name $fed $fast_lead $slow_lead]
+}
+close $sram_report
+puts [exec cat $build_dir/reports/10_sram_clock.rpt]
+
 # Trunks are the clock nets whose loads are all tree cells or gates
 proc is_trunk {net} {
     if {[$net getSigType] ne "CLOCK"} { return 0 }

@@ -46,7 +46,17 @@ proc route {name args} {
     set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $text]
     if {![llength $totals]} { fail "no congestion table in $log" }
     lassign [lrange $totals end-2 end] horizontal vertical total
-    return [list total $total horizontal $horizontal vertical $vertical]
+    # Edges over the adjusted capacity may still have free tracks, which
+    # the detailed router uses; only an edge short of tracks is overflow
+    set short [regexp -all -inline -line {GRT-9038\] Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short} $text]
+    if {[llength $short]} {
+        set short [lindex $short end]
+    } elseif {$total == 0 || [regexp {GRT-9010\][^\n]*all have free tracks} $text]} {
+        set short 0
+    } else {
+        fail "no count of edges short of tracks in $log"
+    }
+    return [list total $total horizontal $horizontal vertical $vertical short $short]
 }
 
 # ------------------------------------------------------------------
@@ -56,7 +66,7 @@ proc route {name args} {
 set overflow [route 11_first -allow_congestion -verbose \
     -congestion_report_file $build_dir/reports/11_congestion.rpt]
 puts "overflow of the first route: $overflow"
-if {[dict get $overflow total]} { fail "global route overflows: $overflow, see reports/11_congestion.rpt" }
+if {[dict get $overflow short]} { fail "global route overflows: $overflow, see reports/11_congestion.rpt" }
 
 # ------------------------------------------------------------------
 # Antennas
@@ -90,7 +100,7 @@ global_route -end_incremental -allow_congestion
 # The repaired netlist is routed afresh, which takes seconds here and
 # leaves one congestion table for the whole design
 set overflow [route 11_final -allow_congestion -verbose -congestion_report_file $build_dir/reports/11_congestion_final.rpt]
-if {[dict get $overflow total]} { fail "global route overflows after repair: $overflow" }
+if {[dict get $overflow short]} { fail "global route overflows after repair: $overflow" }
 global_connect
 if {[check_supply_pins]} { fail "supply pins off their nets" }
 
@@ -103,7 +113,7 @@ report_corner_timing $build_dir/reports/11_global_route_timing.rpt 11_global_rou
 puts [exec head -12 $build_dir/reports/11_global_route_timing.rpt]
 
 set channel [open $build_dir/reports/11_global_route.rpt w]
-puts $channel "overflow          [dict get $overflow total]"
+puts $channel "overflow          [dict get $overflow total] over the adjusted capacity, [dict get $overflow short] edges short of tracks"
 puts $channel "antennas          $antennas"
 puts $channel [utilization_line]
 close $channel

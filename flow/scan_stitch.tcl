@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# scan_stitch.tcl  Eight balanced chains ordered by location
+# scan_stitch.tcl  Eight balanced chains ordered by gate and location
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -33,6 +33,24 @@ proc clock_of {net} {
     return ""
 }
 
+# Clock gate behind a clock pin, or the clock port for a free-running flop
+proc gate_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [$inst getName] }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -51,37 +69,79 @@ set domains {}
 foreach clock $scan_clocks { dict set domains $clock {} }
 foreach inst [$block getInsts] {
     if {![string match ${scan}* [[$inst getMaster] getName]]} continue
-    set clock [clock_of [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [clock_of $clock_net]
     if {![dict exists $domains $clock]} { fail "[$inst getName] is clocked from '$clock', not by $scan_clocks" }
     if {[[$inst findITerm SI] getNet] ne "NULL"} { fail "[$inst getName] is already stitched" }
+    # Free-running flops form a group each
+    set gate [gate_of $clock_net]
+    if {$gate eq ""} { set gate [$inst getName] }
     set box [$inst getBBox]
-    dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $gate]
 }
 
 # ------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------
 
-# Each clock's flops run up and down strips of the core that hold half
-# a chain each, so that chains start and end at the south edge beside
-# their pins. The clocks follow one another and the chains cut the
-# whole run into equal lengths: only a chain that spans two clocks
-# gets a lockup latch.
+# Flops behind one clock gate follow one another, since a link between
+# two gates' branches sees their skew: with chains ordered by location
+# alone, 6,274 links joined different gates and every hold buffer on a
+# scan input sat on one of them. The gates' groups run up and down
+# strips of the core that hold half a chain each, so that chains start
+# and end at the south edge beside their pins. The clocks follow one
+# another and the chains cut the whole run into equal lengths: only a
+# chain that spans two clocks gets a lockup latch.
 set total 0
 dict for {clock flops} $domains { incr total [llength $flops] }
 set half [expr {max(1, $total / (2 * $scan_chains))}]
 set order {}
+set links 0
 dict for {clock flops} $domains {
     set xs [lsort -integer [lmap flop $flops { lindex $flop 1 }]]
-    set keyed {}
+    # A gate's flops that lie in several strips form a group in each, so
+    # that no link runs across a macro column
+    set groups {}
     foreach flop $flops {
-        lassign $flop inst x y
-        set strip [expr {[lsearch -sorted -integer -bisect $xs $x] / $half}]
-        lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $inst $clock $x $y]
+        set strip [expr {[lsearch -sorted -integer -bisect $xs [lindex $flop 1]] / $half}]
+        dict lappend groups [list $strip [lindex $flop 3]] $flop
     }
-    # Tcl's sort is stable: by height in the strip, then by strip
-    lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    set keyed {}
+    dict for {key members} $groups {
+        lassign $key strip gate
+        set sum_y 0
+        foreach flop $members { incr sum_y [lindex $flop 2] }
+        set y [expr {$sum_y / [llength $members]}]
+        set sign [expr {$strip % 2 ? -1 : 1}]
+        lappend keyed [list $strip [expr {$sign * $y}] $gate $members]
+    }
+    # Tcl's sort is stable: by height in the strip, then by strip. Inside
+    # a group each flop is followed by the nearest one left, from the flop
+    # nearest the end of the previous group.
+    set at_x 0
+    set at_y 0
+    foreach group [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lassign $group strip height gate members
+        incr links
+        while {[llength $members]} {
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach flop $members {
+                set distance [expr {abs([lindex $flop 1] - $at_x) + abs([lindex $flop 2] - $at_y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $members $best] inst at_x at_y
+            set members [lreplace $members $best $best]
+            lappend order [list $strip $height $inst $clock $at_x $at_y]
+        }
+    }
 }
+puts "scan: $links groups of flops behind one gate or free-running"
 
 if {$total < $scan_chains} { fail "$total scan flops for $scan_chains chains" }
 set base [expr {$total / $scan_chains}]

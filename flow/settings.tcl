@@ -193,8 +193,10 @@ set port_buffer         BUFx2_ASAP7_75t_R
 set cts_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer     BUFx12_ASAP7_75t_SL
 # Greatest distance of an SRAM clock pin's arrival from the registers'
-# mean, in ps
+# mean, in ps, and the least lead of an SRAM clock pin on that mean at
+# the fast corner, which takes hold buffers off the macro inputs
 set sram_clock_offset   80
+set sram_clock_lead     35
 set clock_wire_layer    M5
 set clock_trunk_layers  M5-M7
 #   rule       width  spacing  layers
