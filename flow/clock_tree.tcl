@@ -78,6 +78,28 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
 report_cts -out_file $build_dir/reports/10_cts.rpt
 
+# Roots of small gated branches
+set small_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_0_* [$inst getName]]} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver eq "" || ![string match ICG* [$driver getName]]} continue
+    set sinks 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set sinks Inf; break }
+        incr sinks
+    }
+    if {$sinks > $cts_small_branch} continue
+    $inst swapMaster $small_master
+    incr resized
+}
+puts "$resized roots of gated branches with at most $cts_small_branch registers take [$small_master getName]"
+
 # ------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------

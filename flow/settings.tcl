@@ -192,6 +192,12 @@ set port_buffer         BUFx2_ASAP7_75t_R
 
 set cts_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer     BUFx12_ASAP7_75t_SL
+# The builder puts its root buffer at the head of every gated branch too,
+# where a BUFx12 drove as few as seven tag flops. A branch root that
+# drives at most this many registers and no buffer takes the smallest
+# buffer. With the smallest root on every branch, the lanes' and queues'
+# insertion rose to 349 ps of the 350 allowed.
+set cts_small_branch    16
 # Greatest distance of an SRAM clock pin's arrival from the registers'
 # mean, in ps, and the least lead of an SRAM clock pin on that mean at
 # the fast corner, which takes hold buffers off the macro inputs
