@@ -50,10 +50,15 @@ module rse_queue (
   // Write data isolation. The partial reaches the entries only in a cycle
   // that pushes this queue, so the other queues' inputs stay still: the
   // shared partial bus into every entry of every queue took a fifth of
-  // full-load power, whatever the lane mask.
+  // full-load power, whatever the lane mask. Each half of the entries has
+  // its own copy, so that a push moves the D pins of eight entries, not 16.
+  logic [47:0] write_low;
+  logic [47:0] write_high;
   logic [47:0] write_data;
 
-  assign write_data = push_data & {48{push}};
+  assign write_low  = push_data & {48{push & !write_pointer[3]}};
+  assign write_high = push_data & {48{push & write_pointer[3]}};
+  assign write_data = write_low | write_high;
 
   // Entries
   logic [47:0] entry [Depth];
@@ -69,8 +74,14 @@ module rse_queue (
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      value <= write_data;
+    if (i < Depth / 2) begin : g_low
+      always_ff @(posedge entry_clk) begin
+        value <= write_low;
+      end
+    end else begin : g_high
+      always_ff @(posedge entry_clk) begin
+        value <= write_high;
+      end
     end
 
     assign entry[i] = value;
