@@ -101,6 +101,46 @@ foreach inst [$block getInsts] {
 puts "$resized roots of gated branches with at most $cts_small_branch registers take [$small_master getName]"
 
 # ------------------------------------------------------------------
+# cfg_clk against core_clk
+# ------------------------------------------------------------------
+
+# The specification balances the two trees. The builder delays one of
+# them for hold by its own choice, and when cfg_clk came out 30 ps ahead
+# of core_clk about 1,300 hold buffers went onto the descriptor loads of
+# the iterators. Buffers at cfg_clk's root bring its registers' mean up
+# to core_clk's at the slow corner, since many more paths cross from
+# cfg_clk to core_clk than back.
+proc register_mean {clock scene} {
+    estimate_parasitics -placement
+    return [lindex [latency_figures [register_arrivals $clock $scene]] 2]
+}
+
+set slow_corner [lindex $timing_corners 0]
+set delay_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set cfg_root [$block findInst clkbuf_0_cfg_clk]
+if {$cfg_root eq "NULL"} { fail "no root buffer clkbuf_0_cfg_clk" }
+set core_mean [register_mean core_clk $slow_corner]
+set cfg_mean [register_mean cfg_clk $slow_corner]
+set added 0
+puts [format "cfg_clk mean %.1f ps, core_clk mean %.1f ps at %s" $cfg_mean $core_mean $slow_corner]
+while {$cfg_mean < $core_mean - $clock_balance_window && $added < $clock_balance_buffers} {
+    set feed [[$cfg_root findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_balance_cfg_clk_$added]
+    set net [odb::dbNet_create $block clknet_balance_cfg_clk_$added]
+    $net setSigType CLOCK
+    $buffer setLocation {*}[$cfg_root getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$cfg_root findITerm A] disconnect
+    [$cfg_root findITerm A] connect $net
+    incr added
+    set cfg_mean [register_mean cfg_clk $slow_corner]
+}
+puts [format "%d buffers at the cfg_clk root, its mean now %.1f ps" $added $cfg_mean]
+
+# ------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------
 

@@ -210,6 +210,11 @@ set clock_ndr {
     clock_2w2s  *2     *2       M5:M7
 }
 
+# cfg_clk's registers may lead core_clk's mean by this much at SS, in ps,
+# before buffers go in at its root, and at most this many
+set clock_balance_window   10
+set clock_balance_buffers  8
+
 # Insertion delay at SS, the specification's limits
 set clock_latency_limits {core_clk 350 cfg_clk 420}
 
