@@ -15,14 +15,14 @@ proc extract {name} {
     read_spef $::build_dir/$name.spef
 }
 
-# Failing checks on the extracted wires: setup and hold at each corner,
-# then slew, capacitance and fanout
+# Failing checks on the extracted wires: setup at each corner, hold
+# under its floor, then slew, capacitance and fanout
 proc violations {} {
     set found {}
     foreach scene $::session_corners {
-        foreach delay {max min} {
+        foreach delay {max min} floor [list 0 $::eco_hold_floor] {
             set slack [worst_slack -$delay -scene $scene]
-            if {$slack < 0} { lappend found [format "%s %s %.1f ps" $scene [expr {$delay eq "max" ? "setup" : "hold"}] $slack] }
+            if {$slack < $floor} { lappend found [format "%s %s %.1f ps" $scene [expr {$delay eq "max" ? "setup" : "hold"}] $slack] }
         }
     }
     foreach kind {max_slew max_capacitance max_fanout} {
@@ -56,7 +56,7 @@ while {[llength $found] && $rounds < $eco_rounds} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_floor
 
     # Only new and resized cells move in legalisation
     set locked {}

@@ -247,6 +247,10 @@ set antenna_margin      10
 # Worst setup slack on the global routes with which detailed routing starts
 set route_setup_floor   -20
 set eco_rounds          2
+# Hold in ps that the routed layout keeps at every corner. Routing took
+# the 10 ps of the repairs down to 3 ps at FF, and a parent's flat timing
+# can read hold inside a block a few ps worse than the block alone.
+set eco_hold_floor      5
 
 # ------------------------------------------------------------------
 # 14 Final
