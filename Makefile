@@ -26,7 +26,7 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py --num-queues 6 --output tests/cases/model_jobs.hex
 
-bench: tb-all
+bench: tb-all tb-gates
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -39,6 +39,19 @@ name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------
+# Bench with gate checkers
+# ------------------------------------------------------------------
+
+# The testbench runs again with checkers bound to every clock gate cell
+# and SRAM macro, which hold each gate to the specification's section 4.2.
+# The main bench may not reach inside the design, so these run here.
+[[extra_bench]]
+top      = "rse_gate_tb"
+files    = ["tb/rse_tb.sv", "tb/rse_gate_checks.sv", "tb/rse_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1", "+test=model",
+            "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 

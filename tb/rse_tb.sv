@@ -302,6 +302,12 @@ module rse_tb;
   bit           drain_transfer_previous = 1'b0;
   bit           drain_hold_previous     = 1'b0;
   logic [63:0]  drain_hold_data         = '0;
+  bit           drain_latency_armed     = 1'b0;
+  longint       drain_latency_due       = 0;
+  bit           drain_latency_ready     = 1'b0;
+  bit           bvalid_core_previous    = 1'b0;
+  int           drain_latency_checked   = 0;
+  int           drain_latency_ready_low = 0;
 
   // AXI monitor
   int           writes_outstanding = 0;
@@ -747,6 +753,31 @@ module rse_tb;
     drain_transfer_previous = drain_valid && drain_ready;
     drain_hold_previous     = drain_valid && !drain_ready;
     drain_hold_data         = drain_data;
+
+    // drain start latency
+    // A drain-start to a free bank raises drain_valid on the fourth edge
+    // after the one that raised bvalid, and this monitor sees both one edge late.
+    if (drain_latency_armed) begin
+      if (core_history != 4'hF) drain_latency_armed = 1'b0;
+      else if (cycle < drain_latency_due && drain_valid === 1'b1) begin
+        fail($sformatf("drain_valid rose %0d core_clk edges after the drain-start response, 4 expected",
+                       cycle - (drain_latency_due - 4)));
+        drain_latency_armed = 1'b0;
+      end else if (cycle == drain_latency_due - 1) begin
+        drain_latency_ready = (drain_ready === 1'b1);
+      end else if (cycle == drain_latency_due) begin
+        if (drain_valid !== 1'b1) fail("drain_valid low on the fourth core_clk edge after the drain-start response");
+        drain_latency_armed = 1'b0;
+        drain_latency_checked++;
+        if (!drain_latency_ready) drain_latency_ready_low++;
+      end
+    end
+    if (s_axil_bvalid === 1'b1 && !bvalid_core_previous && tent_valid && !tent_wait_job &&
+        s_axil_bresp === OKAY && core_history == 4'hF && !core_reset_asserted) begin
+      drain_latency_armed = 1'b1;
+      drain_latency_due   = cycle + 4;
+    end
+    bvalid_core_previous = (s_axil_bvalid === 1'b1);
 
     // fill
     if (fill_valid && fill_ready === 1'b1) fill_transfer(fill_addr, fill_data);
@@ -2608,6 +2639,8 @@ module rse_tb;
     if (drain_active) fail("a drain is still active at the end of the run");
     $display("rse_tb: %0d jobs, %0d drained words, %0d fill beats, %0d core cycles, overhead %0d cycles",
              done_count, drain_words, beat_count, cycle, overhead_reference);
+    $display("rse_tb: drain start latency checked on %0d drain-starts, %0d of them with drain_ready low",
+             drain_latency_checked, drain_latency_ready_low);
     if (failures == 0) $display("BENCH PASS");
     $finish;
   end

@@ -83,6 +83,41 @@ tb-run-%: $(TB_BUILD)/verilator/V$(TB_TOP)
 tb-all: $(addprefix tb-run-,$(TB_RUNS))
 
 # ----------------------------------------------------------------------------
+# Clock gate checks
+# ----------------------------------------------------------------------------
+
+.PHONY: tb-gates tb-gates-build
+
+TB_GATE_TOP     := rse_gate_tb
+TB_GATE_RUNS    ?= $(TB_RUNS)
+TB_GATE_BENCH   := tb/rse_tb.sv tb/rse_gate_checks.sv tb/rse_gate_tb.sv
+TB_GATE_BUILD   := $(TB_BUILD)/gates
+TB_GATE_SOURCES  = $(TB_RTL) $(TB_MODELS) $(TB_GATE_BENCH)
+
+$(TB_GATE_BUILD)/files.f: $(wildcard design.json) tb/tb.mk | $(TB_BUILD)
+	@test -n "$(TB_RTL)" || { echo "tb.mk: no RTL files (design.json missing or unreadable)"; exit 1; }
+	mkdir -p $(TB_GATE_BUILD)
+	printf '%s\n' $(TB_RTL) $(TB_MODELS) $(TB_KIT_CELLS) $(TB_GATE_BENCH) > $@
+
+$(TB_GATE_BUILD)/verilator/V$(TB_GATE_TOP): $(TB_GATE_BUILD)/files.f $(TB_GATE_SOURCES)
+	verilator $(subst --top-module $(TB_TOP),--top-module $(TB_GATE_TOP),$(TB_VERILATOR_FLAGS)) \
+	  --Mdir $(TB_GATE_BUILD)/verilator -f $(TB_GATE_BUILD)/files.f \
+	  > $(TB_GATE_BUILD)/verilator.build.log 2>&1 || { tail -30 $(TB_GATE_BUILD)/verilator.build.log; exit 1; }
+
+tb-gates-build: $(TB_GATE_BUILD)/verilator/V$(TB_GATE_TOP)
+
+# One run: tb-gates-run-NAME; the log is build/tb/gates/NAME.log
+tb-gates-run-%: $(TB_GATE_BUILD)/verilator/V$(TB_GATE_TOP)
+	@start=$$(date +%s.%N); \
+	$(TB_GATE_BUILD)/verilator/V$(TB_GATE_TOP) $(TB_PLUSARGS_$*) +period_ns=$(TB_PERIOD) > $(TB_GATE_BUILD)/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	verdict=$$(grep -v -E '^(- |FIGURE )' $(TB_GATE_BUILD)/$*.log | grep -v '^\s*$$' | tail -1); \
+	printf '%-12s %6.2f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	! grep -q -E 'BENCH FAIL|%Error' $(TB_GATE_BUILD)/$*.log && test "$$verdict" = "BENCH PASS"
+
+tb-gates: $(addprefix tb-gates-run-,$(TB_GATE_RUNS))
+
+# ----------------------------------------------------------------------------
 # Four-state simulator
 # ----------------------------------------------------------------------------
 
