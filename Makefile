@@ -6,6 +6,8 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := test
 PYTHON        ?= python3
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv, --release judges the release bars
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -58,7 +60,7 @@ test: ci
 .PHONY: signoff signoff-command signoff-own
 
 signoff-command: synth layout-routed handoff-views
-	signoff run signoff/rse.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-own: synth layout-routed
 	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \

@@ -171,11 +171,13 @@ usage that cover them.
        (the fill bus of 139, the result write data of up to 150, and
        control).
      - low
-     - The specification and the macro settings name where each bus
-       crosses. The fill bus crosses through the corridor on M4 and M6, and
-       the result write data on M6 over the north macros, level with the
-       result pair.
-     - R009 (global-route usage over the columns and in the corridor)
+     - The specification and the macro settings say where the nets cross,
+       from the routed layout. About 820 nets cross the stream A column:
+       about 320 over each macro on M6, a quarter of its tracks there, and
+       about 180 through the corridor on M2, M4 and M6. The fill write data
+       crosses over the south macro, and the result path sits west of the
+       column, so the result write data crosses none.
+     - R009 (routed nets across each column by band and layer)
    * - FR-3
      - "54% starting utilization, measured after placement" reads as
        (5,700 + 7,022) / 21,363 = 59.6% on the routed layout of R005, so

@@ -377,22 +377,43 @@ which sets the arrangement below.
 The macros stand in three columns from the west edge. The result pair lies
 at the west edge beside the drain pins, flush with the north edge, and faces
 east into a 20 um channel. The stream A pair faces east and the stream B
-pair faces west, into a 26 um channel that they share. The operand
-registers, bank select, isolation and lanes sit in that channel, so they
-read both streams without crossing a column. Each operand pair is split,
-one macro at the north edge and one at the south edge. The corridor between
-them is 8.88 um, the 11 um that the core height leaves less the snap of the
-macro origins to the 2.16 um grid. The adder tree, accumulator and queues
-lie east of the stream B column, and the fill path in the south-west corner
-beside the fill pins. Fill and drain pins are on the west edge, AXI4-Lite,
-``done``, ``irq`` and the clocks on the north edge, and scan on the south
-edge.
+pair faces west, into a 26 um channel that they share, so that the operand
+registers and lanes there read both streams without crossing a column. Each
+operand pair is split, one macro at the north edge and one at the south
+edge. The corridor between them is 8.88 um, the 11 um that the core height
+leaves less the snap of the macro origins to the 2.16 um grid. Fill and
+drain pins are on the west edge, AXI4-Lite, ``done``, ``irq`` and the
+clocks on the north edge, and scan on the south edge.
 
-Between 224 and 300 wires cross the stream A column, more than the corridor
-holds, so each bus crosses where its path is shortest. The fill bus (139
-wires) crosses through the corridor on M4 and M6. The result write data (up
-to 150 wires) crosses on M6 over the north macros, level with the result
-pair.
+Only the macros, pins and grid are fixed. The units are placed by timing and
+wire length without fences, and they settle as listed below (run R009, the
+middle 80% of each unit's cells).
+
+==============================  ==================  ==================
+Unit                            x (um)              y (um)
+==============================  ==================  ==================
+Lanes                           67 to 117           12 to 108
+Adder tree                      105 to 112          52 to 70
+Queues                          13 to 74            48 to 126
+Accumulator                     23 to 72            75 to 95
+Result path                     21 to 32            93 to 125
+Drain                           22 to 31            138 to 179
+Fill                            3 to 34             51 to 84
+Registers, iterators, issue     59 to 110           140 to 180
+==============================  ==================  ==================
+
+The lanes fill the shared channel and the strip east of the stream B
+column in the southern two thirds, with the adder tree beside them. The
+queues and the accumulator sit at mid-height on both sides of the stream A
+column, between the result path and the lanes, so the partial and head
+buses cross that column. About 820 nets cross the middle line of the
+stream A column: about 320 over each macro on M6, the only horizontal
+layer there, and about 180 through the corridor on M2, M4 and M6. Most are
+queue and accumulator nets. The fill write data to the four operand macros
+crosses over the south macro, beside the fill path in the south-west
+corner. The result path and the drain stay west of the stream A column,
+beside the result pair, so the result write data crosses no column. Run
+R009 gives the counts by band and layer.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
 rails, M5 straps every 5.4 um and M6 straps every 10.8 um that reach the

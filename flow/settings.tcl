@@ -59,9 +59,9 @@ set macros {
 
 # Columns from the west edge eastwards, each with the core edge that it
 # abuts and its macros from north to south. The operand pairs are split,
-# one macro at each edge. The fill bus crosses the stream A column in the
-# corridor between them on M4 and M6, and the result write data crosses
-# on M6 over the north macros, level with the result pair.
+# one macro at each edge, and the corridor between them carries wires
+# across a column on M2 and M4 as well as M6, the only horizontal layer
+# over a macro.
 set macro_columns {
     {north r0 r1}
     {split a0 a1}
