@@ -19,8 +19,14 @@ R002    db06219   detailed placement  +19.1     0        -7.0 id.  n/a       n/a
 R003    0ee0d5c   routed, GDS         +44.3     0        +8.5 FF   0         0      5,801
 R004    8d8772c   routed, GDS         +26.9     0        +3.0 FF   0         0      5,825
 R005    6569e63   sign-off PASS       +39.6     0        +6.0 FF   0         0      5,700
+R009.1  5d35d05   routed, GDS         +24.6     0        +9.1 FF   0         0      5,633
+R009.2  3419d0b   routed, GDS         +44.1     0        +8.8 FF   0         0      not kept
+R009.3  658d7f0   routed, GDS         +26.6     0        +3.0 FF   0         0      5,782
+R009    cfbad72   sign-off PASS       +29.7     0        +11.3 FF  0         0      5,684
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
-clocks before hold repair. R001 to R004 give the flow's own slacks, and R005
-sign-off's. R006 records the surviving mutants and needs no row.
+clocks before hold repair. R001 to R004 and R009.1 to R009.3 give the
+flow's own slacks, and R005 and R009 sign-off's. R009.1 to R009.3 are the
+layouts of the three attempts on the lane share in record R009. R006 and
+R008 record the mutant checks and R007 the hand-off views, and need no row.

@@ -9,15 +9,15 @@ rse,bench_macs_per_cycle_start_ns,1758.5
 rse,bench_two_lane_macs_per_cycle,7.967
 rse,bench_two_lane_macs_per_cycle_end_ns,5881.5
 rse,bench_two_lane_macs_per_cycle_start_ns,1768.5
-rse,cell_area_um2,5700.46
+rse,cell_area_um2,5683.6
 rse,core_area_um2,21363.1
 rse,die_area_um2,22937.7
 rse,excepted_endpoints,0
 rse,exceptions,2
-rse,hold_slack_ns,0.006032
+rse,hold_slack_ns,0.011257
 rse,period_ns,1
-rse,power_mw,37.7151
-rse,setup_slack_ns,0.039636
-rse,synth_cells,23823
-rse,timed_endpoints,38900
-rse,wire_length_um,269896
+rse,power_mw,37.1869
+rse,setup_slack_ns,0.029655
+rse,synth_cells,23969
+rse,timed_endpoints,38916
+rse,wire_length_um,307746
