@@ -17,8 +17,8 @@ across levels is needed. The ports and registers are given in the interface
 specification, and the function in the block specification.
 
 Every figure in these notes names the run in ``runs/`` that made it. Unless
-another run is named, it comes from the routed layout of run R005 (commit
-6569e63), on which the sign-off command gave SIGNOFF PASS.
+another run is named, it comes from the routed layout of run R009 (commit
+cfbad72), on which the sign-off command gave SIGNOFF PASS.
 
 2 Hand-off views
 ================
@@ -70,7 +70,7 @@ committed views in a parent with one instance of the block.
 3.1 Outline
 -----------
 
-The outline is listed below (R005). Coordinates are in um from the
+The outline is listed below (R009). Coordinates are in um from the
 south-west corner of the die.
 
 ================  ==========================================================
@@ -91,11 +91,11 @@ East edge         no pins
 
 The 335 signal pins are listed below by edge. Each group may use the span
 given by its pin constraints, and the last column gives where its pins lie
-in R005. Spans run along the edge from the south-west corner, in y on the
+in R009. Spans run along the edge from the south-west corner, in y on the
 west edge and in x on the north and south edges.
 
 ================================  =====  =====  =====  ===============  ===============
-Ports                             Edge   Layer  Pins   Span allowed     Span in R005
+Ports                             Edge   Layer  Pins   Span allowed     Span in R009
 ================================  =====  =====  =====  ===============  ===============
 fill_valid, fill_ready,           west   M4     140    3.71 to 89.04    75.66 to 89.00
 fill_addr, fill_data
@@ -120,7 +120,7 @@ the next. The clocks and resets are fixed at the north centre on a
 3.3 Supply pins
 ---------------
 
-The supply pins are listed below (R005). In the routed layout the pins are
+The supply pins are listed below (R009). In the routed layout the pins are
 the M9 stripes. The abstract adds the M8 stripes to each pin, so a parent
 can land its grid on either layer.
 
@@ -146,15 +146,15 @@ ports. Both clocks are timed together, every path between them is timed in
 one core_clk period, and the block has no synchronizer, so the parent must
 never treat them as asynchronous. An offset between the two edges at the
 ports counts against the crossing paths, whose hold slack is at least the
-block's worst of +6.0 ps at FF (R005).
+block's worst of +11.3 ps at FF (R009).
 
 The block is timed with 30 ps of setup uncertainty on core_clk, 60 ps on
 cfg_clk and 10 ps of hold uncertainty on both, and with derates of 5% on
-cells and nets and 10% on the SRAMs. With these, sign-off measured +39.6 ps
-of setup slack at SS and +6.0 ps of hold slack at FF in both modes (R005).
+cells and nets and 10% on the SRAMs. With these, sign-off measured +29.7 ps
+of setup slack at SS and +11.3 ps of hold slack at FF in both modes (R009).
 
 The insertion delay from each clock port to the registers is listed below
-for balancing with the neighbouring coprocessors (R005). Skew is the spread
+for balancing with the neighbouring coprocessors (R009). Skew is the spread
 of the midway arrivals. The specification limits the greatest arrival at SS
 to 350 ps on core_clk and 420 ps on cfg_clk. The timing views carry the
 same insertion delay.
@@ -163,14 +163,15 @@ same insertion delay.
 Clock     Corner  Registers  Least      Mean       Greatest      Skew
                              (ps)       (ps)       (ps)          (ps)
 ========  ======  =========  =========  =========  ============  =========
-core_clk  SS      8,504      230.3      263.3      297.4         26.7
-core_clk  FF      8,504      137.1      158.4      180.5         21.4
-cfg_clk   SS      734        219.1      240.6      265.7         9.8
-cfg_clk   FF      734        133.1      147.3      162.0         9.4
+core_clk  SS      8,504      234.0      269.0      318.5         37.5
+core_clk  FF      8,504      137.3      161.9      185.9         26.1
+cfg_clk   SS      734        244.8      270.2      298.4         13.9
+cfg_clk   FF      734        149.6      164.4      178.4         7.7
 ========  ======  =========  =========  =========  ============  =========
 
-The SRAM clock pins are on the core_clk tree and arrive within 80 ps of the
-registers' mean (R004). In the scan shift mode both clocks run at 200 MHz,
+The SRAM clock pins are on the core_clk tree, each on a buffer of its own,
+and lead the registers' mean by about 30 ps at FF to ease their input
+hold (R009). cfg_clk's tree is balanced to core_clk's mean at SS. In the scan shift mode both clocks run at 200 MHz,
 as section 8 describes.
 
 5 Resets and start-up
@@ -216,8 +217,8 @@ shift, step 2 is repeated before functional use.
 Every port except the clocks is registered inside the block. The budgets
 below are the specification's limits for the functional mode. Each is the
 external delay allowed outside the block, counted from the mean clock
-arrival at the block's registers, which is 263.3 ps after the port edge for
-core_clk and 240.6 ps for cfg_clk at SS (R005). The minimum external delay
+arrival at the block's registers, which is 269.0 ps after the port edge for
+core_clk and 270.2 ps for cfg_clk at SS (R009). The minimum external delay
 is 0 on every port.
 
 ==================================  ====  ========  ===========
@@ -243,32 +244,32 @@ each output no more.
 =======================
 
 The power of the three workloads at TT (0.7 V, 25 C) on the routed layout
-is listed below (R005). The figures are estimates, because they leave the
+is listed below (R009). The figures are estimates, because they leave the
 SRAM macros out and rest on the SRAM views and models. The breakdown by
 unit is in the hand-off power report.
 
 ==========================  ==========  ==================
 Workload                    Power (mW)  Share of full load
 ==========================  ==========  ==================
-Sustained, eight lanes      13.635      100%
-Idle                        0.756       5.5%
-Two lanes                   6.768       49.6%
+Sustained, eight lanes      13.14       100%
+Idle                        0.83        6.3%
+Two lanes                   6.34        48.2%
 ==========================  ==========  ==================
 
 The static drop is analysed at TT with ideal supplies on the M9 pins, and
 with 2.0 mW for each fakeram_256x128 and 1.2 mW for each fakeram_256x64
 (10.4 mW for the six). The block's own drop is 0.73% (5.09 mV) on VDD,
-worst at the result macro u_ram_r0, and 0.71% (4.97 mV) on VSS (R005),
+worst at the result macro u_ram_r0, and 0.68% (4.73 mV) on VSS (R009),
 against the specification's limit of 3% (21 mV). In a hierarchy the limit
 is shared between the levels, and the parent's share, from its supply to
-the block's M9 pins, is what remains. With the figure of R005 that is
+the block's M9 pins, is what remains. With the figure of R009 that is
 2.27% (15.9 mV).
 
 8 Scan
 ======
 
 The block has full scan with eight chains from ``scan_in[i]`` to
-``scan_out[i]`` and 9,238 scan flops (R002, R005). The chains are shifted
+``scan_out[i]`` and 9,238 scan flops (R009). The chains are shifted
 at 200 MHz with ``scan_en`` high, which opens every clock gate. Both clocks
 must pulse at 200 MHz during shift, with aligned rising edges, because
 chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
@@ -292,7 +293,7 @@ resets are applied after shift, as section 5 describes.
 9 What sign-off did not check
 =============================
 
-The sign-off command gave SIGNOFF PASS on the routed layout (R005). The
+The sign-off command gave SIGNOFF PASS on the routed layout (R009). The
 items below were not checked, or were checked only in part.
 
 =========================  =================================================
@@ -301,7 +302,7 @@ Item                       Extent and reason
 Design rules               The deck ran on 50 of the die's 247 windows,
                            drawn by sign-off's own sampling. Another seed
                            draws other windows.
-Design rules of the kit    35,503 markers in 14 rules that stock blocks
+Design rules of the kit    35,884 markers in 14 rules that stock blocks
                            also break were not judged.
 SRAM layout                The SRAMs are black boxes without layout. Design
                            rules and LVS take them as their LEF pins.
@@ -313,10 +314,10 @@ Power and drop             estimates, resting on the SRAM views and the
                            activity comes from a simulation without cell
                            delays, so glitch power is left out.
 Levels of hierarchy        not applicable, because the block is flat
-Committed views            not compared in R005, which had no committed
-                           views
+Committed views            the LEF and Liberty under views/ are proved
+                           equal to the build; a parent was loaded with
+                           them but not placed or routed (R007)
 =========================  =================================================
 
-The project's own check of the lanes' share of full-load power is open,
-at 65.3% against a budget of two thirds (R005). The two-lane target that the
-budget protects is met at 49.6%.
+The project's own checks all pass (R009), the lanes' share of full-load
+power at 67.3% against a budget of two thirds (estimate).

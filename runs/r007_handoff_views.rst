@@ -131,3 +131,12 @@ Not checked
   checks made on the same DEF and SPEF, which the copy step confirms
   through their stamps.
 - The abstract carries no antenna figures.
+
+Renewal on the layout of R009
+=============================
+
+The figures above are those of the R005 layout. The committed views were
+renewed from the routed layout of R009 (commit cfbad72), and in the clean
+checkout of that run ``make handoff`` and ``make handoff-parent`` ran again
+and passed, and sign-off's rebuilt check proved the committed views equal
+to the build.
