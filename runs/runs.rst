@@ -23,6 +23,7 @@ R009.1  5d35d05   routed, GDS         +24.6     0        +9.1 FF   0         0  
 R009.2  3419d0b   routed, GDS         +44.1     0        +8.8 FF   0         0      not kept
 R009.3  658d7f0   routed, GDS         +26.6     0        +3.0 FF   0         0      5,782
 R009    cfbad72   sign-off PASS       +29.7     0        +11.3 FF  0         0      5,684
+R010    de3f35d   release PASS        +29.7     0        +11.3 FF  0         0      5,684
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
