@@ -2,9 +2,16 @@
 .. interface.rst  Warbler-RSE ports and registers
 .. ==========================================================================
 
-==================================
+===================================
 Warbler-RSE interface specification
-==================================
+===================================
+
+Revision 1.1. This revision adds the saturation status: IRQ_STATUS and
+IRQ_ENABLE bit 4 and ID version 0x02 (section 5), and the rows on SATURATED
+in section 6. Release 1.0 of the block implements revision 1.0, which lacks
+them: there the ID version reads 0x01, bit 4 of IRQ_STATUS and IRQ_ENABLE
+reads as zero and ignores writes, and software cannot tell whether a job
+saturated.
 
 1 Ports
 =======
@@ -112,13 +119,14 @@ The registers are listed below. Reset values apply after cfg_rst_n.
 ======  ============  ======  =====================================  ==========
 Offset  Name          Access  Fields                                 Reset
 ======  ============  ======  =====================================  ==========
-0x000   ID            RO      [31:16] 0x5253, [15:8] version 0x01,   0x5253010N
+0x000   ID            RO      [31:16] 0x5253, [15:8] version 0x02,   0x5253020N
                               [7:0] NUM_QUEUES
 0x004   CONTROL       WO      [0] START (write 1)                    0
 0x008   STATUS        RO      see below                              0
 0x00C   IRQ_STATUS    W1C     [0] JOB_DONE, [1] DRAIN_DONE,          0
-                              [2] REFUSED, [3] ABORTED
-0x010   IRQ_ENABLE    RW      [3:0], one bit for each IRQ_STATUS bit 0
+                              [2] REFUSED, [3] ABORTED,
+                              [4] SATURATED
+0x010   IRQ_ENABLE    RW      [4:0], one for each IRQ_STATUS bit     0
 0x014   JOB           RW      [0] OPERAND_BANK, [4] RESULT_BANK,     0
                               [8] EMIT
 0x018   LANE_MASK     RW      [7:0], bit l enables lane l            0xFF
@@ -171,7 +179,17 @@ Code  Name             Cause
 ====  ===============  ==================================================
 
 For START the codes rank 4, 3, 1, 2, and for a drain-start 4, 5, 6. A
-refusal sets IRQ_STATUS.REFUSED. ``irq`` is high while any IRQ_STATUS bit is
+refusal sets IRQ_STATUS.REFUSED.
+
+SATURATED is set in the cfg_clk cycle in which JOB_DONE is set, when any
+result that the job wrote to its result bank was saturated, that is, took
+the overflow case of rounding (specification, section 2.4), with EMIT 0 or
+1 alike. A job without such a result leaves the bit as it was. The flag
+belongs to one job: every accepted START begins a job with it clear, so the
+bit reports the jobs that ended since software last cleared it. A job that a
+core reset aborts sets ABORTED and never SATURATED, and a job that a cfg
+reset found under way sets neither JOB_DONE nor SATURATED. SATURATED is
+cleared like the other bits, by a write of 1 to bit 4 with WSTRB[0]. ``irq`` is high while any IRQ_STATUS bit is
 set together with its IRQ_ENABLE bit. It follows the registers one core_clk
 cycle later.
 
@@ -214,4 +232,20 @@ core reset takes effect                 IRQ_STATUS.ABORTED is set
 Core reset acting on the edge of a      the job or drain counts as aborted:
 job's last result write or a drain's    ``done`` does not rise, DRAIN_DONE
 last word transfer                      stays clear and ABORTED is set
+Write of 1 to IRQ_STATUS bit 4 in the   SATURATED stays set
+cycle in which SATURATED is set
+Core reset during a job that has        ABORTED is set; JOB_DONE and
+written a saturated result              SATURATED stay clear
+Core reset acting on the edge of the    the job is aborted: ABORTED is set,
+last result write of a saturating job   SATURATED stays clear
+cfg reset during a waiting or running   the job runs to its end and ``done``
+job that saturates                      rises; JOB_DONE and SATURATED stay
+                                        clear
+cfg reset in effect in the cycle in     IRQ_STATUS stays clear, SATURATED
+which JOB_DONE and SATURATED would be   included
+set
+START accepted in the cycle after       the new job begins with its flag
+JOB_DONE is set for a saturating job    clear; SATURATED stays set until
+                                        software clears it, and the new job
+                                        sets it again only if it saturates
 ======================================  =====================================

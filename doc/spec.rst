@@ -18,6 +18,12 @@ slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
+This is revision 1.1 of the specification. It adds the saturation status
+(sections 2.4, 4.2 and 4.3, and the interface specification's sections 5
+and 6), which release 1.1 of the block implements as an engineering change
+on the layout of release 1.0. Release 1.0 implements revision 1.0 and lacks
+it: its results saturate without any report to software.
+
 Software loads descriptors and the lane mask over AXI4-Lite, fills the
 operand banks over the fill port, writes START, and reads the results over
 the drain port once ``done`` has risen. Ports, registers and the outcome of
@@ -113,6 +119,14 @@ in bits 63:32 of a result word. A word is written to the result bank at the
 RES address when it is full or, for the last result of an odd count, with a
 zero upper half. ``done`` rises for one core_clk cycle after the job's last
 result word has been written.
+
+A job saturates when any result that it writes to its result bank takes
+the overflow case of sat32, whatever its EMIT bit. Partials that are not
+emitted never count. The job's saturation is reported by
+IRQ_STATUS.SATURATED, which is set together with JOB_DONE (interface
+specification, section 5). The flag is cleared when the core takes the job's
+START, so it always describes one job. The reference model gives it for each
+job as ``saturated``.
 
 With bounds of 16 bits every limit of the arithmetic is reachable. Eight
 products of -1.0 by -1.0 add 2^33 per pass, so positive saturation is
@@ -328,6 +342,16 @@ Shadow descriptors      START is accepted
 AXI read data           an AXI read is pending
 ======================  ======================================================
 
+Revision 1.1 adds four flops outside this table, and leaves every gate as
+listed. The job's saturation flag sits beside the result stage and runs free
+on core_clk. It must see both its set, by a valid result with overflow in W,
+and its clear in the cycle after the core accepts START, and the result
+stage's gates pass no edge in that cycle. The saturation event, which
+crosses to the register file with the job-done event and is stretched like
+it to two core_clk cycles, runs free on core_clk. IRQ_STATUS[4] runs free on
+cfg_clk like bits 3:0, and IRQ_ENABLE[4] sits behind the IRQ_ENABLE
+register's gate.
+
 4.3 Resets
 ----------
 
@@ -342,7 +366,9 @@ core_rst_n  aborts a waiting or running job and drain,  2 core_clk cycles
             and the fill buffer, holds ``fill_ready``
             and ``drain_valid`` low. Registers keep
             their values; IRQ_STATUS.ABORTED is set if
-            a job or drain was aborted.
+            a job or drain was aborted. The job's
+            saturation flag is cleared, and an aborted
+            job never sets SATURATED.
 cfg_rst_n   resets the registers and IRQ state, holds   2 cfg_clk cycles
             every AXI ready and valid low and drives
             ``irq`` low. A waiting or running job and
