@@ -14,6 +14,7 @@ include flow/flow.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and testbench

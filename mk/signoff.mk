@@ -11,6 +11,7 @@ OWN_NETLIST   ?= $(OWN_BUILD)/layout/rse.v
 OWN_CHAINS    ?= $(OWN_LAYOUT)/8_scan_chains.txt
 OWN_SPEF      ?=
 OWN_SDC       ?= constraints/func.sdc
+OWN_BENCH     ?= tb/rse_tb.sv
 OWN_PYTHON    ?= python3
 OWN_THREADS   ?= 4
 OWN_OPENROAD  ?= openroad -no_splash -exit -threads $(OWN_THREADS)
@@ -109,9 +110,9 @@ $(OWN_POWER)/models/cells.f: $(OWN_NETLIST_DEP) scripts/gate_models.py
 	@$(OWN_PYTHON) scripts/gate_models.py $(OWN_NETLIST) --kit $(OWN_KIT_CELLS) --macros $(OWN_MACROS) \
 	    --liberty $(OWN_SEQ_LIBS) --out $(@D)
 
-$(OWN_POWER)/obj/Vrse_tb: $(OWN_POWER)/models/cells.f $(OWN_MODELS) tb/rse_tb.sv tests/power_window.sv mk/signoff.mk
+$(OWN_POWER)/obj/Vrse_tb: $(OWN_POWER)/models/cells.f $(OWN_MODELS) $(OWN_BENCH) tests/power_window.sv mk/signoff.mk
 	@mkdir -p $(OWN_LOGS)
-	@{ cat $(OWN_POWER)/models/cells.f; printf '%s\n' $(OWN_MODELS) $(OWN_NETLIST) tb/rse_tb.sv \
+	@{ cat $(OWN_POWER)/models/cells.f; printf '%s\n' $(OWN_MODELS) $(OWN_NETLIST) $(OWN_BENCH) \
 	    tests/power_window.sv; } > $(OWN_POWER)/files.f
 	@echo "[own] building the gate-level bench"
 	@$(OWN_VERILATOR) --Mdir $(OWN_POWER)/obj -f $(OWN_POWER)/files.f > $(OWN_LOGS)/power_build.log 2>&1 \
