@@ -41,15 +41,27 @@
    ],
    "inc": [],
    "clocks": [
-@@ -30,7 +30,7 @@
+@@ -30,9 +30,9 @@
    ],
    "bench": {
      "top": "rse_tb",
 -    "files": ["tb/rse_tb.sv"],
 +    "files": ["build/eco/src/tb/rse_tb.sv"],
      "inc": [],
-     "data": ["tests/cases"],
+-    "data": ["tests/cases"],
++    "data": ["build/eco/src/tests/cases"],
      "seconds": 40,
+     "plusargs": [
+       "+test=workload",
+@@ -40,7 +40,7 @@
+       "+test=two_lane",
+       "+test=lone",
+       "+test=random +seed=1",
+-      "+test=model",
++      "+test=model +cases=build/eco/src/tests/cases/model_jobs.hex",
+       "+test=conflicts",
+       "+test=errors",
+       "+test=stalls",
 @@ -50,7 +50,7 @@
      ]
    },
