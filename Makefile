@@ -46,7 +46,15 @@ ci-layout: layout-place layout-check layout-check-selftest
 ci-early: $(LAYOUT_BUILD)/9_place.def
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --early $(LAYOUT_BUILD)/9_place.def --out build/signoff/early
 
-ci: model-test ci-signoff synth equivalence ci-layout ci-early
+# The ECO's patched copy: its bench, coverage and mutants, the equivalence
+# of its synthesis and its constraints on that netlist
+.PHONY: ci-eco
+
+ci-eco: eco-equivalence
+	signoff run signoff/rse_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+	signoff run signoff/rse_eco1.toml -j $(SIGNOFF_CORES) --early build/eco/synth/rse.v --out build/signoff/early_eco
+
+ci: model-test ci-signoff synth equivalence ci-layout ci-early ci-eco
 
 test: ci
 
@@ -55,8 +63,9 @@ test: ci
 # ----------------------------------------------------------------------------
 
 # make signoff rebuilds the block to GDS from the RTL, then runs the
-# sign-off command and the project's own checks on the routed layout. Both
-# run even when the first fails.
+# sign-off command and the project's own checks on the routed layout,
+# then does the same for the ECO of release 1.1. Each runs even when an
+# earlier one fails.
 
 .PHONY: signoff signoff-command signoff-own
 
@@ -67,10 +76,13 @@ signoff-own: synth layout-routed
 	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \
 	  OWN_CHAINS=$(LAYOUT_BUILD)/8_scan_chains.txt
 
+# Release 1.1 is the ECO on that layout, judged by its own configuration
 signoff:
 	@status=0; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) eco-signoff-command || status=1; \
+	$(MAKE) eco-own || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ Warbler-RSE integration notes
 =======
 
 ``rse`` is one flat hard block for ASAP7 with six SRAM macros inside and,
-at NUM_QUEUES = 6, 23,823 standard cells after synthesis. It runs at
+at NUM_QUEUES = 6, 23,969 standard cells after synthesis (R009). It runs at
 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It contains no hardened
 partition, so its timing views cover every path and no flat timing run
 across levels is needed. The ports and registers are given in the interface
@@ -112,10 +112,15 @@ scan_en, scan_in, scan_out        south  M5     17     2.47 to 121.19   75.66 to
 No pin stands where a macro abuts the north or south edge, 2 um either side
 included. On the north edge this excludes x from 0.16 to 20.88, 36.88 to
 57.60 and 79.65 to 100.37, and on the south edge the last two. Pins also
-keep 5 um from each corner. Within its span a group is placed for wire
-length, so the order and position of its pins can change from one run to
-the next. The clocks and resets are fixed at the north centre on a
-1.152 um pitch. ``scan_in[i]`` stands beside ``scan_out[i]``.
+keep 5 um from each corner. The clocks and resets are fixed at the north
+centre on a 1.152 um pitch. ``scan_in[i]`` stands beside ``scan_out[i]``.
+
+From release 1.0 on, the pin map is the parent's. The pins are those of
+the committed abstract ``views/rse.lef``, and every rebuild repeats them
+exactly: sign-off proves the rebuilt abstract equal to the committed one.
+Release 1.1 keeps the same pins, pin order and outline, which its sign-off
+proves against the routed layout of release 1.0, and its abstract is the
+same file.
 
 3.3 Supply pins
 ---------------

@@ -13,7 +13,7 @@ ECO_PATCHES  := $(wildcard eco/rtl.patch eco/design.patch eco/model.patch eco/tb
 ECO_COPIED   := design.json rtl model tb tests sim
 ECO_THREADS  ?= 4
 
-.PHONY: eco-src eco-synth eco-equivalence eco-layout eco-routed eco-allowance eco-force
+.PHONY: eco-src eco-synth eco-equivalence eco-equivalence-final eco-layout eco-routed eco-allowance eco-force
 
 eco-force:
 
@@ -47,11 +47,25 @@ eco-src: $(ECO_SRC)/applied.txt
 # The reference for equivalence: the patched RTL, synthesized with the
 # release's script and settings
 eco-synth: eco-src
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth
+	$(ECO_SUBMAKE) synth
+
+# Sub-makes with the patched design description also get the ECO's own
+# synthesis folder, and equivalence reads copies that no rule makes, so
+# that neither can rebuild the release's netlist or layout
+ECO_SUBMAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth
 
 eco-equivalence: eco-synth
-	$(MAKE) --no-print-directory eqcheck DESIGN_JSON=$(ECO_DESIGN) EQ_NETLIST=$(ECO_BUILD)/synth/rse.v \
-	  EQ_STAGES=$(ECO_BUILD)/synth/stages EQ_DIR=$(ECO_BUILD)/eqcheck
+	@mkdir -p $(ECO_BUILD)/checked
+	@cp $(ECO_BUILD)/synth/rse.v $(ECO_BUILD)/checked/synth.v
+	$(ECO_SUBMAKE) eqcheck EQ_NETLIST=$(ECO_BUILD)/checked/synth.v EQ_STAGES=$(ECO_BUILD)/synth/stages \
+	  EQ_DIR=$(ECO_BUILD)/eqcheck
+
+# The changed layout's netlist against the patched RTL
+eco-equivalence-final: eco-synth $(ECO_LAYOUT)/final.v
+	@mkdir -p $(ECO_BUILD)/checked
+	@cp $(ECO_LAYOUT)/final.v $(ECO_BUILD)/checked/final.v
+	$(ECO_SUBMAKE) eqcheck EQ_NETLIST=$(ECO_BUILD)/checked/final.v EQ_STAGES=$(ECO_BUILD)/synth/stages \
+	  EQ_DIR=$(ECO_BUILD)/eqcheck_final
 
 # ----------------------------------------------------------------------------
 # Layout stages on the 1.0 routed database
@@ -126,3 +140,42 @@ $(ECO_BUILD)/allowance.rpt: $(ECO_LAYOUT)/eco1_patch.odb scripts/eco_allowance.p
 	    --crossing u_ctrl.job_done_event 'u_regs.irq_status[0]' --report $@
 
 eco-allowance: $(ECO_BUILD)/allowance.rpt
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+
+# The release's view rules on the changed layout, in a folder of its own
+ECO_HANDOFF      := $(ECO_BUILD)/handoff
+ECO_OWN_VARS      = OWN_BUILD=$(ECO_BUILD)/own OWN_BENCH=$(ECO_SRC)/tb/rse_tb.sv
+ECO_HANDOFF_VARS  = HANDOFF=$(ECO_HANDOFF) HANDOFF_ODB=$(ECO_LAYOUT)/final.odb HANDOFF_DEF=$(ECO_LAYOUT)/final.def \
+                    HANDOFF_NETLIST=$(ECO_LAYOUT)/final.v HANDOFF_SPEF=$(ECO_LAYOUT)/final.spef \
+                    HANDOFF_GDS=$(ECO_LAYOUT)/final.gds $(ECO_OWN_VARS)
+
+.PHONY: eco-handoff eco-handoff-views eco-views eco-own eco-signoff-command
+
+eco-handoff: eco-src eco-routed
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-views: eco-routed
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_VARS)
+
+# views/ keeps the 1.1 Liberty beside 1.0's; the LEF is 1.0's
+eco-views: eco-handoff-views
+	@for corner in $(HANDOFF_CORNERS); do \
+	  if cmp -s $(ECO_HANDOFF)/rse_$$corner.lib views/rse_eco1_$$corner.lib; then echo "views/rse_eco1_$$corner.lib unchanged"; \
+	  else cp $(ECO_HANDOFF)/rse_$$corner.lib views/rse_eco1_$$corner.lib; echo "views/rse_eco1_$$corner.lib updated"; fi; \
+	done
+	@cmp -s $(ECO_HANDOFF)/rse.lef views/rse.lef && echo "views/rse.lef equals the 1.1 abstract" \
+	  || { echo "eco: the 1.1 abstract differs from views/rse.lef"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off of the change
+# ----------------------------------------------------------------------------
+
+eco-signoff-command: eco-src eco-synth eco-routed eco-allowance eco-handoff-views
+	signoff run signoff/rse_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+eco-own: eco-src eco-routed
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS) OWN_DEF=$(ECO_LAYOUT)/final.def \
+	  OWN_SPEF=$(ECO_LAYOUT)/final.spef OWN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt

@@ -172,6 +172,12 @@ The worst hold path at FF is the same in both modes::
   Endpoint: u_regs.shadow_bound[2]$_DFFE_PP_
                                           0.0131   slack (MET)
 
+Correction: the path above came from the flow's own timing report of the
+final stage, not from sign-off, whose worst FF hold slack is the +11.3 ps
+of the table, and this record quoted no setup path. Run R011 quotes
+sign-off's worst setup and hold path of each mode at SS and FF for the
+release 1.0 layout and for the layout of release 1.1.
+
 The table compares the closing run with R005.
 
 ==============================  ==========  ==========
