@@ -179,3 +179,8 @@ eco-signoff-command: eco-src eco-synth eco-routed eco-allowance eco-handoff-view
 eco-own: eco-src eco-routed
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS) OWN_DEF=$(ECO_LAYOUT)/final.def \
 	  OWN_SPEF=$(ECO_LAYOUT)/final.spef OWN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt
+
+# make handoff builds the 1.1 views beside the release's
+ifeq ($(HANDOFF),build/handoff)
+handoff: eco-handoff
+endif
