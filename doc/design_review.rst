@@ -189,3 +189,54 @@ usage that cover them.
        layout reaches about 60% before fill.
      - the floorplan check's figures ``utilization_start`` and
        ``utilization_placed`` in ``make ci``; R009
+
+3 Findings on engineering change 1
+==================================
+
+The saturation status of release 1.1 is an ECO on the routed layout of
+release 1.0, and its plan was reviewed in the same way. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - Job 1 saturates and software clears SATURATED. Job 2, of ten
+       passes without overflow, starts, but in its START cycle no emitting
+       step is in stage A or W, so a flag behind the result stage's root
+       gate sees no edge and keeps its set. Job 2 ends with SATURATED set.
+       A gate-level run from all ones fails the same way on its first job.
+     - high
+     - The job's flag runs free on core_clk beside the result stage and
+       IRQ_STATUS[4] free on cfg_clk (specification, section 4.2). The gated
+       share and the gate table stay.
+     - test=conflicts (a clean job after a saturating one, START right
+       after JOB_DONE); sign-off's gate-level runs from all ones; R011
+   * - ER-2
+     - New flops mid-chain add scan links that may take hold buffers, and
+       new cells on filler sites need pin access under wires of other nets,
+       so the cells added and nets rerouted exceed a bound taken from the
+       patch alone, and a target is never raised after a run.
+     - medium
+     - Both bounds are counted before any route from the patch stage and
+       the 1.0 layout (scripts/eco_allowance.py): hold buffers of the new
+       links and the crossing, nets over the sites taken out, and a 10%
+       rip-up margin.
+     - the goals of the ECO's sign-off run; R011 (each allowance against
+       its use)
+   * - ER-3
+     - A repair that resizes a 1.0 driver lets legalisation move it, since
+       the 1.0 ECO stage locked only cells whose type did not change, and
+       the frozen placement fails.
+     - low
+     - Every 1.0 instance is locked around each legalisation of the ECO
+       stages, and the repair rounds may add buffers only, with every 1.0
+       instance untouchable.
+     - the frozen check of the ECO's sign-off run (no cell moved, resized
+       or removed); R011

@@ -17,8 +17,10 @@ across levels is needed. The ports and registers are given in the interface
 specification, and the function in the block specification.
 
 Every figure in these notes names the run in ``runs/`` that made it. Unless
-another run is named, it comes from the routed layout of run R009 (commit
-cfbad72), on which the sign-off command gave SIGNOFF PASS.
+another run is named, it comes from the routed layout of release 1.0 in
+run R009 (commit cfbad72), on which the sign-off command gave SIGNOFF
+PASS. Release 1.1 is that layout with the ECO of section 9, whose figures
+come from run R011.
 
 2 Hand-off views
 ================
@@ -295,8 +297,39 @@ The order of the flops on each chain is written by the layout flow to
 its chain in functional use too, so it has no functional meaning. Both
 resets are applied after shift, as section 5 describes.
 
-9 What sign-off did not check
-=============================
+9 Release 1.1
+=============
+
+Release 1.1 adds the saturation status of the interface specification,
+revision 1.1, as an ECO on the routed layout of release 1.0 (R011). For
+integration it changes the items below, and nothing else: the outline,
+pins, pin order, port budgets, clocks, resets and SDC files are those of
+1.0.
+
+======================  =====================================================
+Item                    Change in release 1.1
+======================  =====================================================
+Registers               IRQ_STATUS bit 4 SATURATED and IRQ_ENABLE bit 4;
+                        ``irq`` covers bit 4 like bits 3:0
+ID                      version 0x02 in bits 15:8, 0x52530206 at six queues
+Abstract                ``views/rse.lef``, the same file as 1.0's
+Timing views            ``views/rse_eco1_SS.lib``, ``views/rse_eco1_TT.lib``
+                        and ``views/rse_eco1_FF.lib``, beside the 1.0 views
+Other views             ``make handoff`` builds them into
+                        ``build/eco/handoff/`` as section 2 lists
+Scan chains             chain 3 has 1,157 flops and chain 7 1,156 (420
+                        core_clk, 736 cfg_clk); a load takes 1,157 cycles.
+                        The order is in ``build/eco/flow/scan_chains.txt``.
+Power (estimate)        13.16 mW full load, idle 6.3%, two lanes 48.3%
+Timing                  setup +32.7 ps at SS, hold +11.3 ps at FF
+======================  =====================================================
+
+The 1.1 layout has 52 cells more than 1.0's, on sites of filler and decap
+cells taken out, and no 1.0 cell moved, resized or removed. The static
+drop stays 0.73% on VDD (R011).
+
+10 What sign-off did not check
+==============================
 
 The sign-off command gave SIGNOFF PASS on the routed layout (R009). The
 items below were not checked, or were checked only in part.
