@@ -10,8 +10,9 @@ Release 1.1 adds IRQ_STATUS bit 4 SATURATED, IRQ_ENABLE bit 4 and ID
 version 0x02 (interface specification, revision 1.1, sections 5 and 6) as
 a functional ECO on the routed layout of release 1.0. The 1.0 RTL,
 constraints and layout scripts are unchanged, and make still rebuilds the
-1.0 layout exactly: after a rebuild in this run its final DEF and netlist
-gave the same timing report line for line. The layout figures below come
+1.0 layout exactly: the final DEF of a clean rebuild at commit 137c487
+has the same SHA-256 (b6e64849...) as those of the clean rebuilds of R009
+and R010. The layout figures below come
 from the ECO built at commit 9b22f95 and sign-off's run of
 ``signoff/rse_eco1.toml`` on it. The 1.0 figures are those of R009.
 
@@ -204,6 +205,12 @@ Draw       All modules       Control logic    Survivors
 default    29 of 30          16 of 20         24; 91, 96, 100, 101
 seed 2     29 of 30          20 of 20         29
 =========  ================  ===============  ==========================
+
+The change's own checks were each seen to fail once on a bad input:
+``make eco-views`` stopped with "the 1.1 abstract differs from
+views/rse.lef" on a copy of the abstract whose width was 10 nm larger,
+and the picture script stopped with "1 new cells are not placed" on a list
+with one name that the DEF lacks.
 
 7 Not run or open
 =================
