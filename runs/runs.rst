@@ -25,6 +25,7 @@ R009.3  658d7f0   routed, GDS         +26.6     0        +3.0 FF   0         0  
 R009    cfbad72   sign-off PASS       +29.7     0        +11.3 FF  0         0      5,684
 R010    de3f35d   release PASS        +29.7     0        +11.3 FF  0         0      5,684
 R011    9b22f95   ECO, 30 of 31 pass  +32.7     0        +11.3 FF  0         0      5,690.5
+R012    956bd0a   release PASS, both  +32.7     0        +11.3 FF  0         0      5,690.5
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -33,4 +34,5 @@ flow's own slacks, and R005 and R009 sign-off's. R009.1 to R009.3 are the
 layouts of the three attempts on the lane share in record R009. R006 and
 R008 record the mutant checks and R007 the hand-off views, and need no row.
 R011 is the ECO of release 1.1 on the routed layout of R009; its
-sign-off passed every check but the record, which R012 wrote.
+sign-off passed every check but the record, which R012 wrote. R012 is
+the release of 1.1, whose row gives the ECO layout's figures.
