@@ -1,5 +1,5 @@
---- a/rtl/rse.sv	2026-12-23 17:32:58.437801443 +0000
-+++ b/rtl/rse.sv	2026-12-23 17:33:15.892410894 +0000
+--- a/rtl/rse.sv
++++ b/rtl/rse.sv
 @@ -77,6 +77,8 @@
    logic                  drain_load;
    logic                  drain_bank;
@@ -49,8 +49,8 @@
      .busy           ()
    );
  
---- a/rtl/rse_ctrl.sv	2026-12-23 17:32:58.438456830 +0000
-+++ b/rtl/rse_ctrl.sv	2026-12-23 17:33:15.891750097 +0000
+--- a/rtl/rse_ctrl.sv
++++ b/rtl/rse_ctrl.sv
 @@ -19,6 +19,7 @@
    input  logic       word_valid,
    input  logic       word_last,
@@ -75,8 +75,8 @@
      drain_done_event <= drain_end | drain_done_pulse;
      abort_event      <= abort_trigger | abort_pulse;
    end
---- a/rtl/rse_datapath.sv	2026-12-23 17:32:58.438569692 +0000
-+++ b/rtl/rse_datapath.sv	2026-12-23 17:33:15.891566814 +0000
+--- a/rtl/rse_datapath.sv
++++ b/rtl/rse_datapath.sv
 @@ -17,6 +17,7 @@
    input  logic [2:0]   step_queue,
    input  logic         operand_bank,
@@ -106,8 +106,8 @@
      .busy         (result_busy)
    );
  
---- a/rtl/rse_regs.sv	2026-12-23 17:32:58.439807059 +0000
-+++ b/rtl/rse_regs.sv	2026-12-23 17:33:15.892161097 +0000
+--- a/rtl/rse_regs.sv
++++ b/rtl/rse_regs.sv
 @@ -34,6 +34,7 @@
    input  logic                   drain_waiting,
    input  logic                   drain_running,
@@ -190,8 +190,8 @@
      read_value |= {32{read_addr == ADDR_JOB}} & {23'd0, job[2], 3'd0, job[1], 3'd0, job[0]};
      read_value |= {32{read_addr == ADDR_LANE_MASK}} & {24'd0, lane_mask};
      read_value |= {32{read_addr == ADDR_DRAIN}} & {7'd0, drain};
---- a/rtl/rse_result.sv	2026-12-23 17:32:58.439930260 +0000
-+++ b/rtl/rse_result.sv	2026-12-23 17:33:15.891336282 +0000
+--- a/rtl/rse_result.sv
++++ b/rtl/rse_result.sv
 @@ -9,10 +9,12 @@
    input  logic        result_next,    // an emitting step is in A
    input  logic        result_valid,   // an emitting step is in W

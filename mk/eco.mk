@@ -57,15 +57,15 @@ ECO_SUBMAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$
 eco-equivalence: eco-synth
 	@mkdir -p $(ECO_BUILD)/checked
 	@cp $(ECO_BUILD)/synth/rse.v $(ECO_BUILD)/checked/synth.v
-	$(ECO_SUBMAKE) eqcheck EQ_NETLIST=$(ECO_BUILD)/checked/synth.v EQ_STAGES=$(ECO_BUILD)/synth/stages \
-	  EQ_DIR=$(ECO_BUILD)/eqcheck
+	$(ECO_SUBMAKE) equivalence EQ_NETLIST=$(ECO_BUILD)/checked/synth.v EQ_STAGES=$(ECO_BUILD)/synth/stages \
+	  EQ_DIR=$(ECO_BUILD)/equivalence
 
 # The changed layout's netlist against the patched RTL
 eco-equivalence-final: eco-synth $(ECO_LAYOUT)/final.v
 	@mkdir -p $(ECO_BUILD)/checked
 	@cp $(ECO_LAYOUT)/final.v $(ECO_BUILD)/checked/final.v
-	$(ECO_SUBMAKE) eqcheck EQ_NETLIST=$(ECO_BUILD)/checked/final.v EQ_STAGES=$(ECO_BUILD)/synth/stages \
-	  EQ_DIR=$(ECO_BUILD)/eqcheck_final
+	$(ECO_SUBMAKE) equivalence EQ_NETLIST=$(ECO_BUILD)/checked/final.v EQ_STAGES=$(ECO_BUILD)/synth/stages \
+	  EQ_DIR=$(ECO_BUILD)/equivalence_final
 
 # ----------------------------------------------------------------------------
 # Layout stages on the 1.0 routed database
