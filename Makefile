@@ -14,7 +14,6 @@ include flow/flow.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/handoff.mk
-include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and testbench
@@ -46,15 +45,7 @@ ci-layout: layout-place layout-check layout-check-selftest
 ci-early: $(LAYOUT_BUILD)/9_place.def
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --early $(LAYOUT_BUILD)/9_place.def --out build/signoff/early
 
-# The ECO's patched copy: its bench, coverage and mutants, the equivalence
-# of its synthesis and its constraints on that netlist
-.PHONY: ci-eco
-
-ci-eco: eco-equivalence
-	signoff run signoff/rse_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
-	signoff run signoff/rse_eco1.toml -j $(SIGNOFF_CORES) --early build/eco/synth/rse.v --out build/signoff/early_eco
-
-ci: model-test ci-signoff synth equivalence ci-layout ci-early ci-eco
+ci: model-test ci-signoff synth equivalence ci-layout ci-early
 
 test: ci
 
@@ -63,9 +54,8 @@ test: ci
 # ----------------------------------------------------------------------------
 
 # make signoff rebuilds the block to GDS from the RTL, then runs the
-# sign-off command and the project's own checks on the routed layout,
-# then does the same for the ECO of release 1.1. Each runs even when an
-# earlier one fails.
+# sign-off command and the project's own checks on the routed layout.
+# The own checks run even when the command fails.
 
 .PHONY: signoff signoff-command signoff-own
 
@@ -76,13 +66,10 @@ signoff-own: synth layout-routed
 	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \
 	  OWN_CHAINS=$(LAYOUT_BUILD)/8_scan_chains.txt
 
-# Release 1.1 is the ECO on that layout, judged by its own configuration
 signoff:
 	@status=0; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) signoff-own || status=1; \
-	$(MAKE) eco-signoff-command || status=1; \
-	$(MAKE) eco-own || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,7 @@ from dataclasses import dataclass, field
 LANES       = 8
 WORDS       = 256
 QUEUE_DEPTH = 16
-ID_PREFIX   = 0x52530100
+ID_PREFIX   = 0x52530200      # [15:8] version 0x02 (revision 1.1)
 
 REG_ID         = 0x000
 REG_CONTROL    = 0x004
@@ -41,6 +41,8 @@ IRQ_JOB_DONE   = 1 << 0
 IRQ_DRAIN_DONE = 1 << 1
 IRQ_REFUSED    = 1 << 2
 IRQ_ABORTED    = 1 << 3
+IRQ_SATURATED  = 1 << 4
+IRQ_BITS       = 0x1F
 
 RESP_OKAY   = 0
 RESP_SLVERR = 2
@@ -59,7 +61,7 @@ def drain_valid_edge(bvalid_edge):
 def storage_registers():
     """Byte address -> (writable mask, reset value) of every RW register."""
     registers = {
-        REG_IRQ_ENABLE: (0xF, 0),
+        REG_IRQ_ENABLE: (IRQ_BITS, 0),
         REG_JOB:        (0x111, 0),
         REG_LANE_MASK:  (0xFF, 0xFF),
         REG_DRAIN:      (0x101FFFF, 0),
@@ -118,6 +120,14 @@ def saturate32(value):
 def result_of_partial(partial):
     """Partial (signed, 30 fraction bits) to the 32-bit result field."""
     return saturate32(round_half_even(partial)) & 0xFFFFFFFF
+
+
+def saturates(partial):
+    """True when the partial's rounded value takes the overflow case of
+    sat32, that is, lies outside the signed 32-bit range. A result of
+    0x7FFFFFFF or 0x80000000 that is exact does not saturate."""
+    rounded = round_half_even(partial)
+    return rounded != saturate32(rounded)
 
 
 # --------------------------------------------------------------------------
@@ -198,6 +208,9 @@ class JobOutcome:
     reads_a: set = field(default_factory=set)
     reads_b: set = field(default_factory=set)
     peak_queue_fill: int = 0
+    # True when any result that the job wrote took the overflow case of
+    # sat32 (IRQ_STATUS.SATURATED); partials that are not emitted never count
+    saturated: bool = False
 
 
 def run_job(descriptor, words_a, words_b, num_queues):
@@ -237,6 +250,7 @@ def run_job(descriptor, words_a, words_b, num_queues):
             # round, saturate and pair
             if descriptor.emit or last_pass:
                 result = result_of_partial(partial)
+                outcome.saturated |= saturates(partial)
                 outcome.results.append(result)
                 pending.append(result)
                 if len(pending) == 2:
@@ -361,7 +375,7 @@ class RseModel:
                 if code:
                     self.registers[address] = previous
         elif address == REG_IRQ_STATUS:
-            self.irq_status &= ~(data & byte_mask & 0xF)
+            self.irq_status &= ~(data & byte_mask & IRQ_BITS)
         elif address == REG_CONTROL and data & byte_mask & 1:
             code = self._request_start()
 
@@ -457,8 +471,11 @@ class RseModel:
         self.held_fills = []
         self.last_outcome = outcome
         self.done_count += 1
+        # A job that a cfg reset found under way reports neither bit
         if request.report:
             self.irq_status |= IRQ_JOB_DONE
+            if outcome.saturated:
+                self.irq_status |= IRQ_SATURATED
 
     def _finish_drain(self, request):
         bank = self.result[request.bank]

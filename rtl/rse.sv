@@ -77,6 +77,8 @@ module rse #(
   logic                  drain_load;
   logic                  drain_bank;
   logic                  job_done_event;
+  logic                  saturated_event;
+  logic                  saturation;
   logic                  drain_done_event;
   logic                  abort_event;
   logic                  start_request;
@@ -122,6 +124,7 @@ module rse #(
     .drain_waiting       (drain_waiting),
     .drain_running       (drain_running),
     .job_done_event      (job_done_event),
+    .saturated_event     (saturated_event),
     .drain_done_event    (drain_done_event),
     .abort_event         (abort_event),
     .start_request       (start_request),
@@ -163,6 +166,7 @@ module rse #(
     .word_valid         (word_valid),
     .word_last          (word_last),
     .drain_last         (drain_last),
+    .saturation         (saturation),
     .job_active         (job_active),
     .job_waiting        (job_waiting),
     .job_running        (job_running),
@@ -174,6 +178,7 @@ module rse #(
     .drain_bank         (drain_bank),
     .result_write       (result_write),
     .job_done_event     (job_done_event),
+    .saturated_event    (saturated_event),
     .drain_done_event   (drain_done_event),
     .abort_event        (abort_event),
     .done               (done),
@@ -414,6 +419,7 @@ module rse #(
     .step_queue     (step_queue),
     .operand_bank   (operand_bank),
     .lane_mask      (lane_mask),
+    .job_start      (job_start),
     .opa_bank0_data (opa_data0),
     .opa_bank1_data (opa_data1),
     .opb_bank0_data (opb_data0),
@@ -421,6 +427,7 @@ module rse #(
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_last      (word_last),
+    .saturation     (saturation),
     .busy           ()
   );
 

@@ -19,6 +19,7 @@ module rse_ctrl (
   input  logic       word_valid,
   input  logic       word_last,
   input  logic       drain_last,
+  input  logic       saturation,
 
   output logic       job_active,
   output logic       job_waiting,
@@ -32,6 +33,7 @@ module rse_ctrl (
   output logic [1:0] result_write,
 
   output logic       job_done_event,
+  output logic       saturated_event,
   output logic       drain_done_event,
   output logic       abort_event,
   output logic       done,
@@ -147,6 +149,7 @@ module rse_ctrl (
     drain_done_pulse <= drain_end;
     abort_pulse      <= abort_trigger;
     job_done_event   <= job_end | job_done_pulse;
+    saturated_event  <= (job_end | job_done_pulse) & saturation;
     drain_done_event <= drain_end | drain_done_pulse;
     abort_event      <= abort_trigger | abort_pulse;
   end

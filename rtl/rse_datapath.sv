@@ -17,6 +17,7 @@ module rse_datapath #(
   input  logic [2:0]   step_queue,
   input  logic         operand_bank,
   input  logic [7:0]   lane_mask,
+  input  logic         job_start,
   input  logic [127:0] opa_bank0_data,
   input  logic [127:0] opa_bank1_data,
   input  logic [127:0] opb_bank0_data,
@@ -24,6 +25,7 @@ module rse_datapath #(
   output logic         word_valid,
   output logic [63:0]  word_data,
   output logic         word_last,
+  output logic         saturation,
   output logic         busy
 );
 
@@ -196,10 +198,12 @@ module rse_datapath #(
     .result_next  (stage_valid[StageA] & stage_tag[StageA][TagEmit]),
     .result_valid (stage_valid[StageW] & stage_tag[StageW][TagEmit]),
     .result_last  (stage_tag[StageW][TagLast]),
+    .job_start    (job_start),
     .partial      (partial),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_last    (word_last),
+    .saturation   (saturation),
     .busy         (result_busy)
   );
 

@@ -9,10 +9,12 @@ module rse_result (
   input  logic        result_next,    // an emitting step is in A
   input  logic        result_valid,   // an emitting step is in W
   input  logic        result_last,
+  input  logic        job_start,
   input  logic [47:0] partial,
   output logic        word_valid,
   output logic [63:0] word_data,
   output logic        word_last,
+  output logic        saturation,
   output logic        busy
 );
 
@@ -61,6 +63,16 @@ module rse_result (
   always_ff @(posedge round_clk) begin
     rounded      <= saturated;
     rounded_last <= result_last;
+  end
+
+  // Saturation seen in this job. It runs free on clk, because the result
+  // gates pass no edge in the START cycle and would lose the clear.
+  always_ff @(posedge clk) begin
+    if (reset | job_start) begin
+      saturation <= 1'b0;
+    end else if (result_valid & overflow) begin
+      saturation <= 1'b1;
+    end
   end
 
   // ==========================================================================

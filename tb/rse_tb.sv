@@ -30,6 +30,8 @@ module rse_tb;
   localparam int DRAIN_DONE = 1;
   localparam int REFUSED    = 2;
   localparam int ABORTED    = 3;
+  localparam int SATURATED  = 4;   // revision 1.1
+  localparam logic [4:0] IRQ_ALL = 5'h1F;
 
   localparam int KIND_PLAIN = 0;
   localparam int KIND_START = 1;
@@ -220,8 +222,9 @@ module rse_tb;
   bit           result_known  [0:511];
   logic [31:0]  reg_model     [0:1023];
 
-  logic [3:0]   irq_status    = '0;
-  logic [3:0]   irq_dontcare  = '0;
+  logic [4:0]   irq_status    = '0;
+  logic [4:0]   irq_dontcare  = '0;
+  bit           irq_keep_dontcare = 1'b0;
   longint       irq_touched   = 0;
   int           error_code    = 0;
   bit           error_known   = 1'b1;
@@ -246,6 +249,10 @@ module rse_tb;
   real          job_start_ns       = 0.0;
   real          job_done_ns        = 0.0;
   longint       done_cycle         = 0;
+  bit           model_saturated    = 1'b0;
+  longint       model_sat_first    = -1;
+  longint       model_sat_last     = -1;
+  int           start_guard        = 6;
   int           done_count         = 0;
   bit           done_previous      = 1'b0;
   int           overhead_reference = -1;
@@ -306,6 +313,12 @@ module rse_tb;
   longint       drain_latency_due       = 0;
   bit           drain_latency_ready     = 1'b0;
   bit           bvalid_core_previous    = 1'b0;
+  bit           irq_seen                = 1'b0;
+  longint       irq_rise_cycle          = 0;
+  longint       irq_fall_cycle          = 0;
+  int           irq_rises               = 0;
+  int           irq_falls               = 0;
+  longint       last_handshake_edge     = 0;
   int           drain_latency_checked   = 0;
   int           drain_latency_ready_low = 0;
 
@@ -342,7 +355,7 @@ module rse_tb;
 
   function automatic logic [31:0] field_mask(logic [11:0] address);
     case (address)
-      ADDR_IRQ_ENABLE:                          return 32'h0000_000F;
+      ADDR_IRQ_ENABLE:                          return 32'h0000_001F;
       ADDR_JOB:                                 return 32'h0000_0111;
       ADDR_LANE_MASK:                           return 32'h0000_00FF;
       ADDR_DRAIN:                               return 32'h011F_FFFF;
@@ -357,7 +370,7 @@ module rse_tb;
   endfunction
 
   function automatic logic [31:0] id_value();
-    return 32'h5253_0100 | 32'(queues);
+    return 32'h5253_0200 | 32'(queues);
   endfunction
 
   function automatic void registers_reset();
@@ -378,8 +391,8 @@ module rse_tb;
     irq_touch();
   endfunction
 
-  function automatic logic [3:0] irq_enable();
-    return reg_model[ADDR_IRQ_ENABLE >> 2][3:0];
+  function automatic logic [4:0] irq_enable();
+    return reg_model[ADDR_IRQ_ENABLE >> 2][4:0];
   endfunction
 
   function automatic iter_t iter_from(logic [11:0] address);
@@ -420,6 +433,16 @@ module rse_tb;
     if (quotient > 64'sd2147483647) quotient = 64'sd2147483647;
     if (quotient < -64'sd2147483648) quotient = -64'sd2147483648;
     return quotient[31:0];
+  endfunction
+
+  // The overflow case of sat32: the rounded value lies outside 32 bits
+  function automatic bit saturates(longint partial);
+    longint quotient;
+    longint remainder;
+    quotient  = partial >>> 15;
+    remainder = partial & 64'h7FFF;
+    if (remainder > 64'h4000 || (remainder == 64'h4000 && quotient[0])) quotient = quotient + 1;
+    return quotient > 64'sd2147483647 || quotient < -64'sd2147483648;
   endfunction
 
   function automatic longint dot_product(logic [127:0] a, logic [127:0] b, logic [7:0] mask);
@@ -497,6 +520,9 @@ module rse_tb;
     have_even = 1'b0;
     even_result = '0;
     model_unknown = 1'b0;
+    model_saturated = 1'b0;
+    model_sat_first = -1;
+    model_sat_last  = -1;
     pending_address.delete();
     pending_word.delete();
     pending_results = 0;
@@ -532,6 +558,11 @@ module rse_tb;
 
       if (j.emit || pass == n2 - 1) begin
         result = round_saturate(partial);
+        if (saturates(partial)) begin
+          model_saturated = 1'b1;
+          if (model_sat_first < 0) model_sat_first = pending_results;
+          model_sat_last = pending_results;
+        end
         pending_results++;
         if (!have_even) begin
           even_result = result;
@@ -626,7 +657,12 @@ module rse_tb;
     job_done_ns = $realtime - period_ns;
     job_cycles  = cycle - 1 - job_start_cycle;
     fill_grace  = cycle + 10;
-    if (!job_cfg_reset) irq_event(JOB_DONE);
+    if (!job_cfg_reset) begin
+      irq_event(JOB_DONE);
+      // SATURATED is set with JOB_DONE when a result of the job saturated
+      if (model_saturated) irq_event(SATURATED);
+      if (model_unknown) irq_dontcare[SATURATED] = 1'b1;
+    end
     if (drain_wait_job && drain_bank == int'(job_current.resbank)) drain_wait_job = 1'b0;
     if (tent_wait_job && tent_bank == int'(job_current.resbank)) tent_wait_job = 1'b0;
     if (timing_checks && !job_waits_drain && !job_maybe_aborted) begin
@@ -727,6 +763,17 @@ module rse_tb;
     if ($isunknown({fill_ready, drain_valid, done, irq}))
       fail("unknown value on fill_ready, drain_valid, done or irq");
 
+    // edges of irq, by the sample that first sees them
+    if (irq === 1'b1 && !irq_seen) begin
+      irq_rise_cycle = cycle;
+      irq_rises++;
+    end
+    if (irq !== 1'b1 && irq_seen) begin
+      irq_fall_cycle = cycle;
+      irq_falls++;
+    end
+    irq_seen = (irq === 1'b1);
+
     // outputs set by an edge at which the registered core reset was high
     reset_out = !core_history[2];
     if (reset_out && (fill_ready || drain_valid || done))
@@ -793,7 +840,7 @@ module rse_tb;
 
     // irq follows IRQ_STATUS and IRQ_ENABLE
     if (cycle > irq_touched + 6 && cfg_history == 4'hF && cycle > cfg_release_cycle + 6 &&
-        (irq_enable() & irq_dontcare) == 4'h0) begin
+        (irq_enable() & irq_dontcare) == 5'h0) begin
       if (irq !== |(irq_status & irq_enable()))
         fail($sformatf("irq %b with IRQ_STATUS 0x%h and IRQ_ENABLE 0x%h", irq, irq_status, irq_enable()));
     end
@@ -906,10 +953,11 @@ module rse_tb;
     mask = field_mask(address) & byte_mask(strobe);
     if (mask != 0) reg_model[address >> 2] = (reg_model[address >> 2] & ~mask) | (data & mask);
     if (address == ADDR_IRQ_STATUS && strobe[0]) begin
-      irq_status   = irq_status & ~data[3:0];
-      irq_dontcare = irq_dontcare & ~data[3:0];
+      irq_status   = irq_status & ~data[4:0];
+      if (!irq_keep_dontcare) irq_dontcare = irq_dontcare & ~data[4:0];
     end
     irq_touch();
+    last_handshake_edge = cycle + 1;
     if (kind == KIND_START) begin
       start_accepting    = 1'b1;
       start_handshake    = cycle + 1;
@@ -1027,7 +1075,7 @@ module rse_tb;
   function automatic logic [31:0] model_read(logic [11:0] address);
     case (address)
       ADDR_ID:         return id_value();
-      ADDR_IRQ_STATUS: return {28'h0, irq_status};
+      ADDR_IRQ_STATUS: return {27'h0, irq_status};
       default:         return reg_model[address >> 2] & field_mask(address);
     endcase
   endfunction
@@ -1249,7 +1297,7 @@ module rse_tb;
   endtask
 
   task automatic irq_clear();
-    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_write(ADDR_IRQ_STATUS, 32'(IRQ_ALL));
   endtask
 
   task automatic axi_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -1313,7 +1361,7 @@ module rse_tb;
           end
         end
         OP_START: begin
-          while (cycle < done_cycle + 6) core_tick();
+          while (cycle < done_cycle + start_guard) core_tick();
           j = desc_from_registers();
           if (expected == PREDICTED) expected = start_code(j);
           start_in_flight  = 1'b1;
@@ -1396,7 +1444,7 @@ module rse_tb;
       read_response = response;
       if (read_checked && response !== OKAY) fail($sformatf("read of 0x%03h answered %b", read_address, response));
       if (read_op == OP_CHECK) begin
-        mask = (read_address == ADDR_IRQ_STATUS) ? ~{28'h0, irq_dontcare} : 32'hFFFF_FFFF;
+        mask = (read_address == ADDR_IRQ_STATUS) ? ~{27'h0, irq_dontcare} : 32'hFFFF_FFFF;
         if ((data & mask) !== (model_read(read_address) & mask))
           fail($sformatf("register 0x%03h reads 0x%08h, model 0x%08h", read_address, data, model_read(read_address)));
       end
@@ -1521,10 +1569,10 @@ module rse_tb;
     logic [31:0] id;
     power_up();
     reg_read(ADDR_ID, id);
-    if (id[31:8] !== 24'h5253_01 || id[7:0] < 2 || id[7:0] > 6) begin
-      fail($sformatf("ID reads 0x%08h", id));
-      queues = 4;
-    end else queues = int'(id[7:0]);
+    if ($isunknown(id) || id[7:0] < 2 || id[7:0] > 6) queues = 4;
+    else queues = int'(id[7:0]);
+    if (id[31:16] !== 16'h5253 || id[15:8] !== 8'h02 || id[7:0] < 2 || id[7:0] > 6)
+      fail($sformatf("ID reads 0x%08h, 0x5253020N (version 0x02) expected", id));
     for (int stream = 0; stream < 2; stream++)
       for (int bank = 0; bank < 2; bank++) fill_bank_random(stream, bank);
     wait_fill();
@@ -1580,7 +1628,7 @@ module rse_tb;
     j = make_job(1, 1, 1, 8'hFF, 8, 2, 64);
     write_descriptors(j, 1'b1);
     irq_clear();
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'(IRQ_ALL));
     drain_mode = 0;
     core_ticks(20);
     $display("FIGURE idle_start_ns %.1f", $realtime);
@@ -1709,9 +1757,545 @@ module rse_tb;
     j.opb = make_iter(0, 1, 0, 8, 8, 8192, 2);
     j.res = make_iter(0, 1, 0, 4, 4, 8193, 2);
     write_descriptors(j);
+    irq_clear();
     start_expect(0);
     wait_job(140000);
+    core_ticks(12);
+    irq_expect(IRQ_ALL, 5'h11, "16,384 passes with saturated results");
+    read_check(ADDR_IRQ_STATUS);
     drain_check(0, 0, 8);
+
+    // revision 1.1: the limits and SATURATED
+    saturation_limits();
+  endtask
+
+  // ==========================================================================
+  // Saturation (revision 1.1)
+  // ==========================================================================
+
+  // Jobs of eight slots (D = 8, one step per cycle) that reach the limits of
+  // section 2.4 in the fewest cycles. A pass takes at least the loop latency
+  // of 8 cycles at any D up to 8, so 8,192 passes need about 65,560 cycles
+  // whatever the shape, and D = 8 gives eight independent slots for that.
+  //   SAT_POS   8,192 passes, EMIT 0: slot 7 adds eight -1.0 x -1.0 products
+  //             per pass and reaches 2^46 in the last pass, so the job's only
+  //             saturated result is its last one, in its last word; slot 6
+  //             ends at 0x7FFFE000 and slots 0 to 5 are random
+  //   SAT_NEG   8,193 passes, EMIT 1, D = 7: slot 6 adds eight -1.0 x
+  //             (1 - 2^-15) per pass, gives 0x80010000 after 8,192 passes
+  //             and saturates in pass 8,193, in the job's last result of
+  //             57,351, which is alone in the last word. D = 7 ends the job
+  //             on the other core_clk phase than D = 8, so that the event
+  //             to cfg_clk is met in both phases.
+  //   SAT_EDGE  8,193 passes, EMIT 0; passes 0 to 8,191 read words base to
+  //             base + 7 and the last pass base + 8 to base + 15. Results at
+  //             the limits without overflow: 0x7FFFFFFF from 2^46 - 2^15 and
+  //             from 2^46 - 2^14 - 1, 0x80000000 from -2^46, from the tie
+  //             -2^46 - 2^14 and from -2^46 - 2^14 + 1, and 0x80010000 and
+  //             0x7FFC0008. Slot 0 passes 2^46 in pass 8,191, which EMIT 0
+  //             does not write. SATURATED stays clear.
+  //   SAT_TIE   as SAT_EDGE, but slot 0 ends at 2^46 - 2^14, which rounds
+  //             half to even to 2^31: the overflow case reached through the
+  //             rounding alone, with the result 0x7FFFFFFF. Slots 2 and 6,
+  //             whose partials lie below -2^46 before the rounding, end at
+  //             -2^46 + 2^31 here, so that no partial is out of range before
+  //             the rounding.
+  localparam int SAT_POS  = 0;
+  localparam int SAT_NEG  = 1;
+  localparam int SAT_EDGE = 2;
+  localparam int SAT_TIE  = 3;
+
+  // lanes 0 to 4, the others zero
+  function automatic logic [127:0] lane_word(logic [15:0] l0, logic [15:0] l1, logic [15:0] l2,
+                                             logic [15:0] l3, logic [15:0] l4);
+    return {48'h0, l4, l3, l2, l1, l0};
+  endfunction
+
+  function automatic void sat_fill(int shape, int bank, int base);
+    logic [127:0] a, b, last_a, last_b;
+    for (int k = 0; k < 8; k++) begin
+      last_a = '0;
+      last_b = '0;
+      if (shape == SAT_NEG && k == 7) continue;
+      if (shape == SAT_POS || shape == SAT_NEG) begin
+        a = random128();
+        b = random128();
+        if (k == ((shape == SAT_NEG) ? 5 : 6)) begin
+          a = lanes(16'h8000);
+          b = (shape == SAT_POS) ? {{7{16'h8000}}, 16'h8001} : {{7{16'h8000}}, 16'h0000};
+        end
+        if (k == ((shape == SAT_NEG) ? 6 : 7)) begin
+          a = lanes(16'h8000);
+          b = (shape == SAT_POS) ? lanes(16'h8000) : lanes(16'h7FFF);
+        end
+      end else begin
+        // passes 0 to 8,191: +2^33 (slots 0, 4, 5), -2^33 + 2^18 (slots 1,
+        // 2, 3, 6) or nothing (slot 7) per pass
+        a = (k == 7) ? '0 : lanes(16'h8000);
+        b = (k == 7) ? '0 : (k == 0 || k == 4 || k == 5) ? lanes(16'h8000) : lanes(16'h7FFF);
+        case (k)
+          0: begin  // -2^15 (SAT_EDGE) or -2^14 (SAT_TIE)
+            last_a = lane_word(16'h0001, 0, 0, 0, 0);
+            last_b = lane_word((shape == SAT_TIE) ? 16'hC000 : 16'h8000, 0, 0, 0, 0);
+          end
+          1: begin  // -2^31
+            last_a = lane_word(16'h8000, 16'h8000, 16'h8000, 0, 0);
+            last_b = lane_word(16'h7FFF, 16'h7FFF, 16'h0002, 0, 0);
+          end
+          2: begin  // -2^31 - 2^14
+            last_a = lane_word(16'h8000, 16'h8000, 16'h8000, 16'h0001, 0);
+            last_b = lane_word(16'h7FFF, 16'h7FFF, 16'h0002, 16'hC000, 0);
+          end
+          4: begin  // -2^33 + 2^18
+            last_a = lanes(16'h8000);
+            last_b = lanes(16'h7FFF);
+          end
+          5: begin  // -2^14 - 1
+            last_a = lane_word(16'h0001, 16'h0001, 0, 0, 0);
+            last_b = lane_word(16'hC000, 16'hFFFF, 0, 0, 0);
+          end
+          6: begin  // -2^31 - 2^14 + 1
+            last_a = lane_word(16'h8000, 16'h8000, 16'h8000, 16'h0001, 16'h0001);
+            last_b = lane_word(16'h7FFF, 16'h7FFF, 16'h0002, 16'hC000, 16'h0001);
+          end
+          7: begin
+            last_a = random128();
+            last_b = random128();
+          end
+          default: ;
+        endcase
+        if (shape == SAT_TIE && (k == 2 || k == 6)) begin
+          last_a = '0;
+          last_b = '0;
+        end
+        fill_push(0, bank, base + 8 + k, last_a);
+        fill_push(1, bank, base + 8 + k, last_b);
+      end
+      fill_push(0, bank, base + k, a);
+      fill_push(1, bank, base + k, b);
+    end
+  endfunction
+
+  function automatic job_t sat_job(int shape, int opbank, int resbank, int base, int rbase);
+    job_t j;
+    j = make_job(opbank, resbank, (shape == SAT_NEG) ? 1 : 0, 8'hFF, (shape == SAT_NEG) ? 7 : 8, 1,
+                 (shape == SAT_POS) ? 8192 : 8193);
+    if (shape == SAT_POS || shape == SAT_NEG) begin
+      j.opa = make_iter(base, 1, 0, 0, int'(j.rec[0]), 1, 1);
+      j.opb = make_iter(base, 1, 0, 0, int'(j.rec[0]), 1, 1);
+    end else begin
+      j.opa = make_iter(base, 1, 0, 8, 8, 8192, 2);
+      j.opb = make_iter(base, 1, 0, 8, 8, 8192, 2);
+    end
+    j.res = make_iter(rbase, 1, 0, 0, 256, 256, 1);
+    return j;
+  endfunction
+
+  // The bench model's verdict on the job just accepted, against the intent
+  function automatic void sat_intent(bit saturated, bit last_only, string what);
+    if (model_saturated != saturated)
+      fail($sformatf("bench sequence: %s %s saturate in the bench model", what, saturated ? "does not" : "does"));
+    else if (saturated && last_only && (model_sat_first != pending_results - 1))
+      fail($sformatf("bench sequence: %s: result %0d of %0d saturates first, the last one alone expected",
+                     what, model_sat_first, pending_results));
+  endfunction
+
+  task automatic irq_expect(logic [4:0] mask, logic [4:0] value, string what);
+    logic [31:0] data;
+    reg_read(ADDR_IRQ_STATUS, data);
+    if ((data[4:0] & mask) !== (value & mask))
+      fail($sformatf("%s: IRQ_STATUS 0x%02h, bits under 0x%02h should be 0x%02h", what, data[4:0], mask, value & mask));
+  endtask
+
+  // Negative core_clk edge at which the cycle count is target
+  task automatic wait_cycle(longint target);
+    while (cycle < target) core_tick();
+    if (cycle != target) fail($sformatf("bench sequence: cycle %0d passed before the bench got there", target));
+  endtask
+
+  // End of a job, measured on a job of the same shape with two passes, so
+  // that the end of the same job with more passes (D = 8: 8 cycles a pass)
+  // can be met to the cycle. Offsets from the START handshake edge: to the
+  // sample that sees done and to the sample that sees irq rise for JOB_DONE,
+  // one core_clk cycle after the register (interface section 5), that is,
+  // two after the cfg_clk edge that sets it. For an AXI write issued at a
+  // cfg_clk point: the cycles to its handshake edge and to the sample that
+  // sees irq fall after a W1C.
+  longint cal_done      = 0;
+  longint cal_rise      = 0;
+  longint cal_handshake = 0;
+  longint cal_clear     = 0;
+
+  task automatic end_calibrate(job_t j);
+    job_t   c;
+    longint issue;
+    int     rises, falls;
+    c = j;
+    c.rec[2] = 2;
+    reg_write(ADDR_IRQ_ENABLE, 32'(1 << JOB_DONE));
+    irq_clear();
+    write_descriptors(c);
+    core_ticks(12);
+    rises = irq_rises;
+    start_expect(0);
+    wait_job();
+    core_ticks(12);
+    if (irq_rises != rises + 1) fail("calibration: irq did not rise once for JOB_DONE");
+    cal_done = done_cycle - job_start_cycle;
+    cal_rise = irq_rise_cycle - job_start_cycle;
+    cfg_tick();
+    issue = cycle;
+    falls = irq_falls;
+    reg_write(ADDR_IRQ_STATUS, 32'(1 << JOB_DONE));
+    cal_handshake = last_handshake_edge - issue;
+    core_ticks(12);
+    if (irq_falls != falls + 1) fail("calibration: irq did not fall after the W1C of JOB_DONE");
+    cal_clear = irq_fall_cycle - issue;
+    $display("- job end, D = 8: done sampled %0d cycles after the START handshake edge, irq for JOB_DONE %0d; a write issued at a cfg_clk point: handshake edge after %0d cycles, irq down %0d cycles after a W1C",
+             cal_done, cal_rise, cal_handshake, cal_clear);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Sample of the accepted job j at the calibrated offset
+  function automatic longint predicted(longint offset, job_t j);
+    return job_start_cycle + offset + 8 * (longint'(j.rec[2]) - 2);
+  endfunction
+
+  function automatic void irq_model_set(logic [4:0] value);
+    irq_keep_dontcare = 1'b0;
+    irq_dontcare      = '0;
+    irq_status        = value;
+    irq_touch();
+  endfunction
+
+  // ==========================================================================
+  // Saturation checks of the runs (revision 1.1)
+  // ==========================================================================
+
+  // stalls: both limits, the last word alone, results at the limits that did
+  // not overflow, with irq following SATURATED & IRQ_ENABLE[4] throughout
+  task automatic saturation_limits();
+    job_t j;
+    reg_write(ADDR_IRQ_ENABLE, 32'(1 << SATURATED));
+    irq_clear();
+
+    // results of 0x7FFFFFFF and 0x80000000 without overflow, and an
+    // overflowed partial that EMIT 0 does not write: SATURATED stays clear
+    sat_fill(SAT_EDGE, 1, 32);
+    wait_fill();
+    j = sat_job(SAT_EDGE, 1, 1, 32, 0);
+    write_descriptors(j);
+    start_expect(0);
+    sat_intent(1'b0, 1'b0, "the job with results at the limits");
+    wait_job();
+    core_ticks(12);
+    irq_expect(IRQ_ALL, 5'h01, "8,193 passes to 0x7FFFFFFF and 0x80000000 without overflow");
+    read_check(ADDR_IRQ_STATUS);
+    drain_check(1, 0, 4);
+    irq_clear();
+
+    // positive limit: 8,192 passes of eight -1.0 x -1.0, saturated in the
+    // job's last result only, with EMIT 0
+    sat_fill(SAT_POS, 0, 48);
+    wait_fill();
+    j = sat_job(SAT_POS, 0, 0, 48, 20);
+    write_descriptors(j);
+    start_expect(0);
+    sat_intent(1'b1, 1'b1, "the positive limit job");
+    wait_job();
+    core_ticks(12);
+    irq_expect(IRQ_ALL, 5'h11, "positive limit at 8,192 passes, the last result alone saturated");
+    if (irq !== 1'b1) fail("irq low with SATURATED set and IRQ_ENABLE[4]");
+    read_check(ADDR_IRQ_STATUS);
+    drain_check(0, 20, 4);
+    irq_clear();
+    core_ticks(12);
+    if (irq !== 1'b0) fail("irq high after SATURATED was cleared");
+
+    // negative limit: 8,193 passes of eight -1.0 x (1 - 2^-15), with EMIT 1
+    // and D = 7, whose 57,351st and last result alone saturates, alone in
+    // the last word
+    sat_fill(SAT_NEG, 1, 64);
+    wait_fill();
+    j = sat_job(SAT_NEG, 1, 0, 64, 100);
+    write_descriptors(j);
+    start_expect(0);
+    sat_intent(1'b1, 1'b1, "the negative limit job");
+    wait_job();
+    core_ticks(12);
+    irq_expect(IRQ_ALL, 5'h11, "negative limit at 8,193 passes with EMIT 1, the last result alone saturated");
+    read_check(ADDR_IRQ_STATUS);
+    drain_check(0);
+    irq_clear();
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // conflicts: the W1C of SATURATED against its set, a job without
+  // saturation after a saturating one, and START in the cycle after JOB_DONE
+  task automatic saturation_conflicts();
+    job_t   sat, clean;
+    longint rise;
+    int     rises, falls;
+
+    sat_fill(SAT_POS, 1, 160);
+    wait_fill();
+    sat = sat_job(SAT_POS, 1, 0, 160, 200);
+    clean = sat;
+    clean.rec[2] = 24;
+    end_calibrate(sat);
+
+    // a write of 1 to bit 4 that lands in the cfg_clk cycle in which
+    // SATURATED is set: the bit stays set. With IRQ_ENABLE = SATURATED, irq
+    // rises two samples after that edge, and a clear one cfg_clk cycle
+    // later would show as irq high for exactly two samples (below).
+    reg_write(ADDR_IRQ_ENABLE, 32'(1 << SATURATED));
+    irq_clear();
+    write_descriptors(sat);
+    core_ticks(12);
+    rises = irq_rises;
+    falls = irq_falls;
+    start_expect(0);
+    sat_intent(1'b1, 1'b1, "the W1C race job");
+    irq_dontcare[SATURATED] = 1'b1;
+    irq_keep_dontcare       = 1'b1;
+    rise = predicted(cal_rise, sat);
+    core_ticks(300);
+    reg_write(ADDR_IRQ_STATUS, 32'(1 << SATURATED));   // before the event: no effect
+    wait_cycle(rise - cal_clear);
+    reg_write(ADDR_IRQ_STATUS, 32'(1 << SATURATED));
+    wait_job();
+    core_ticks(20);
+    if (done_cycle != predicted(cal_done, sat))
+      fail($sformatf("bench sequence: done sampled at %0d, the calibration gives %0d", done_cycle, predicted(cal_done, sat)));
+    if (irq_rises != rises + 1 || irq_rise_cycle != rise)
+      fail($sformatf("irq for SATURATED rose %0d times, last at sample %0d, once at %0d expected (irq for JOB_DONE): SATURATED not set with JOB_DONE, or lost to the W1C landing in its set cycle",
+                     irq_rises - rises, irq_rise_cycle, rise));
+    if (irq_falls != falls)
+      fail($sformatf("W1C of bit 4 in the cfg_clk cycle in which SATURATED is set (handshake edge %0d): irq fell at sample %0d, the bit was cleared",
+                     last_handshake_edge, irq_fall_cycle));
+    irq_expect(5'h11, 5'h11, "W1C of bit 4 in the cfg_clk cycle in which SATURATED is set");
+    irq_model_set(5'h11);
+
+    // a clear at another time clears it
+    falls = irq_falls;
+    reg_write(ADDR_IRQ_STATUS, 32'(1 << SATURATED));
+    core_ticks(12);
+    if (irq_falls != falls + 1 || irq !== 1'b0) fail($sformatf("W1C of SATURATED after the event: irq %b, %0d falls, one expected", irq, irq_falls - falls));
+    irq_expect(5'h11, 5'h01, "W1C of bit 4 after the event");
+    read_check(ADDR_IRQ_STATUS);
+
+    // the W1C one cfg_clk cycle after the set clears the bit: irq high for
+    // two samples, which places the write above in the set cycle itself
+    irq_clear();
+    core_ticks(12);
+    rises = irq_rises;
+    falls = irq_falls;
+    start_expect(0);
+    irq_dontcare[SATURATED] = 1'b1;
+    irq_keep_dontcare       = 1'b1;
+    rise = predicted(cal_rise, sat);
+    wait_cycle(rise - cal_clear + 2);
+    reg_write(ADDR_IRQ_STATUS, 32'(1 << SATURATED));
+    wait_job();
+    core_ticks(20);
+    if (irq_rises != rises + 1 || irq_rise_cycle != rise)
+      fail($sformatf("irq for SATURATED rose at sample %0d (%0d rises), %0d expected", irq_rise_cycle, irq_rises - rises, rise));
+    else if (irq_falls != falls + 1 || irq_fall_cycle - irq_rise_cycle != 2)
+      fail($sformatf("W1C of bit 4 one cfg_clk cycle after SATURATED was set: irq high for %0d samples (%0d falls), 2 expected",
+                     irq_fall_cycle - irq_rise_cycle, irq_falls - falls));
+    irq_expect(5'h11, 5'h01, "W1C of bit 4 one cfg_clk cycle after SATURATED was set");
+    irq_model_set(5'h01);
+
+    // software has cleared SATURATED: a job without saturation keeps it clear
+    irq_clear();
+    write_descriptors(clean);
+    start_expect(0);
+    sat_intent(1'b0, 1'b0, "the job after the saturating one");
+    wait_job();
+    core_ticks(12);
+    irq_expect(5'h11, 5'h01, "job without saturation after a saturating one, SATURATED cleared in between");
+    read_check(ADDR_IRQ_STATUS);
+
+    // START accepted in the cycle after JOB_DONE is set for a saturating
+    // job: SATURATED stays set until software clears it, and the new job,
+    // which does not saturate, does not set it again
+    irq_clear();
+    write_descriptors(sat);
+    core_ticks(12);
+    start_expect(0);
+    write_descriptors(clean);
+    rise = predicted(cal_rise, sat);
+    start_guard = -1000;
+    wait_cycle(rise - cal_handshake);
+    start_expect(0);
+    start_guard = 6;
+    if (last_handshake_edge != rise)
+      fail($sformatf("bench sequence: START handshake on edge %0d, JOB_DONE set on edge %0d", last_handshake_edge, rise - 2));
+    if (!job_pending) fail("bench sequence: the job after the saturating one has ended");
+    irq_expect(5'h11, 5'h11, "START accepted in the cycle after JOB_DONE of a saturating job");
+    read_check(ADDR_IRQ_STATUS);
+    reg_write(ADDR_IRQ_STATUS, 32'(1 << SATURATED | 1 << JOB_DONE));
+    if (!job_pending) fail("bench sequence: the job after the saturating one ended before software cleared SATURATED");
+    wait_job();
+    core_ticks(12);
+    irq_expect(5'h11, 5'h01, "job without saturation started in the cycle after JOB_DONE of a saturating job");
+    read_check(ADDR_IRQ_STATUS);
+    drain_check(0, 200, 16);
+    irq_clear();
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // core_reset: a core reset during a job that has written saturated
+  // results, and one acting on each edge around the end of a job whose last
+  // result alone saturates
+  task automatic saturation_core_resets();
+    job_t        sat, long_sat, check;
+    logic [31:0] data;
+    longint      done_edge;
+    int          dones;
+    bit          finished [4];
+
+    sat_fill(SAT_POS, 0, 100);
+    wait_fill();
+    sat = sat_job(SAT_POS, 0, 1, 100, 0);
+    check = sat;
+    check.rec[2] = 20;
+
+    // a job of 8,200 passes with EMIT 1 saturates from pass 8,192 on; the
+    // reset comes once five passes of saturated results are written
+    long_sat = sat;
+    long_sat.emit   = 1'b1;
+    long_sat.rec[2] = 16'd8200;
+    reg_write(ADDR_IRQ_ENABLE, 32'(1 << SATURATED));
+    irq_clear();
+    write_descriptors(long_sat);
+    start_expect(0);
+    sat_intent(1'b1, 1'b0, "the job of 8,200 passes");
+    wait_cycle(job_start_cycle + 8 * 8197);
+    if (!job_pending) fail("bench sequence: the saturating job ended before the core reset");
+    core_reset_pulse(2);
+    core_ticks(20);
+    if (irq !== 1'b0) fail("irq high after a core reset aborted a saturating job, with IRQ_ENABLE = SATURATED");
+    irq_expect(IRQ_ALL, 5'h08, "core reset during a job that wrote saturated results");
+    read_check(ADDR_IRQ_STATUS);
+    irq_clear();
+
+    // the next accepted START begins clean
+    run_job(check, 1'b0);
+    core_ticks(12);
+    irq_expect(IRQ_ALL, 5'h01, "job without saturation after an aborted saturating job");
+    irq_clear();
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // a minimum core reset acting on each edge from two before the one on
+    // which done rises to one after: the edge of the last result write is
+    // among them, and the job either finished (done, JOB_DONE and
+    // SATURATED) or was aborted (ABORTED alone)
+    end_calibrate(sat);
+    timing_checks = 1'b0;
+    for (int offset = -2; offset <= 1; offset++) begin
+      write_descriptors(sat);
+      irq_clear();
+      core_ticks(12);
+      dones = done_count;
+      irq_dontcare = IRQ_ALL;
+      start_expect(0);
+      done_edge = predicted(cal_done, sat) - 1;
+      // driven low at the negative edge of count c, the registered reset
+      // acts on edge c + 2
+      wait_cycle(done_edge + offset - 2);
+      core_rst_n = 1'b0;
+      core_reset_asserted = 1'b1;
+      core_ticks(2);
+      core_rst_n = 1'b1;
+      core_ticks(2);
+      core_reset_asserted = 1'b0;
+      core_ticks(30);
+      reg_read(ADDR_IRQ_STATUS, data);
+      finished[offset + 2] = (done_count != dones);
+      if (finished[offset + 2]) begin
+        if (done_cycle != done_edge + 1)
+          fail($sformatf("bench sequence: done sampled at %0d, the calibration gives %0d", done_cycle, done_edge + 1));
+        if (data[4:0] !== 5'h11)
+          fail($sformatf("core reset acting %0d edges after done rose: IRQ_STATUS 0x%02h, JOB_DONE and SATURATED without ABORTED expected",
+                         offset, data[4:0]));
+      end else if (data[4:0] !== 5'h08)
+        fail($sformatf("core reset acting on edge %0d from the one on which done would rise: no done, IRQ_STATUS 0x%02h, ABORTED alone expected",
+                       offset, data[4:0]));
+      if (job_pending) begin
+        job_pending = 1'b0;
+        own_valid   = 1'b0;
+      end
+      irq_model_set(data[4:0]);
+      irq_clear();
+    end
+    timing_checks = 1'b1;
+    if (finished[0] || finished[1] || finished[2] || !finished[3])
+      fail($sformatf("core resets around the end of a saturating job: finished %b %b %b %b for edges -2 to +1 of done, 0 0 0 1 expected",
+                     finished[0], finished[1], finished[2], finished[3]));
+    refill_unknown();
+    wait_fill();
+    run_job(check, 1'b0);
+    core_ticks(12);
+    irq_expect(IRQ_ALL, 5'h01, "job without saturation after the core resets");
+    irq_clear();
+  endtask
+
+  // cfg_reset: a cfg reset during a saturating job, and cfg resets in effect
+  // in the cycle in which JOB_DONE and SATURATED would be set
+  task automatic saturation_cfg_resets();
+    job_t   sat;
+    longint set_edge;
+
+    sat_fill(SAT_POS, 1, 120);
+    wait_fill();
+    sat = sat_job(SAT_POS, 1, 0, 120, 30);
+
+    irq_clear();
+    write_descriptors(sat);
+    start_expect(0);
+    sat_intent(1'b1, 1'b1, "the cfg reset job");
+    core_ticks(30000);
+    cfg_reset_pulse(2);
+    core_ticks(4);
+    reg_write(ADDR_IRQ_ENABLE, 32'(IRQ_ALL));
+    if (!job_pending) fail("bench sequence: the saturating job ended before the cfg reset");
+    wait_job();
+    core_ticks(12);
+    irq_expect(IRQ_ALL, 5'h00, "cfg reset during a saturating job");
+    read_check(ADDR_IRQ_STATUS);
+    if (irq !== 1'b0) fail("irq high after a saturating job that a cfg reset found under way");
+    drain_check(0, 30, 4);
+
+    // cfg_rst_n driven low at the cfg_clk point of count x for two cfg_clk
+    // cycles acts on the cfg_clk edges x + 3 and x + 5; the set edge is the
+    // first of them, then the second
+    end_calibrate(sat);
+    for (int k = 0; k < 2; k++) begin
+      write_descriptors(sat);
+      irq_clear();
+      core_ticks(12);
+      start_expect(0);
+      set_edge = predicted(cal_rise, sat) - 2;
+      wait_cycle(set_edge - 3 - 2 * k);
+      cfg_rst_n = 1'b0;
+      cfg_reset_model();
+      cfg_tick();
+      cfg_tick();
+      cfg_rst_n = 1'b1;
+      cfg_release_cycle = cycle + 6;
+      wait_job();
+      if (done_cycle != predicted(cal_done, sat))
+        fail($sformatf("bench sequence: done sampled at %0d, the calibration gives %0d", done_cycle, predicted(cal_done, sat)));
+      core_ticks(12);
+      reg_write(ADDR_IRQ_ENABLE, 32'(IRQ_ALL));
+      core_ticks(12);
+      irq_expect(IRQ_ALL, 5'h00, $sformatf("cfg reset whose %s edge is the one on which JOB_DONE and SATURATED would be set",
+                                          k ? "last" : "first"));
+      read_check(ADDR_IRQ_STATUS);
+      if (irq !== 1'b0) fail("irq high after a cfg reset in effect when JOB_DONE and SATURATED would be set");
+    end
+    irq_clear();
   endtask
 
   // ==========================================================================
@@ -1852,11 +2436,15 @@ module rse_tb;
     int          index;
     int          jobs, writes, beats, expected_words;
     int          bank;
+    logic [31:0] saturated;
+    int          saturated_jobs;
     logic [11:0] address;
     logic [31:0] data;
     logic [7:0]  word;
     logic [63:0] value;
-    path = "tests/cases/model_jobs.hex";
+    // The patched copy of the case file lies outside tests/ when the
+    // bench runs from the project's root
+    if (!$value$plusargs("cases=%s", path)) path = "tests/cases/model_jobs.hex";
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("%s cannot be opened", path));
@@ -1866,6 +2454,7 @@ module rse_tb;
     for (int i = 0; i < MODEL_WORDS; i++) model_file[i] = 32'hFFFF_FFFF;
     $readmemh(path, model_file);
     allow_unknown = 1'b1;
+    saturated_jobs = 0;
     index = 0;
     jobs = int'(model_file[index++]);
     if (jobs <= 0 || jobs > 10000) begin
@@ -1897,7 +2486,7 @@ module rse_tb;
       wait_fill();
       bank = int'(model_file[index++]);
       expected_words = int'(model_file[index++]);
-      if (index + 3 * expected_words > MODEL_WORDS || bank > 1) begin
+      if (index + 3 * expected_words + 1 > MODEL_WORDS || bank > 1) begin
         fail($sformatf("%s: job %0d is truncated", path, n));
         return;
       end
@@ -1914,9 +2503,22 @@ module rse_tb;
         result_known[{bank[0], word}] = 1'b1;
         index = index + 3;
       end
+      saturated = model_file[index++];
+      if (saturated > 1) begin
+        fail($sformatf("%s: job %0d has the saturation flag 0x%08h", path, n, saturated));
+        return;
+      end
+      if (saturated[0] !== model_saturated)
+        fail($sformatf("reference models disagree on saturation: job %0d: file %0d, bench model %0d", n, saturated, model_saturated));
+      core_ticks(12);
+      irq_expect(5'h11, {saturated[0], 4'h1}, $sformatf("model job %0d", n));
+      read_check(ADDR_IRQ_STATUS);
+      irq_clear();
+      saturated_jobs += int'(saturated);
       drain_check(bank);
     end
-    $display("rse_tb: %0d jobs of the model file compared", jobs);
+    $display("rse_tb: %0d jobs of the model file compared, %0d of them saturated", jobs, saturated_jobs);
+    if (saturated_jobs == 0) fail($sformatf("%s: no job saturates", path));
   endtask
 
   // ==========================================================================
@@ -2047,9 +2649,9 @@ module rse_tb;
     join
     if (data !== old_value) fail($sformatf("read beside a write returned 0x%08h, old value 0x%08h", data, old_value));
     drain_check(1, 3, 1);
-    old_value = {28'h0, irq_status};
+    old_value = {27'h0, irq_status};
     fork
-      axi_write_raw(ADDR_IRQ_STATUS, 32'hF, 4'hF, write_response);
+      axi_write_raw(ADDR_IRQ_STATUS, 32'(IRQ_ALL), 4'hF, write_response);
       axi_read_raw(ADDR_IRQ_STATUS, data, read_response);
     join
     if (data !== old_value) fail($sformatf("IRQ_STATUS read beside its clear returned 0x%08h, old value 0x%08h", data, old_value));
@@ -2120,6 +2722,9 @@ module rse_tb;
       read_check(ADDR_IRQ_STATUS);
       irq_clear();
     end
+
+    // revision 1.1: SATURATED against W1C and START
+    saturation_conflicts();
   endtask
 
   // ==========================================================================
@@ -2163,6 +2768,9 @@ module rse_tb;
         read_check(address);
       end
     end
+    reg_write(ADDR_IRQ_ENABLE, 32'(1 << SATURATED));
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data !== 32'(1 << SATURATED)) fail($sformatf("IRQ_ENABLE reads 0x%08h after a write of bit 4 alone", data));
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     irq_clear();
 
@@ -2276,7 +2884,7 @@ module rse_tb;
 
     // each interrupt source alone
     irq_clear();
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 5; b++) begin
       reg_write(ADDR_IRQ_ENABLE, 32'(1 << b));
       write_descriptors(make_job(0, 0, 1, 8'hFF, 8, 2, 20));
       case (b)
@@ -2289,6 +2897,22 @@ module rse_tb;
           wait_drain();
         end
         REFUSED: drain_expect(0, 0, 1, 6);
+        SATURATED: begin
+          // overflow through the rounding alone; W1C needs WSTRB[0]
+          sat_fill(SAT_TIE, 1, 180);
+          wait_fill();
+          write_descriptors(sat_job(SAT_TIE, 1, 1, 180, 0));
+          start_expect(0);
+          sat_intent(1'b1, 1'b0, "the rounding tie job");
+          wait_job();
+          core_ticks(12);
+          irq_expect(IRQ_ALL, 5'h11, "2^46 - 2^14 rounded half to even to 2^31");
+          reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 4'hE);
+          reg_write(ADDR_IRQ_STATUS, 32'h0);
+          core_ticks(12);
+          irq_expect(IRQ_ALL, 5'h11, "W1C of IRQ_STATUS without WSTRB[0]");
+          drain_check(1, 0, 4);
+        end
         default: begin
           start_expect(0);
           core_ticks(30);
@@ -2298,15 +2922,15 @@ module rse_tb;
       core_ticks(12);
       if (irq !== 1'b1) fail($sformatf("irq low with IRQ_STATUS bit %0d set and enabled", b));
       read_check(ADDR_IRQ_STATUS);
-      reg_write(ADDR_IRQ_STATUS, 32'hF ^ (1 << b));
+      reg_write(ADDR_IRQ_STATUS, 32'(IRQ_ALL) ^ (1 << b));
       reg_write(ADDR_IRQ_STATUS, 32'h0);
       core_ticks(12);
       read_check(ADDR_IRQ_STATUS);
       if (irq !== 1'b1) fail($sformatf("irq dropped after a W1C of other bits than %0d", b));
-      reg_write(ADDR_IRQ_ENABLE, 32'(~(1 << b) & 4'hF));
+      reg_write(ADDR_IRQ_ENABLE, 32'(~(1 << b) & IRQ_ALL));
       core_ticks(12);
       if (irq !== 1'b0) fail($sformatf("irq high with bit %0d masked", b));
-      reg_write(ADDR_IRQ_ENABLE, 32'hF);
+      reg_write(ADDR_IRQ_ENABLE, 32'(IRQ_ALL));
       reg_write(ADDR_IRQ_STATUS, 32'(1 << b));
       core_ticks(12);
       read_check(ADDR_IRQ_STATUS);
@@ -2473,6 +3097,9 @@ module rse_tb;
       drain_check(1, 0, 1);
       drain_check(0, 0, 24);
     end
+
+    // revision 1.1: core resets and SATURATED
+    saturation_core_resets();
   endtask
 
   // ==========================================================================
@@ -2491,7 +3118,7 @@ module rse_tb;
     // cfg reset alone in the middle of a job
     busy = make_job(0, 0, 1, 8'hFF, 16, 1, 60);
     write_descriptors(busy);
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'(IRQ_ALL));
     irq_clear();
     start_expect(0);
     start_expect(3);
@@ -2555,6 +3182,9 @@ module rse_tb;
     read_check(ADDR_LANE_MASK);
     other = make_job(0, 1, 1, 8'h11, 3, 3, 3);
     run_job(other);
+
+    // revision 1.1: cfg resets and SATURATED
+    saturation_cfg_resets();
   endtask
 
   // ==========================================================================
@@ -2568,7 +3198,7 @@ module rse_tb;
     busy.rec[1] = 1;
     busy.rec[2] = 40;
     write_descriptors(busy);
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'(IRQ_ALL));
     start_expect(0);
     drain_mode = 1;
     drain_expect(random_range(0, 255), 150, !busy.resbank, 0);
@@ -2615,8 +3245,8 @@ module rse_tb;
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     if (random_state == 0) random_state = 64'h1;
     quiet_fill = test_name inside {"workload", "idle", "two_lane"};
-    if (test_name == "stalls") max_cycles = 400000;
-    else max_cycles = 200000;
+    if (test_name inside {"stalls", "conflicts", "core_reset", "cfg_reset"}) max_cycles = 800000;
+    else max_cycles = 300000;
 
     bench_start();
     case (test_name)
