@@ -42,6 +42,11 @@ OWN_GATED_MIN_PCT     := 92
 OWN_SLVT_MAX_PCT      := 25
 OWN_POWER_VOLTS       := 0.7
 
+# Targets of release 1.2, against release 1.1's 13.16 mW and 2,484 hold
+# buffers (specification, section 6.3)
+OWN_FULL_MAX_MW       := 12.76
+OWN_HOLD_MAX          := 1240
+
 # Outline of the specification, section 5, and the layout settings'
 # 54% floorplan share with ten points of growth for scan and repair
 OWN_ASPECT            := 1.5
@@ -147,7 +152,7 @@ OWN_POWER_DATA = $(foreach run,$(OWN_POWER_RUNS),--run $(run) $(OWN_POWER)/$(run
                  --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --clocks core_clk cfg_clk
 OWN_POWER_ARGS = $(OWN_POWER_DATA) \
                  --max-ratio-pct idle $(OWN_IDLE_MAX_PCT) --max-ratio-pct two_lane $(OWN_TWO_LANE_MAX_PCT) \
-                 --min-lane-share-pct $(OWN_LANE_MIN_PCT)
+                 --min-lane-share-pct $(OWN_LANE_MIN_PCT) --max-full-mw $(OWN_FULL_MAX_MW)
 
 # The breakdown by cell category is written after the verdict, even
 # when a limit is missed, and the rule ends with the verdict's status
@@ -273,6 +278,16 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	    $(subst --run workload $(OWN_POWER)/workload --run idle $(OWN_POWER)/idle,\
 	      --run workload $(OWN_POWER)/idle --run idle $(OWN_POWER)/workload,$(OWN_POWER_ARGS)) \
 	    --result $(OWN_SELFTEST)/power.txt --report $(OWN_SELFTEST)/power.rpt)
+	@$(OWN_PYTHON) -c 'import json, re, sys; text = re.sub(r"\\\\(?![\\\\\"/bfnrtu])", "", open(sys.argv[1]).read()); \
+	  rows = json.loads(text); [row.update({key: 1.05 * value for key, value in row.items() if key != "name"}) for row in rows]; \
+	  json.dump(rows, open(sys.argv[2], "w"))' $(OWN_POWER)/workload.instances.json $(OWN_SELFTEST)/raised.instances.json
+	@cp $(OWN_POWER)/workload.ports.tsv $(OWN_SELFTEST)/raised.ports.tsv
+	@cp $(OWN_POWER)/workload.window.txt $(OWN_SELFTEST)/raised.window.txt
+	$(call own_expect_miss,power_target,$(OWN_PYTHON) scripts/power_summary.py \
+	    $(subst --run workload $(OWN_POWER)/workload,--run workload $(OWN_SELFTEST)/raised,$(OWN_POWER_ARGS)) \
+	    --max-full-mw $$($(OWN_PYTHON) -c 'import sys; print(float(sys.argv[1]) * 1.04)' \
+	      $$(sed -n 's/^NOTE rse_power_full \([0-9.]*\) mW.*/\1/p' $(OWN_RESULTS)/power.txt)) \
+	    --result $(OWN_SELFTEST)/power_target.txt --report $(OWN_SELFTEST)/power_target.rpt)
 	@sed -E 's/\.CLK\([^)]*\)/.CLK(core_clk)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/ungated.v
 	$(call own_expect_miss,gated_flops,$(OWN_PYTHON) scripts/gated_flops.py $(OWN_SELFTEST)/ungated.v \
 	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) \

@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--lane-unit", default="lanes")
     parser.add_argument("--max-ratio-pct", nargs=2, action="append", metavar=("NAME", "PCT"), default=[])
     parser.add_argument("--min-lane-share-pct", type=float, required=True)
+    parser.add_argument("--max-full-mw", type=float, help="release target of full-load power")
     parser.add_argument("--result", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -217,6 +218,9 @@ def main():
                   f"{lanes:.1f}% of full-load power in the lanes and their own clock branches, "
                   f"{1e3 * full['units'][args.lane_unit]:.2f} mW ({ESTIMATE}); "
                   f"limit at least {args.min_lane_share_pct:.1f}%")
+    if args.max_full_mw is not None:
+        results.judge("rse_power_target", 1e3 * full["total"] <= args.max_full_mw,
+                      f"{1e3 * full['total']:.2f} mW at full load ({ESTIMATE}); target at most {args.max_full_mw:g} mW")
     results.close()
 
 

@@ -88,6 +88,15 @@ reason = "no register has a field above bit 24"
 workload = "test=workload"
 
 # ------------------------------------------------------------------
+# Release targets
+# ------------------------------------------------------------------
+
+# Release 1.2 recovers 2% of release 1.1's 5,690.5 um2 of standard cells
+[[goal]]
+figure = "cell_area_um2"
+max    = 5575
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
