@@ -56,7 +56,7 @@ while {[llength $found] && $rounds < $eco_rounds} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $eco_hold_floor
+    repair_hold $eco_hold_floor
 
     # Only new and resized cells move in legalisation
     set locked {}

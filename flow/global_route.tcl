@@ -90,7 +90,7 @@ puts [exec head -9 $build_dir/reports/11_global_route_estimate.rpt]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/11_placement_faults.rpt} message]} {
     fail "placement is not legal: $message"

@@ -92,6 +92,21 @@ proc setup_session {{tracks 1}} {
     if {$tracks} { set_routing_layers -signal $::signal_layers }
 }
 
+# Hold repair takes the smallest buffer that it may use. It first gets
+# the longest delay cell alone, so that each path takes as few cells as
+# it can, then every delay cell and buffer for what is left.
+proc repair_hold {margin} {
+    set buffers [get_lib_cells {*/BUF*_ASAP7_75t_* */HB*_ASAP7_75t_*}]
+    set_dont_use $buffers
+    unset_dont_use [lindex $::hold_cells end]
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $buffers
+    set_dont_use $::dont_use
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}
+
 proc open_stage {odb {corners {}}} {
     if {![file exists $odb]} { fail "missing database $odb" }
     read_db $odb

@@ -215,6 +215,12 @@ set clock_ndr {
 set clock_balance_window   10
 set clock_balance_buffers  8
 
+# Descriptor registers, and the clock gates of the shadows and of the
+# registers that load them, which take up to this many buffers each
+set descriptor_registers    {u_regs.shadow_*}
+set descriptor_gates        {u_regs.u_gate_shadow.u_cell u_regs.u_gate_registers.u_cell}
+set descriptor_delay_buffers 6
+
 # Insertion delay at SS, the specification's limits
 set clock_latency_limits {core_clk 350 cfg_clk 420}
 
@@ -222,6 +228,11 @@ set clock_latency_limits {core_clk 350 cfg_clk 420}
 # global routes
 set setup_margin        10
 set hold_margin         10
+
+# The kit's delay cells, which the stock dont_use pattern *xp* bars, are
+# released for hold repair alone. Chains of BUFx2 built each delay
+# before, about four cells a fill bit.
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------
 # 11 Global route
