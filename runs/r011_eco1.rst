@@ -223,3 +223,15 @@ with one name that the DEF lacks.
   but IRQ_ENABLE's.
 - DRC ran on sign-off's sample of windows, as in R009; the SRAMs are
   black boxes; ASAP7 has no antenna rules.
+
+8 Correction
+============
+
+The cells_added bound of section 2 counted the 252 refill sites, which
+the sign-off command does not count as added cells. The bound that the
+command could reach was therefore 61, and the goal of 313 left 261 cells
+of room above the 52 used. The table of section 2 also gives 16 hold
+buffers for the eight new scan links, where scripts/eco_allowance.py
+allowed one a link, 8 in all, so its rows add up to 321 rather than the
+313 committed. A later ECO bound counts only what the command counts.
+The other figures of this record are unchanged.
