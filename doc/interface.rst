@@ -6,12 +6,12 @@
 Warbler-RSE interface specification
 ===================================
 
-Revision 1.1. This revision adds the saturation status: IRQ_STATUS and
-IRQ_ENABLE bit 4 and ID version 0x02 (section 5), and the rows on SATURATED
-in section 6. Release 1.0 of the block implements revision 1.0, which lacks
-them: there the ID version reads 0x01, bit 4 of IRQ_STATUS and IRQ_ENABLE
-reads as zero and ignores writes, and software cannot tell whether a job
-saturated.
+Revision 1.2. The interface is unchanged from revision 1.1, which added
+the saturation status: IRQ_STATUS and IRQ_ENABLE bit 4 and ID version 0x02
+(section 5), and the rows on SATURATED in section 6. Release 1.0 of the
+block implements revision 1.0, which lacks them: there the ID version reads
+0x01, bit 4 of IRQ_STATUS and IRQ_ENABLE reads as zero and ignores writes,
+and software cannot tell whether a job saturated.
 
 1 Ports
 =======

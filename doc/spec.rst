@@ -18,11 +18,14 @@ slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
-This is revision 1.1 of the specification. It adds the saturation status
-(sections 2.4, 4.2 and 4.3, and the interface specification's sections 5
-and 6), which release 1.1 of the block implements as an engineering change
-on the layout of release 1.0. Release 1.0 implements revision 1.0 and lacks
-it: its results saturate without any report to software.
+This is revision 1.2 of the specification. Its function is that of
+revision 1.1, which added the saturation status (sections 2.4, 4.2 and
+4.3, and the interface specification's sections 5 and 6). Revision 1.2
+adds the clock schedule of the descriptor registers (section 4.1), a
+maximum fanout (section 6.1) and the power and area targets of release
+1.2 (section 6.3), which re-implements the function of release 1.1 with
+the same abstract. Release 1.0 implements revision 1.0 and lacks the
+saturation status.
 
 Software loads descriptors and the lane mask over AXI4-Lite, fills the
 operand banks over the fill port, writes START, and reads the results over
@@ -276,6 +279,18 @@ a copy that has no reset, so that a reset ending in the middle of a request
 does not start it. An event from core_clk to cfg_clk is a flop held for two
 core_clk cycles, which exactly one cfg_clk edge samples.
 
+The two trees are balanced at their register means. The descriptor loads
+launch from the shadow registers on cfg_clk and are captured by the
+iterators and REC on core_clk at the same edge, so the spread inside the
+trees decides their hold. The clock gate of the shadow registers and the
+gate above the registers that load them therefore take a delay buffer
+ahead of their clock pins, which moves both sets of registers later by
+the same amount. The loads then meet hold without buffers, and the hold
+repair moves onto the write data into those registers, ahead of its
+fan-out. The delay is bounded by setup of the loads at SS and by cfg_clk's
+insertion limit. No hold exception is used, since a scan capture cycle
+launches and captures at one edge from any loaded state.
+
 4.2 Clock gating
 ----------------
 
@@ -493,6 +508,21 @@ of full-load power, and the two-lane run under 50%. Everything that scales
 with the lane count (the lanes, their operand registers and clock branches,
 and the first tree level) must therefore carry at least two thirds of
 full-load power. At least 92% of the flops sit behind clock gates.
+
+Release 1.2 keeps these ratios and must also meet the targets below
+against release 1.1's layout. Power is at TT from the testbench's
+workload and is an estimate, because it rests on the SRAM views.
+
+=============================  =================  =================
+Figure                         Release 1.1        Release 1.2 target
+=============================  =================  =================
+Hold buffers and delay cells   2,484              at most 1,240
+Full-load power, TT            13.16 mW           at most 12.76 mW
+Standard-cell area             5,690.5 um2        at most 5,575 um2
+=============================  =================  =================
+
+Lane power is the function's. At 12.76 mW at most 0.34 mW can come out of
+the lanes before their share falls under two thirds.
 
 6.4 Size and outline
 --------------------
