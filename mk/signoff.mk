@@ -60,7 +60,7 @@ OWN_SHIFT_EXTRA       := 300
 # Netlist of the layout
 # ----------------------------------------------------------------------------
 
-.PHONY: own-checks own-selftest own-power own-gated own-slvt own-outline own-reset-x own-scan own-force \
+.PHONY: own-checks own-selftest own-power own-hold own-gated own-slvt own-outline own-reset-x own-scan own-force \
         own-sim4-tool
 
 # The layout's files are read, never made, here: their stamps change
@@ -157,16 +157,17 @@ OWN_POWER_ARGS = $(OWN_POWER_DATA) \
 # The breakdown by cell category is written after the verdict, even
 # when a limit is missed, and the rule ends with the verdict's status
 $(OWN_RESULTS)/power.txt: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json) \
-                          scripts/power_summary.py scripts/power_breakdown.py scripts/netlist.py
+                          scripts/power_summary.py scripts/power_breakdown.py scripts/power_classes.py scripts/netlist.py
 	@$(OWN_PYTHON) scripts/power_summary.py $(OWN_POWER_ARGS) --result $@ --report $(OWN_BUILD)/power.rpt; \
 	  verdict=$$?; \
 	  $(OWN_PYTHON) scripts/power_breakdown.py $(OWN_POWER_DATA) --report $(OWN_BUILD)/power_breakdown.rpt \
+	    && $(OWN_PYTHON) scripts/power_classes.py $(OWN_POWER_DATA) --report $(OWN_BUILD)/power_classes.rpt > /dev/null \
 	    && exit $$verdict
 
 own-power: $(OWN_RESULTS)/power.txt
 
 # ----------------------------------------------------------------------------
-# 2 to 4 Clock gating, threshold flavors and outline
+# 2 to 4 Hold buffers, clock gating, threshold flavors and outline
 # ----------------------------------------------------------------------------
 
 $(OWN_RESULTS)/gated_flops.txt: $(OWN_NETLIST_DEP) scripts/gated_flops.py scripts/netlist.py
@@ -183,6 +184,11 @@ OWN_OUTLINE_ARGS = --lef $(OWN_LEF) --aspect $(OWN_ASPECT) --aspect-tolerance-pc
 $(OWN_RESULTS)/outline.txt: $(OWN_DEF_DEP) scripts/outline.py scripts/netlist.py
 	@$(OWN_PYTHON) scripts/outline.py $(OWN_DEF) $(OWN_OUTLINE_ARGS) --result $@ --report $(OWN_BUILD)/outline.rpt
 
+$(OWN_RESULTS)/hold_buffers.txt: $(OWN_NETLIST_DEP) scripts/hold_causes.py scripts/netlist.py scripts/results.py
+	@$(OWN_PYTHON) scripts/hold_causes.py $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) \
+	    --max-total $(OWN_HOLD_MAX) --result $@ --report $(OWN_BUILD)/hold_causes.rpt > $(OWN_LOGS)/hold_causes.log
+
+own-hold: $(OWN_RESULTS)/hold_buffers.txt
 own-gated: $(OWN_RESULTS)/gated_flops.txt
 own-slvt: $(OWN_RESULTS)/slvt_share.txt
 own-outline: $(OWN_RESULTS)/outline.txt
@@ -229,7 +235,7 @@ own-scan: $(OWN_RESULTS)/scan_shift.txt
 # Every check runs even when another misses. A check that leaves no
 # result line is written down as one that did not run.
 
-OWN_CHECKS := power:rse_power_full gated_flops:rse_gated_flops slvt_share:rse_slvt_share \
+OWN_CHECKS := power:rse_power_full hold_buffers:rse_hold_buffers gated_flops:rse_gated_flops slvt_share:rse_slvt_share \
               outline:rse_outline reset_x:rse_reset_x scan_shift:rse_scan_shift
 
 own-checks:
