@@ -159,13 +159,6 @@ proc midway_arrival {pin scene} {
     return [expr {($early + $late) / 2}]
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 estimate_parasitics -placement
 set fast_corner [lindex $timing_corners end]
 set slow_corner [lindex $timing_corners 0]
@@ -227,88 +220,28 @@ foreach inst $srams {
             odb::dbNet_destroy $leaf
         }
     }
+    # The builder can hang a pin on a leaf that leads the registers by more
+    # than the offset. Such a pin takes buffers of its own until it is
+    # back inside, with some room for the repairs that follow.
+    set late 0
+    set fed_base $fed
+    regsub -all {[^A-Za-z0-9]} [$inst getName] _ name
+    while {$slow_lead > $sram_clock_offset - $sram_clock_room && $late < $sram_clock_late_buffers} {
+        set pin_box [$iterm getBBox]
+        insert_buffer -buffer_cell [$sram_buffer getName] -load_pins [get_pins $pin] \
+            -location [list [um [$pin_box xMin]] [um [$pin_box yMin]]] \
+            -buffer_name clkbuf_sram_late_${name}_$late -net_name clknet_sram_late_${name}_$late
+        [$iterm getNet] setSigType CLOCK
+        incr late
+        estimate_parasitics -placement
+        set fast_lead [expr {$fast_mean - [midway_arrival $pin $fast_corner]}]
+        set slow_lead [expr {$slow_mean - [midway_arrival $pin $slow_corner]}]
+        set fed "$fed_base +$late"
+    }
     puts $sram_report [format "%-18s %-28s %-28s %9.1f %9.1f" [$inst getName] $leaf_name $fed $fast_lead $slow_lead]
 }
 close $sram_report
 puts [exec cat $build_dir/reports/10_sram_clock.rpt]
-
-# ------------------------------------------------------------------
-# Descriptor registers
-# ------------------------------------------------------------------
-
-# The descriptor loads from the shadow registers into the iterators and
-# REC launch on cfg_clk and capture on core_clk at the same edge. At the
-# fast corner the latest core_clk flops trail the earliest cfg_clk flops
-# by about 36 ps, which took 690 hold buffers in release 1.1. Buffers
-# ahead of the clock pins of the shadow gate and of the gate above the
-# registers that load the shadows delay both alike, so the shadow loads
-# keep their balance. The hold deficit moves onto the write data into
-# those registers, where repair meets it once ahead of the fan-out.
-proc descriptor_slacks {} {
-    estimate_parasitics -placement
-    set holds [find_timing_paths -from $::descriptor_cells -to [get_clocks core_clk] -path_delay min \
-        -scenes $::fast_corner -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]
-    set worst_hold [expr {[llength $holds] ? [get_property [lindex $holds 0] slack] : $::hold_margin}]
-    set setup [find_timing_paths -from $::descriptor_cells -to [get_clocks core_clk] -path_delay max \
-        -scenes $::slow_corner -group_path_count 1]
-    set worst_setup [get_property [lindex $setup 0] slack]
-    set latest [lindex [latency_figures [register_arrivals cfg_clk $::slow_corner]] 3]
-    return [list [llength $holds] $worst_hold $worst_setup $latest]
-}
-
-set descriptor_cells [get_cells $descriptor_registers]
-if {![llength $descriptor_cells]} { fail "no registers match $descriptor_registers" }
-set late_pins {}
-foreach pattern $descriptor_gates {
-    set pin [get_pins $pattern/CLK]
-    if {[llength $pin] != 1} { fail "expected one clock gate at $pattern" }
-    lappend late_pins [get_full_name $pin]
-}
-set late_master [lindex $cts_buffers 0]
-set report [open $build_dir/reports/10_descriptor_clock.rpt w]
-puts $report "[llength $descriptor_cells] descriptor registers, gates delayed: [join $descriptor_gates {, }]"
-puts $report [format "%7s %12s %14s %15s %15s" buffers hold_ends worst_hold_ps worst_setup_ps cfg_latest_ps]
-set figures [descriptor_slacks]
-puts $report [format "%7d %12d %14.1f %15.1f %15.1f" 0 {*}$figures]
-for {set step 1} {$step <= $descriptor_delay_buffers && [lindex $figures 0]} {incr step} {
-    set added {}
-    foreach pin $late_pins {
-        set cell [get_cells -of_objects [get_pins $pin]]
-        regsub -all {[^A-Za-z0-9]} [get_full_name $cell] _ name
-        set inst [$block findInst [get_full_name $cell]]
-        set buffer_name clkbuf_late_${name}_$step
-        insert_buffer -buffer_cell $late_master -load_pins [get_pins $pin] -location [lmap value [$inst getLocation] {um $value}] \
-            -buffer_name $buffer_name -net_name clknet_late_${name}_$step
-        set buffer [net_driver [[$inst findITerm CLK] getNet]]
-        if {$buffer eq "" || ![string match ${late_master}* [[$buffer getMaster] getName]]} {
-            fail "no buffer ahead of [get_full_name $cell] after insertion"
-        }
-        [[$buffer findITerm Y] getNet] setSigType CLOCK
-        lappend added $buffer
-    }
-    set next [descriptor_slacks]
-    # Setup of the loads at the slow corner and cfg_clk's insertion limit bound the delay
-    if {[lindex $next 2] < $setup_margin || [lindex $next 3] > [dict get $clock_latency_limits cfg_clk]} {
-        foreach buffer $added {
-            set input [[$buffer findITerm A] getNet]
-            set output [[$buffer findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] eq $buffer} continue
-                $iterm disconnect
-                $iterm connect $input
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
-        }
-        puts $report [format "%7d %12d %14.1f %15.1f %15.1f  taken out again" $step {*}$next]
-        set figures [descriptor_slacks]
-        break
-    }
-    set figures $next
-    puts $report [format "%7d %12d %14.1f %15.1f %15.1f" $step {*}$figures]
-}
-close $report
-puts [exec cat $build_dir/reports/10_descriptor_clock.rpt]
 
 # Trunks are the clock nets whose loads are all tree cells or gates
 proc is_trunk {net} {

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage $build_dir/13_eco.odb $report_corners
+open_stage $build_dir/14_recover.odb $report_corners
 set ::clock_tree_built 1
 read_constraints final $flow_sdc_file
 setup_clock_session

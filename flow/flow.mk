@@ -29,7 +29,7 @@ LAYOUT_ENV       = BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_F
 
 .PHONY: layout layout-floorplan layout-macros layout-pins layout-pdn layout-taps \
         layout-scan-swap layout-global-place layout-scan-stitch layout-place \
-        layout-clock-tree layout-global-route layout-detail-route layout-eco layout-final \
+        layout-clock-tree layout-global-route layout-detail-route layout-eco layout-recover layout-final \
         layout-gds layout-route-image layout-clock-report layout-clock-report-selftest layout-routed \
         layout-image layout-check layout-check-selftest layout-clean layout-force
 
@@ -71,7 +71,8 @@ $(eval $(call layout_stage,10_clock_tree,clock_tree.tcl,$(LAYOUT_BUILD)/9_place.
 $(eval $(call layout_stage,11_global_route,global_route.tcl,$(LAYOUT_BUILD)/10_clock_tree.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
 $(eval $(call layout_stage,12_detail_route,detail_route.tcl,$(LAYOUT_BUILD)/11_global_route.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
 $(eval $(call layout_stage,13_eco,eco.tcl,$(LAYOUT_BUILD)/12_detail_route.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
-$(eval $(call layout_stage,final,final.tcl,$(LAYOUT_BUILD)/13_eco.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
+$(eval $(call layout_stage,14_recover,recover.tcl,$(LAYOUT_BUILD)/13_eco.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
+$(eval $(call layout_stage,final,final.tcl,$(LAYOUT_BUILD)/14_recover.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
 
 # The floorplan, placement and final stages write DEF beside their
 # database, the final stage its netlist too
@@ -92,6 +93,7 @@ layout-clock-tree:   $(LAYOUT_BUILD)/10_clock_tree.odb
 layout-global-route: $(LAYOUT_BUILD)/11_global_route.odb
 layout-detail-route: $(LAYOUT_BUILD)/12_detail_route.odb
 layout-eco:          $(LAYOUT_BUILD)/13_eco.odb
+layout-recover:      $(LAYOUT_BUILD)/14_recover.odb
 layout-final:        $(LAYOUT_BUILD)/final.odb
 
 # ------------------------------------------------------------------

@@ -88,6 +88,87 @@ report_corner_timing $build_dir/reports/11_global_route_estimate.rpt 11_global_r
 puts [exec head -9 $build_dir/reports/11_global_route_estimate.rpt]
 
 global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Descriptor registers
+# ------------------------------------------------------------------
+
+# The descriptor loads from the shadow registers into the iterators and
+# REC launch on cfg_clk and capture on core_clk at the same edge. At the
+# fast corner the latest core_clk flops trail the earliest cfg_clk flops
+# by about 36 ps, which took 690 hold buffers in release 1.1. Buffers
+# ahead of the clock pins of the shadow gate and of the gate above the
+# registers that load the shadows delay both alike, so the shadow loads
+# keep their balance. The hold deficit moves onto the write data into
+# those registers, where repair meets it once ahead of the fan-out. The
+# delay is set here on the global routes: core_clk's tree reads about
+# 20 ps later at FF than the placement's estimate, and cfg_clk's 3 ps.
+proc descriptor_slacks {} {
+    estimate_parasitics -global_routing
+    set holds [find_timing_paths -from $::descriptor_cells -to [get_clocks core_clk] -path_delay min \
+        -scenes [lindex $::timing_corners end] -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]
+    set worst_hold [expr {[llength $holds] ? [get_property [lindex $holds 0] slack] : $::hold_margin}]
+    set setup [find_timing_paths -from $::descriptor_cells -to [get_clocks core_clk] -path_delay max \
+        -scenes $::corner -group_path_count 1]
+    set worst_setup [get_property [lindex $setup 0] slack]
+    set latest [lindex [latency_figures [register_arrivals cfg_clk $::corner]] 3]
+    return [list [llength $holds] $worst_hold $worst_setup $latest]
+}
+
+set descriptor_cells [get_cells $descriptor_registers]
+if {![llength $descriptor_cells]} { fail "no registers match $descriptor_registers" }
+set late_pins {}
+foreach pattern $descriptor_gates {
+    set pin [get_pins $pattern/CLK]
+    if {[llength $pin] != 1} { fail "expected one clock gate at $pattern" }
+    lappend late_pins [get_full_name $pin]
+}
+set late_master [lindex $cts_buffers 0]
+set report [open $build_dir/reports/11_descriptor_clock.rpt w]
+puts $report "[llength $descriptor_cells] descriptor registers, gates delayed: [join $descriptor_gates {, }]"
+puts $report [format "%7s %12s %14s %15s %15s" buffers hold_ends worst_hold_ps worst_setup_ps cfg_latest_ps]
+set figures [descriptor_slacks]
+puts $report [format "%7d %12d %14.1f %15.1f %15.1f" 0 {*}$figures]
+for {set step 1} {$step <= $descriptor_delay_buffers && [lindex $figures 0]} {incr step} {
+    set added {}
+    foreach pin $late_pins {
+        set cell [get_cells -of_objects [get_pins $pin]]
+        regsub -all {[^A-Za-z0-9]} [get_full_name $cell] _ name
+        set inst [$block findInst [get_full_name $cell]]
+        set buffer_name clkbuf_late_${name}_$step
+        insert_buffer -buffer_cell $late_master -load_pins [get_pins $pin] -location [lmap value [$inst getLocation] {um $value}] \
+            -buffer_name $buffer_name -net_name clknet_late_${name}_$step
+        set buffer [net_driver [[$inst findITerm CLK] getNet]]
+        if {$buffer eq "" || ![string match ${late_master}* [[$buffer getMaster] getName]]} {
+            fail "no buffer ahead of [get_full_name $cell] after insertion"
+        }
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        lappend added $buffer
+    }
+    set next [descriptor_slacks]
+    # Setup of the loads at the slow corner and cfg_clk's insertion limit bound the delay
+    if {[lindex $next 2] < $setup_margin || [lindex $next 3] > [dict get $clock_latency_limits cfg_clk]} {
+        foreach buffer $added {
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] eq $buffer} continue
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+        puts $report [format "%7d %12d %14.1f %15.1f %15.1f  taken out again" $step {*}$next]
+        set figures [descriptor_slacks]
+        break
+    }
+    set figures $next
+    puts $report [format "%7d %12d %14.1f %15.1f %15.1f" $step {*}$figures]
+}
+close $report
+puts [exec cat $build_dir/reports/11_descriptor_clock.rpt]
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -367,6 +367,13 @@ proc drc_count {name} {
 # Clock arrivals
 # ------------------------------------------------------------------
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 # Early and late arrival of the rising edge at each edge-triggered
 # register of a clock; clock gates and macros are no registers here
 proc register_arrivals {clock corner} {

@@ -203,6 +203,10 @@ set cts_small_branch    16
 # the fast corner, which takes hold buffers off the macro inputs
 set sram_clock_offset   80
 set sram_clock_lead     35
+# A pin that leads by more than the offset less this room, in ps, takes up
+# to this many buffers of its own
+set sram_clock_room     10
+set sram_clock_late_buffers 4
 set clock_wire_layer    M5
 set clock_trunk_layers  M5-M7
 #   rule       width  spacing  layers
@@ -264,7 +268,15 @@ set eco_rounds          2
 set eco_hold_floor      5
 
 # ------------------------------------------------------------------
-# 14 Final
+# 14 Recovery
+# ------------------------------------------------------------------
+
+# Share of the paths with slack that sizing and threshold recovery may
+# slow, in percent
+set recover_share       100
+
+# ------------------------------------------------------------------
+# 15 Final
 # ------------------------------------------------------------------
 
 # Fill of each threshold flavor in use, since the implant layers of
