@@ -38,6 +38,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# A BUFx4 at SS drives about 90 routed loads within the 320 ps slew limit
+set_max_fanout 90 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 

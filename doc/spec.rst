@@ -483,6 +483,13 @@ zeroing and a 48-bit add, about 800 ps from Liberty figures. A root gate's
 enable has about 300 ps after its flop, because its clock arrives about
 200 ps before the leaves.
 
+Every net of both modes is limited to a fanout of 90. The kit's Liberty
+sets no fanout limit, only a 320 ps slew limit, which a BUFx4 reaches at
+87 fF at SS. At 0.95 fF a load, the 90th percentile of the routed nets
+with 16 or more loads, that is 92 loads. The routed layout's largest
+fanout is 63 on a signal net and 36 on a clock net, so the limit costs no
+repair.
+
 6.2 Sizes derived
 -----------------
 

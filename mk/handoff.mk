@@ -27,7 +27,8 @@ HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib)
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).spef)
 HANDOFF_VIEWS    := rse.lef $(HANDOFF_LIBS)
 HANDOFF_FILES    := rse.gds rse.lef $(HANDOFF_LIBS) rse.v rse_physical.v $(HANDOFF_SPEFS) \
-                    $(foreach mode,$(HANDOFF_MODES),rse_$(mode).sdc) rse_power_TT.rpt
+                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rse_$(mode)_$(corner).sdc)) \
+                    rse_power_TT.rpt
 
 .PHONY: handoff handoff-views views handoff-parent handoff-force
 
@@ -143,20 +144,80 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_SPEFS)) &: $(HANDOFF)/stamps/spef.sha256
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Both modes source the sign-off helper $(HANDOFF_SDC_HELP) for
-# at_mean_arrival. Integration needs that file at the same path, and
-# ::clock_tree_built set to 1 ahead of the SDC, so that each budget
-# counts from the register nearest the mean clock arrival.
-$(eval $(call handoff_stamp,sdc,$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)))
+# One file a mode and corner, each resolved in a session with that
+# corner's libraries alone: the mean arrivals that the mode files take
+# from the sign-off helper become numbers, so integration reads the file
+# without the helper and without ::clock_tree_built. The sessions run in
+# OpenROAD on the routed netlist, as sign-off's do: OpenROAD cannot read
+# the router's database, and the router's version of the helper picks
+# another register, which moved the input slack at SS by 0.25 ps.
+HANDOFF_SDCS      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rse_$(mode)_$(corner).sdc))
+HANDOFF_SDC_TOOL  ?= openroad -no_splash -exit -threads 4
+HANDOFF_SDC_SLACK := 0.1
+HANDOFF_SDC_ENV    = $(HANDOFF_ENV) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_NETLIST=$(HANDOFF_NETLIST)
+HANDOFF_SDC_INPUTS = $(LAYOUT_DIR)/handoff_sdc.tcl $(LAYOUT_COMMON) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+                     $(HANDOFF_SDC_HELP)
+handoff_sdc_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_sdc_corner = $(word 2,$(subst _, ,$(1)))
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rse_$(mode).sdc) &: $(HANDOFF)/stamps/sdc.sha256
-	@for mode in $(HANDOFF_MODES); do \
-	  { echo "# Copy of constraints/$$mode.sdc, made by mk/handoff.mk (make handoff)."; \
-	    echo "# It sources $(HANDOFF_SDC_HELP) for at_mean_arrival: read it with that file in"; \
-	    echo "# place and ::clock_tree_built set to 1, on the routed netlist and its SPEF."; \
-	    cat constraints/$$mode.sdc; } > $(HANDOFF)/rse_$$mode.sdc; \
-	done
-	@echo "[handoff] constraints"
+# Hand-off file $(1) at corner $(2) against the figures $(3) of its mode
+# file with the helper: nothing of the helper is left, and in a fresh
+# session on the routed netlist and its SPEF its six worst slacks are
+# numbers within $(HANDOFF_SDC_SLACK) ps of those
+handoff_sdc_check = \
+	if grep -nE '^[[:space:]]*source([[:space:]]|$$)|at_mean_arrival|mean_clock_arrival|clock_tree_built' $(1); then \
+	  echo "handoff: $(1) still needs the sign-off helper"; exit 1; \
+	fi; \
+	$(HANDOFF_SDC_ENV) HANDOFF_SDC_STEP=time HANDOFF_CORNER=$(2) HANDOFF_SDC=$(1) HANDOFF_FIGURES=$(basename $(1)).read.txt \
+	  $(HANDOFF_SDC_TOOL) $(LAYOUT_DIR)/handoff_sdc.tcl > $(basename $(1)).read.log 2>&1 \
+	  || { tail -n 20 $(basename $(1)).read.log; echo "handoff: $(1) was not timed"; exit 1; }; \
+	awk -v limit=$(HANDOFF_SDC_SLACK) -v file=$(1) ' \
+	  FNR == NR { want[$$1] = $$2; wanted++; next } \
+	  { seen++; \
+	    if (!($$1 in want) || $$2 !~ /^-?[0-9.]+$$/ || want[$$1] !~ /^-?[0-9.]+$$/) { \
+	      printf "handoff: %s %s is %s, with the helper %s\n", file, $$1, $$2, want[$$1]; bad = 1; next } \
+	    gap = $$2 - want[$$1]; \
+	    if (gap > limit || -gap > limit) { \
+	      printf "handoff: %s %s is %s ps, with the helper %s ps\n", file, $$1, $$2, want[$$1]; bad = 1 } } \
+	  END { if (wanted != 6 || seen != 6) { print "handoff: " file " lacks figures"; bad = 1 } exit bad }' \
+	  $(3) $(basename $(1)).read.txt
+
+$(foreach name,$(basename $(HANDOFF_SDCS)),$(eval $(call handoff_stamp,sdc_$(name),$(HANDOFF_SDC_INPUTS) \
+    constraints/$(call handoff_sdc_mode,$(name:rse_%=%)).sdc,$(HANDOFF_SDC_TOOL))))
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_SDCS)): $(HANDOFF)/rse_%.sdc: $(HANDOFF)/stamps/sdc_rse_%.sha256
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	@echo "[handoff] constraints of $(call handoff_sdc_mode,$*) at $(call handoff_sdc_corner,$*)"
+	@$(HANDOFF_SDC_ENV) HANDOFF_SDC_STEP=resolve HANDOFF_MODE=$(call handoff_sdc_mode,$*) \
+	    HANDOFF_CORNER=$(call handoff_sdc_corner,$*) HANDOFF_MODE_SDC=constraints/$(call handoff_sdc_mode,$*).sdc \
+	    HANDOFF_SDC_OUT=$(HANDOFF_WORK)/rse_$*.sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/rse_$*.helper.txt \
+	    HANDOFF_SDC_HEADER="Generated from the routed layout by mk/handoff.mk (make handoff)" \
+	    $(HANDOFF_SDC_TOOL) $(LAYOUT_DIR)/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	@$(call handoff_sdc_check,$(HANDOFF_WORK)/rse_$*.sdc,$(call handoff_sdc_corner,$*),$(HANDOFF_WORK)/rse_$*.helper.txt)
+	@cp $(HANDOFF_WORK)/rse_$*.sdc $@.part && mv $@.part $@
+
+# The check must fail a file with the helper sourced again, and one whose
+# late core_clk arrival is 20 ps off
+HANDOFF_SDC_BAD := $(HANDOFF_WORK)/selftest
+
+.PHONY: handoff-sdc-selftest
+
+handoff-sdc-selftest: $(HANDOFF)/rse_func_SS.sdc
+	@mkdir -p $(HANDOFF_SDC_BAD)
+	@awk '/^set_input_delay/ && !done { print "source $(HANDOFF_SDC_HELP)"; done = 1 } 1' $< > $(HANDOFF_SDC_BAD)/sourced.sdc
+	@if ( $(call handoff_sdc_check,$(HANDOFF_SDC_BAD)/sourced.sdc,SS,$(HANDOFF_WORK)/rse_func_SS.helper.txt) ) > $(HANDOFF_SDC_BAD)/sourced.log 2>&1; then \
+	    echo "the hand-off check passed a file that sources the helper"; exit 1; \
+	fi
+	@grep 'handoff:' $(HANDOFF_SDC_BAD)/sourced.log
+	@echo "the hand-off check fails the file that sources the helper, as it must"
+	@awk '$$1 == "set" && $$2 == "core_late" { $$3 = sprintf("%.3f", $$3 + 20) } 1' $< > $(HANDOFF_SDC_BAD)/late.sdc
+	@! cmp -s $< $(HANDOFF_SDC_BAD)/late.sdc
+	@if ( $(call handoff_sdc_check,$(HANDOFF_SDC_BAD)/late.sdc,SS,$(HANDOFF_WORK)/rse_func_SS.helper.txt) ) > $(HANDOFF_SDC_BAD)/late.log 2>&1; then \
+	    echo "the hand-off check passed a core_clk arrival 20 ps late"; exit 1; \
+	fi
+	@grep 'handoff:' $(HANDOFF_SDC_BAD)/late.log
+	@echo "the hand-off check fails the late core_clk arrival, as it must"
 
 # ----------------------------------------------------------------------------
 # Power
