@@ -64,7 +64,7 @@ signoff-command: synth layout-routed handoff-views
 
 signoff-own: synth layout-routed
 	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \
-	  OWN_CHAINS=$(LAYOUT_BUILD)/8_scan_chains.txt
+	  OWN_CHAINS=$(LAYOUT_BUILD)/11_scan_chains.txt
 
 signoff:
 	@status=0; \

@@ -68,7 +68,8 @@ $(eval $(call layout_stage,7_global_place,global_place.tcl,$(LAYOUT_BUILD)/6_sca
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch.tcl,$(LAYOUT_BUILD)/7_global_place.odb,))
 $(eval $(call layout_stage,9_place,detail_place.tcl,$(LAYOUT_BUILD)/8_scan_stitch.odb,$(SDC_FILE)))
 $(eval $(call layout_stage,10_clock_tree,clock_tree.tcl,$(LAYOUT_BUILD)/9_place.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
-$(eval $(call layout_stage,11_global_route,global_route.tcl,$(LAYOUT_BUILD)/10_clock_tree.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
+$(eval $(call layout_stage,11_global_route,global_route.tcl,$(LAYOUT_BUILD)/10_clock_tree.odb,$(FLOW_SDC_FILE) $(SDC_FILE) \
+    $(LAYOUT_DIR)/scan_reorder.tcl $(LAYOUT_BUILD)/8_scan_chains.txt))
 $(eval $(call layout_stage,12_detail_route,detail_route.tcl,$(LAYOUT_BUILD)/11_global_route.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
 $(eval $(call layout_stage,13_eco,eco.tcl,$(LAYOUT_BUILD)/12_detail_route.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
 $(eval $(call layout_stage,14_recover,recover.tcl,$(LAYOUT_BUILD)/13_eco.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
@@ -78,6 +79,7 @@ $(eval $(call layout_stage,final,final.tcl,$(LAYOUT_BUILD)/14_recover.odb,$(FLOW
 # database, the final stage its netlist too
 $(LAYOUT_BUILD)/1_floorplan.def: $(LAYOUT_BUILD)/1_floorplan.odb
 $(LAYOUT_BUILD)/9_place.def: $(LAYOUT_BUILD)/9_place.odb
+$(LAYOUT_BUILD)/11_scan_chains.txt: $(LAYOUT_BUILD)/11_global_route.odb
 $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.v: $(LAYOUT_BUILD)/final.odb
 
 layout-floorplan:    $(LAYOUT_BUILD)/1_floorplan.odb
@@ -208,5 +210,5 @@ layout-routed: layout-final layout-gds layout-route-image layout-clock-report
 layout-clean:
 	rm -f $(LAYOUT_BUILD)/*.odb $(LAYOUT_BUILD)/*.def $(LAYOUT_BUILD)/*.stamp $(LAYOUT_BUILD)/*.png \
 	    $(LAYOUT_BUILD)/*.spef $(LAYOUT_BUILD)/*.guide $(LAYOUT_BUILD)/final.v $(LAYOUT_BUILD)/final.gds \
-	    $(LAYOUT_BUILD)/8_scan_chains.txt
+	    $(LAYOUT_BUILD)/8_scan_chains.txt $(LAYOUT_BUILD)/11_scan_chains.txt
 	rm -rf $(LAYOUT_BUILD)/logs $(LAYOUT_BUILD)/reports $(LAYOUT_BUILD)/selftest

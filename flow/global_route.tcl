@@ -169,8 +169,26 @@ for {set step 1} {$step <= $descriptor_delay_buffers && [lindex $figures 0]} {in
 close $report
 puts [exec cat $build_dir/reports/11_descriptor_clock.rpt]
 
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# Links between flops of two gated branches took 853 hold buffers in
+# release 1.1. Each chain is ordered again, within runs of nearby flops,
+# so that its links run from later to earlier clocks. This is done here
+# rather than behind the tree, and hold is first repaired here too,
+# because the arrivals on the global routes differ from the placement's
+# estimate by leaf: an order made on that estimate took more scan-link
+# hold buffers on the routes than the stitched one.
+set scan_stage 11
+set scan_parasitics -global_routing
+set scan_parasitics_text "from the global routes"
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Held to the failing paths, as behind the tree: sized together on met
+# paths, 585 cells went up and 478 to a faster threshold.
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_hold $hold_margin
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/11_placement_faults.rpt} message]} {

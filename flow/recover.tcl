@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -recover_power $recover_share -setup_margin 0
+repair_timing -recover_power $recover_share -setup_margin $recover_setup_margin
 
 set resized 0
 set widened 0

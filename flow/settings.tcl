@@ -214,6 +214,27 @@ set clock_ndr {
     clock_2w2s  *2     *2       M5:M7
 }
 
+# Scan chains reordered by clock arrival once the routes stand. Links whose
+# capture clock trails the launch clock by more than this,
+# in ps at FF with the common path's pessimism removed, are counted in
+# the report. A lightly loaded link has about 20 ps of hold slack before
+# skew, so past 10 ps it misses the 10 ps hold margin.
+set scan_skew_limit      10.0
+# Hold slack that a um of link wire adds at FF, through its delay and
+# the launching flop's load
+set scan_wire_delay      0.7
+# The new links keep this much slack above the hold margin, in ps. The
+# estimate held to about 1 ps before the repairs, but repair_design and
+# setup repair then change the loads: with 3 ps, 48 links took hold
+# cells, with 4 ps 26.
+set scan_hold_guard      4.0
+# Flops in one reordered run of a chain, the arrival band in ps within
+# which the first order takes the nearest flops next, and the wire in um
+# that a link short of the hold margin is worth when the order is improved
+set scan_reorder_window  128
+set scan_reorder_band    5.0
+set scan_hold_cost       100.0
+
 # cfg_clk's registers may lead core_clk's mean by this much at SS, in ps,
 # before buffers go in at its root, and at most this many
 set clock_balance_window   10
@@ -274,6 +295,10 @@ set eco_hold_floor      5
 # Share of the paths with slack that sizing and threshold recovery may
 # slow, in percent
 set recover_share       100
+# Setup slack in ps that recovery leaves at SS. Sign-off's extraction read
+# the flow's +1.9 ps as +8.5 ps on one layout, but not every layout need
+# lean the same way.
+set recover_setup_margin 5
 
 # ------------------------------------------------------------------
 # 15 Final
