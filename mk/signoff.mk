@@ -264,9 +264,10 @@ own-checks:
 # Each check on a bad input
 # ----------------------------------------------------------------------------
 # Every check must miss here. The inputs are copies, spoilt on purpose:
-# workload and idle swapped, every flop clocked from the port, every cell
-# made SLVT, the die twice as wide, both resets one cycle short, and one
-# flop taken out of the listing of chain 3.
+# workload and idle swapped, every cell of the full-load run raised by 5%
+# against a target 4% over its figure, every flop clocked from the port, every cell
+# made SLVT, the die twice as wide, both resets one cycle short, one
+# flop taken out of the listing of chain 3, and two of its flops swapped.
 
 OWN_SELFTEST := $(OWN_BUILD)/selftest
 
@@ -313,3 +314,8 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	$(call own_expect_miss,scan_shift,$(OWN_PYTHON) scripts/scan_check.py $(OWN_SIM4)/scan_shift.log \
 	    $(subst --chains $(OWN_CHAINS),--chains $(OWN_SELFTEST)/chains.txt,$(OWN_SCAN_ARGS)) \
 	    --result $(OWN_SELFTEST)/scan_shift.txt --report $(OWN_SELFTEST)/scan_shift.rpt)
+	@awk '$$1 == 3 && $$2 != "lockup" && held < 2 { line[held++] = $$0; if (held == 2) { print line[1]; print line[0] } next } 1' \
+	    $(OWN_CHAINS) > $(OWN_SELFTEST)/swapped.txt
+	$(call own_expect_miss,scan_order,$(OWN_PYTHON) scripts/scan_check.py $(OWN_SIM4)/scan_shift.log \
+	    $(subst --chains $(OWN_CHAINS),--chains $(OWN_SELFTEST)/swapped.txt,$(OWN_SCAN_ARGS)) \
+	    --result $(OWN_SELFTEST)/scan_order.txt --report $(OWN_SELFTEST)/scan_order.rpt)

@@ -53,6 +53,38 @@ def matches(outputs, inputs, chain, lag, polarity):
     return True
 
 
+def traced_order(design, chain, lockup_prefix="DLL"):
+    """Instances from scan_in[chain] to scan_out[chain] in the netlist,
+    through the buffers, delay cells and inverter pairs on the links."""
+    loads = collections.defaultdict(list)
+    for instance in design.instances.values():
+        for pin, net in instance.pins.items():
+            if pin in ("A", "SI", "D") and net:
+                loads[design.resolve(net)].append((instance, pin))
+
+    def follow(net, depth=0):
+        if depth > 32:
+            raise nl.ReadError(f"chain {chain}: a link passes more than 32 cells")
+        found = []
+        for instance, pin in loads.get(net, []):
+            if pin == "SI" or (pin == "D" and instance.master.startswith(lockup_prefix)):
+                found.append(instance)
+            elif pin == "A" and instance.master.startswith(("BUF", "HB", "INV")) and "Y" in instance.pins:
+                found += follow(design.resolve(instance.pins["Y"]), depth + 1)
+        return found
+
+    order = []
+    net = design.resolve(f"scan_in[{chain}]")
+    while len(order) <= len(design.instances):
+        following = follow(net)
+        if len(following) != 1:
+            return order
+        instance = following[0]
+        order.append(instance.name)
+        net = design.resolve(instance.pins.get("Q" if instance.master.startswith(lockup_prefix) else "QN", ""))
+    raise nl.ReadError(f"chain {chain}: the trace does not end")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a scan shift run with the chain listing")
     parser.add_argument("log")
@@ -113,6 +145,16 @@ def main():
         if measured != (flops, polarity):
             missed.append(f"chain {chain} {seen} against {flops} cycles {'inverted' if polarity else 'true'}")
 
+        # The listing's order against the netlist's
+        try:
+            order = traced_order(design, chain)
+        except nl.ReadError as error:
+            results.cannot_run(args.key, str(error))
+        listed = [name for clock, name in chains[chain]]
+        if order != listed:
+            at = next((index for index, (a, b) in enumerate(zip(order, listed)) if a != b), min(len(order), len(listed)))
+            missed.append(f"chain {chain} listed order differs from the netlist at position {at}")
+
     with open(args.report, "w") as report:
         report.write(f"netlist {args.netlist}\nchains  {args.chains}\nrun     {args.log}, {len(outputs)} cycles\n\n")
         report.write(f"{'chain':>5s} {'flops':>7s} {'lockups':>7s} {'predicted':>9s} {'measured':>24s} {'known':>7s}\n")
@@ -120,7 +162,7 @@ def main():
     lengths = sorted({int(row.split()[1]) for row in rows})
     results.judge(args.key, not missed,
                   f"{args.count - len(missed)} of {args.count} chains shift with their listed length "
-                  f"({'-'.join(str(length) for length in (lengths[0], lengths[-1]))} flops) and predicted polarity"
+                  f"({'-'.join(str(length) for length in (lengths[0], lengths[-1]))} flops), predicted polarity and listed order"
                   + ("; " + "; ".join(missed) if missed else ""))
     results.close()
 
