@@ -43,11 +43,14 @@ model = ["sim/fakeram_256x64.sv"]
 # ------------------------------------------------------------------
 
 # The testbench runs again with checkers bound to every clock gate cell
-# and SRAM macro, which hold each gate to the specification's section 4.2.
-# The main bench may not reach inside the design, so these run here.
+# and SRAM macro, which hold each gate to the specification's section 4.2,
+# to the four flops of the saturation status, and to the resets' clear of
+# the saturation flag, which the ports cannot show. It also asserts that
+# scan_en stays low, which the layout's multicycle paths from scan_en
+# rest on. The main bench may not reach inside the design, so these run here.
 [[extra_bench]]
 top      = "rse_gate_tb"
-files    = ["tb/rse_tb.sv", "tb/rse_gate_checks.sv", "tb/rse_gate_tb.sv"]
+files    = ["tb/rse_tb.sv", "tb/rse_gate_checks.sv", "tb/rse_saturation_checks.sv", "tb/rse_gate_tb.sv"]
 plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1", "+test=model",
             "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
 

@@ -61,6 +61,23 @@ package rse_gate_pkg;
   bit      ram_read  [RAMS];
   bit      ram_write [RAMS];
 
+  // Flops of revision 1.1 outside the gate table, kept by the flop checkers
+  typedef enum int {
+    SATURATION_FLAG,
+    SATURATED_EVENT,
+    STATUS_SATURATED,
+    ENABLE_SATURATED,
+    FLOP_COUNT
+  } flop_t;
+
+  string   flop_name      [FLOP_COUNT];
+  int      flop_instances [FLOP_COUNT];
+  bit      flop_value     [FLOP_COUNT];
+  bit      flop_term      [FLOP_COUNT];
+
+  // Clock gate wrappers of the RTL, of which a flattened design keeps none
+  int      wrappers = 0;
+
   // The part of an instance path below the design, up to the cell
   function automatic string design_path(string path, string tail);
     int start;
@@ -194,6 +211,19 @@ package rse_gate_pkg;
     return -1;
   endfunction
 
+  function automatic void register_flop(flop_t flop, string path, string signal);
+    int stop;
+    stop = path.len();
+    for (int i = path.len() - 1; i > 0; i--) begin
+      if (path[i] == ".") begin
+        stop = i;
+        break;
+      end
+    end
+    flop_instances[flop]++;
+    flop_name[flop] = {design_path(path, path.substr(stop, path.len() - 1)), ".", signal};
+  endfunction
+
 endpackage
 
 // ============================================================================
@@ -258,6 +288,44 @@ module rse_gate_ram_check (
 endmodule
 
 // ============================================================================
+// Flop checker, bound beside each flop of revision 1.1
+// ============================================================================
+
+// The term is the one input of the flop's next value that the monitor
+// cannot form from the ports: the overflow of the result in W for the
+// saturation flag, and the set of IRQ_STATUS[4].
+module rse_gate_flop_check #(
+  parameter rse_gate_pkg::flop_t FLOP   = rse_gate_pkg::SATURATION_FLAG,
+  parameter string               SIGNAL = ""
+) (
+  input wire value,
+  input wire term
+);
+
+  initial begin
+    rse_gate_pkg::register_flop(FLOP, $sformatf("%m"), SIGNAL);
+    rse_gate_pkg::flop_value[FLOP] = value;
+    rse_gate_pkg::flop_term[FLOP]  = term;
+  end
+
+  always @(value or term) begin
+    rse_gate_pkg::flop_value[FLOP] = value;
+    rse_gate_pkg::flop_term[FLOP]  = term;
+  end
+
+endmodule
+
+// ============================================================================
+// Wrapper count, bound into every clock gate wrapper
+// ============================================================================
+
+module rse_gate_wrapper_check;
+
+  initial rse_gate_pkg::wrappers++;
+
+endmodule
+
+// ============================================================================
 // Monitor: the specified activity of every gate, cycle by cycle
 // ============================================================================
 
@@ -299,11 +367,15 @@ module rse_gate_monitor (
   localparam int STAGE_S  = 10;
   localparam int STAGES   = 11;
 
-  localparam logic [11:0] ADDR_CONTROL   = 12'h004;
-  localparam logic [11:0] ADDR_JOB       = 12'h014;
-  localparam logic [11:0] ADDR_LANE_MASK = 12'h018;
-  localparam logic [11:0] ADDR_DRAIN     = 12'h01C;
-  localparam logic [11:0] ADDR_ITERATOR  = 12'h040;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h004;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_JOB        = 12'h014;
+  localparam logic [11:0] ADDR_LANE_MASK  = 12'h018;
+  localparam logic [11:0] ADDR_DRAIN      = 12'h01C;
+  localparam logic [11:0] ADDR_ITERATOR   = 12'h040;
+
+  localparam int SATURATED = 4;
 
   localparam int MAX_REPORTS = 20;
 
@@ -346,6 +418,13 @@ module rse_gate_monitor (
     else $error("clock gate %s: %s, core_clk edge at %0.1f ns", gate_name[id], what, core_judged_edge);
   endfunction
 
+  function automatic void flop_violation(flop_t flop, string what, bit cfg);
+    reports++;
+    if (reports > MAX_REPORTS) return;
+    if (cfg) $error("flop %s: %s, cfg_clk edge at %0.1f ns", flop_name[flop], what, cfg_judged_edge);
+    else $error("flop %s: %s, core_clk edge at %0.1f ns", flop_name[flop], what, core_judged_edge);
+  endfunction
+
   function automatic void model_error(string what);
     reports++;
     if (reports <= MAX_REPORTS) $error("clock gate checks: %s, core_clk edge at %0.1f ns", what, core_judged_edge);
@@ -365,7 +444,8 @@ module rse_gate_monitor (
   // Gate list
   // ==========================================================================
 
-  int queues = 0;
+  int queues        = 0;
+  bit flops_present = 1'b0;
 
   task automatic gate_list_check();
     int count [KIND_COUNT];
@@ -400,7 +480,20 @@ module rse_gate_monitor (
     if (queues < 2 || queues > 6) model_error($sformatf("%0d queues found", queues));
     for (int i = 0; i < RAMS; i++)
       if (ram_instances[i] != 1) model_error($sformatf("SRAM %s found %0d times", ram_name[i], ram_instances[i]));
-    $display("rse_gate_tb: %0d clock gates of %0d queues and %0d SRAM macros under check", gates, queues, RAMS);
+
+    // the flop checkers are bound to RTL modules, which only a flattened
+    // design lacks, and it has no clock gate wrapper either
+    flops_present = wrappers > 0;
+    if (flops_present && wrappers != gates) model_error($sformatf("%0d clock gate wrappers found for %0d gates", wrappers, gates));
+    for (int f = 0; f < FLOP_COUNT; f++) begin
+      flop_t flop;
+      flop = flop_t'(f);
+      if (flop_instances[f] != int'(flops_present))
+        model_error($sformatf("flop %s found %0d times, %0d expected", flop.name(), flop_instances[f], int'(flops_present)));
+    end
+    $display("rse_gate_tb: %0d clock gates of %0d queues, %0d SRAM macros and %0d flops under check", gates, queues, RAMS,
+             flops_present ? FLOP_COUNT : 0);
+    if (!flops_present) $display("rse_gate_tb: the design is flattened, so the flops of revision 1.1 are not under check");
   endtask
 
   // ==========================================================================
@@ -435,6 +528,9 @@ module rse_gate_monitor (
     logic        read_handshake;
     logic        bvalid;
     logic [1:0]  bresp;
+    logic        status_saturated;
+    logic        saturated_set;
+    logic        enable_saturated;
   } cfg_raw_t;
 
   logic [31:0] registers [0:1023];
@@ -446,14 +542,15 @@ module rse_gate_monitor (
   bit          read_pending   = 1'b0;
   bit          cfg_reset_flop = 1'b0;
   bit          cfg_started    = 1'b0;
-  cfg_raw_t    cfg_now;
-  cfg_raw_t    cfg_previous;
+  cfg_raw_t    cfg_now      = '0;
+  cfg_raw_t    cfg_previous = '0;
   bit          cfg_enable [MAX_GATES];
   bit          cfg_test   [MAX_GATES];
   bit          cfg_scan   = 1'b0;
   bit          shadow_window = 1'b0;
   bit          shadow_passed_before = 1'b0;
   bit          start_pending_previous = 1'b0;
+  int          irq_enable_gate = -1;
 
   // Accepted requests for the core side, with the core cycle of the response
   bit          start_event = 1'b0;
@@ -485,18 +582,21 @@ module rse_gate_monitor (
   initial registers_reset();
 
   task automatic cfg_sample();
-    cfg_now.reset           = cfg_reset_flop;
-    cfg_reset_flop          = !cfg_rst_n;
-    cfg_now.awvalid         = s_axil_awvalid;
-    cfg_now.wvalid          = s_axil_wvalid;
-    cfg_now.arvalid         = s_axil_arvalid;
-    cfg_now.write_handshake = s_axil_awvalid & s_axil_awready & s_axil_wvalid & s_axil_wready;
-    cfg_now.address         = s_axil_awaddr;
-    cfg_now.data            = s_axil_wdata;
-    cfg_now.strobe          = s_axil_wstrb;
-    cfg_now.read_handshake  = s_axil_arvalid & s_axil_arready;
-    cfg_now.bvalid          = s_axil_bvalid;
-    cfg_now.bresp           = s_axil_bresp;
+    cfg_now.reset            = cfg_reset_flop;
+    cfg_reset_flop           = !cfg_rst_n;
+    cfg_now.awvalid          = s_axil_awvalid;
+    cfg_now.wvalid           = s_axil_wvalid;
+    cfg_now.arvalid          = s_axil_arvalid;
+    cfg_now.write_handshake  = s_axil_awvalid & s_axil_awready & s_axil_wvalid & s_axil_wready;
+    cfg_now.address          = s_axil_awaddr;
+    cfg_now.data             = s_axil_wdata;
+    cfg_now.strobe           = s_axil_wstrb;
+    cfg_now.read_handshake   = s_axil_arvalid & s_axil_arready;
+    cfg_now.bvalid           = s_axil_bvalid;
+    cfg_now.bresp            = s_axil_bresp;
+    cfg_now.status_saturated = flop_value[STATUS_SATURATED];
+    cfg_now.saturated_set    = flop_term[STATUS_SATURATED];
+    cfg_now.enable_saturated = flop_value[ENABLE_SATURATED];
   endtask
 
   // Cycle j is judged once cycle j+1 is known, which holds its response
@@ -545,6 +645,7 @@ module rse_gate_monitor (
       end
       judge(id, rule, cfg_enable[id], cfg_test[id], cfg_passed[id], cfg_scan, 1'b1);
     end
+    if (flops_present) cfg_flop_judge();
     start_pending_previous = start_pending & !cfg_previous.reset;
 
     // requests handed to the core
@@ -557,6 +658,29 @@ module rse_gate_monitor (
       registers[ADDR_DRAIN >> 2] = drain_merged;
       drain_words_requested = drain_merged[16:8];
     end
+  endtask
+
+  // IRQ_STATUS[4] runs free on cfg_clk like bits 3:0, so it takes its set,
+  // its W1C and the reset on every edge. IRQ_ENABLE[4] sits behind the gate
+  // of IRQ_ENABLE and changes only on an edge that the gate passes.
+  task automatic cfg_flop_judge();
+    bit clear;
+    bit write;
+    bit expected;
+
+    clear    = write_pending && pending_address == ADDR_IRQ_STATUS && pending_strobe[0] && pending_data[SATURATED];
+    expected = !cfg_previous.reset & (cfg_previous.saturated_set | (cfg_previous.status_saturated & !clear));
+    if (cfg_now.status_saturated !== expected)
+      flop_violation(STATUS_SATURATED, $sformatf("%b after the edge, where its set, W1C and reset give %b",
+                                                 cfg_now.status_saturated, expected), 1'b1);
+
+    write    = write_pending && pending_address == ADDR_IRQ_ENABLE && pending_strobe[0];
+    expected = !cfg_previous.reset & (write ? pending_data[SATURATED] : cfg_previous.enable_saturated);
+    if (irq_enable_gate >= 0 && !cfg_passed[irq_enable_gate] && cfg_now.enable_saturated !== cfg_previous.enable_saturated)
+      flop_violation(ENABLE_SATURATED, "changed on an edge that the IRQ_ENABLE gate did not pass", 1'b1);
+    else if (cfg_now.enable_saturated !== expected)
+      flop_violation(ENABLE_SATURATED, $sformatf("%b after the edge, where the IRQ_ENABLE write and reset give %b",
+                                                 cfg_now.enable_saturated, expected), 1'b1);
   endtask
 
   // A write is pending in the cycle after its handshake. Register writes are
@@ -590,10 +714,13 @@ module rse_gate_monitor (
     logic       drain_ready;
     logic       done;
     logic       scan;
+    logic       saturation;
+    logic       overflow;
+    logic       saturated_event;
   } core_raw_t;
 
-  core_raw_t  core_now;
-  core_raw_t  core_next;
+  core_raw_t  core_now  = '0;
+  core_raw_t  core_next = '0;
   bit         core_reset_flop = 1'b0;
   bit         core_started    = 1'b0;
   bit         core_primed     = 1'b0;
@@ -663,17 +790,20 @@ module rse_gate_monitor (
   end
 
   task automatic core_sample();
-    core_next.reset         = core_reset_flop;
-    core_reset_flop         = !core_rst_n;
-    core_next.operand_read  = ram_read[0] | ram_read[1];
-    core_next.result_read   = ram_read[4] | ram_read[5];
-    core_next.operand_write = ram_write[0] | ram_write[1] | ram_write[2] | ram_write[3];
-    core_next.fill_transfer = fill_valid & fill_ready;
-    core_next.fill_bank     = fill_addr[8];
-    core_next.drain_valid   = drain_valid;
-    core_next.drain_ready   = drain_ready;
-    core_next.done          = done;
-    core_next.scan          = scan_en;
+    core_next.reset           = core_reset_flop;
+    core_reset_flop           = !core_rst_n;
+    core_next.operand_read    = ram_read[0] | ram_read[1];
+    core_next.result_read     = ram_read[4] | ram_read[5];
+    core_next.operand_write   = ram_write[0] | ram_write[1] | ram_write[2] | ram_write[3];
+    core_next.fill_transfer   = fill_valid & fill_ready;
+    core_next.fill_bank       = fill_addr[8];
+    core_next.drain_valid     = drain_valid;
+    core_next.drain_ready     = drain_ready;
+    core_next.done            = done;
+    core_next.scan            = scan_en;
+    core_next.saturation      = flop_value[SATURATION_FLAG];
+    core_next.overflow        = flop_term[SATURATION_FLAG];
+    core_next.saturated_event = flop_value[SATURATED_EVENT];
     for (int id = 0; id < gates; id++) begin
       enable_next[id] = enable_pin[id];
       test_next[id]   = test_pin[id];
@@ -685,8 +815,15 @@ module rse_gate_monitor (
     return -1;
   endfunction
 
+  function automatic int storage_gate_of(logic [11:0] address);
+    for (int id = 0; id < gates; id++)
+      if (gate_kind[id] == STORAGE_REGISTER && gate_index[id] == int'(address)) return id;
+    return -1;
+  endfunction
+
   int iterator_root = -1;
   int drain_root    = -1;
+  int result_root   = -1;
 
   // Job phases: the core takes an accepted START within four core_clk
   // cycles of its response, which is when the iterator root opens, and the
@@ -797,6 +934,44 @@ module rse_gate_monitor (
     end
   endfunction
 
+  // The saturation flag must see its clear in the START cycle, in which the
+  // result stage's gates pass no edge, and its set on every valid result
+  // with overflow in W. The saturated event is high with done and in the
+  // cycle after, stretched like the job-done event, with the flag of the
+  // cycle before. Both run free on core_clk.
+  bit core_history    = 1'b0;
+  bit done_last       = 1'b0;
+  bit saturation_last = 1'b0;
+
+  task automatic core_flop_judge();
+    bit set;
+    bit expected;
+    bit result_edge;
+
+    set         = stage[STAGE_W].valid & stage[STAGE_W].emit & core_now.overflow;
+    expected    = !core_now.reset & !job_load & (set | core_now.saturation);
+    result_edge = result_root >= 0 && core_passed[result_root];
+    if (core_next.saturation !== expected) begin
+      if (core_now.reset) flop_violation(SATURATION_FLAG, "not cleared in a cycle of core reset", 1'b0);
+      else if (job_load && !result_edge)
+        flop_violation(SATURATION_FLAG, "not cleared in the START cycle, in which the result gates pass no edge", 1'b0);
+      else if (job_load) flop_violation(SATURATION_FLAG, "not cleared in the START cycle", 1'b0);
+      else if (set) flop_violation(SATURATION_FLAG, "not set by a valid result with overflow in W", 1'b0);
+      else flop_violation(SATURATION_FLAG, $sformatf("changed to %b with no START, core reset or overflowing result",
+                                                    core_next.saturation), 1'b0);
+    end
+
+    if (core_history) begin
+      expected = (core_now.done | done_last) & saturation_last;
+      if (core_now.saturated_event !== expected)
+        flop_violation(SATURATED_EVENT, $sformatf("%b where done and the saturation flag give %b", core_now.saturated_event, expected),
+                       1'b0);
+    end
+    core_history    = 1'b1;
+    done_last       = core_now.done;
+    saturation_last = core_now.saturation;
+  endtask
+
   // Cycle k is judged once cycle k+1 is known, which tells whether the
   // decision registered in stage C of cycle k issued a step.
   task automatic core_judge();
@@ -881,6 +1056,7 @@ module rse_gate_monitor (
       rule = rule | core_now.reset;
       judge(id, rule, enable_now[id], test_now[id], core_passed[id], core_now.scan, 1'b0);
     end
+    if (flops_present) core_flop_judge();
 
     // queues
     for (int q = 0; q < 6; q++) begin
@@ -957,16 +1133,30 @@ module rse_gate_monitor (
   // Clock edges
   // ==========================================================================
 
+  bit cfg_flop_sample [2];
+
   always @(posedge core_clk) begin
     core_judged_edge = edge_time;
     edge_time        = $realtime;
-    cfg_edge         = cfg_clk;
+
+    // the cfg_clk flops hold on the core_clk edges between cfg_clk edges
+    if (core_primed && flops_present && cfg_started && !cfg_edge) begin
+      if (flop_value[STATUS_SATURATED] !== cfg_flop_sample[0])
+        flop_violation(STATUS_SATURATED, "changed on a core_clk edge with no cfg_clk edge", 1'b0);
+      if (flop_value[ENABLE_SATURATED] !== cfg_flop_sample[1])
+        flop_violation(ENABLE_SATURATED, "changed on a core_clk edge with no cfg_clk edge", 1'b0);
+    end
+    cfg_flop_sample[0] = flop_value[STATUS_SATURATED];
+    cfg_flop_sample[1] = flop_value[ENABLE_SATURATED];
+    cfg_edge           = cfg_clk;
 
     if (!core_primed) begin
       gate_list_check();
-      iterator_root = gate_of(ITERATOR_ROOT);
-      drain_root    = gate_of(DRAIN_ROOT);
-      core_primed   = 1'b1;
+      iterator_root   = gate_of(ITERATOR_ROOT);
+      drain_root      = gate_of(DRAIN_ROOT);
+      result_root     = gate_of(RESULT_ROOT);
+      irq_enable_gate = storage_gate_of(ADDR_IRQ_ENABLE);
+      core_primed     = 1'b1;
     end
 
     // register side first, so that an accepted request reaches the core

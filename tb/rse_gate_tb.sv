@@ -33,6 +33,30 @@ module rse_gate_tb;
     .s_axil_arready (u_bench.s_axil_arready)
   );
 
+  // The layout's constraints give paths from scan_en three cycles, which
+  // holds only while it stays low in functional operation
+  scan_en_low: assert property (@(posedge u_bench.core_clk) u_bench.scan_en == 1'b0)
+    else $error("scan_en rose in a functional run");
+
+  // +scan_en_high raises it once, to see the assertion fail
+  initial begin
+    if ($test$plusargs("scan_en_high")) begin
+      #500;
+      force u_bench.scan_en = 1'b1;
+      #20;
+      release u_bench.scan_en;
+    end
+  end
+
+  // Checkers bound to RTL modules
+  initial begin
+    #1;
+    if (rse_gate_pkg::wrappers == 0)
+      $display("rse_gate_tb: the design is flattened, so the reset checks of the saturation flag do not run");
+    else if (rse_saturation_pkg::checkers != rse_saturation_pkg::CHECKERS)
+      $error("saturation checks: %0d checkers bound, %0d expected", rse_saturation_pkg::checkers, rse_saturation_pkg::CHECKERS);
+  end
+
 endmodule
 
 // The mutant runs simulate the design flattened to one module, in which
@@ -55,4 +79,46 @@ bind fakeram_256x64 rse_gate_ram_check u_gate_check (
   .clk   (clk),
   .ce_in (ce_in),
   .we_in (we_in)
+);
+
+// The flops of revision 1.1 lie outside the cells and macros, so their
+// checkers are bound to the RTL modules. A flattened design has none of
+// these, nor a clock gate wrapper, and the checkers then stand down.
+bind rse_clock_gate rse_gate_wrapper_check u_wrapper_check ();
+
+bind rse_result rse_gate_flop_check #(.FLOP(rse_gate_pkg::SATURATION_FLAG), .SIGNAL("saturation")) u_saturation_check (
+  .value (saturation),
+  .term  (overflow)
+);
+
+bind rse_ctrl rse_gate_flop_check #(.FLOP(rse_gate_pkg::SATURATED_EVENT), .SIGNAL("saturated_event")) u_saturated_event_check (
+  .value (saturated_event),
+  .term  (1'b0)
+);
+
+bind rse_regs rse_gate_flop_check #(.FLOP(rse_gate_pkg::STATUS_SATURATED), .SIGNAL("irq_status[4]")) u_irq_status_check (
+  .value (irq_status[4]),
+  .term  (irq_set[4])
+);
+
+bind rse_regs rse_gate_flop_check #(.FLOP(rse_gate_pkg::ENABLE_SATURATED), .SIGNAL("irq_enable[4]")) u_irq_enable_check (
+  .value (irq_enable[4]),
+  .term  (1'b0)
+);
+
+bind rse_ctrl rse_saturation_core_check u_saturation_reset_check (
+  .clk             (clk),
+  .reset           (reset),
+  .cfg_reset       (cfg_reset),
+  .job_start       (job_start),
+  .job_active      (job_active),
+  .saturation      (saturation),
+  .saturated_event (saturated_event)
+);
+
+bind rse_regs rse_saturation_register_check u_saturation_reset_check (
+  .clk              (clk),
+  .reset            (reset),
+  .status_saturated (irq_status[4]),
+  .enable_saturated (irq_enable[4])
 );

@@ -90,7 +90,7 @@ tb-all: $(addprefix tb-run-,$(TB_RUNS))
 
 TB_GATE_TOP     := rse_gate_tb
 TB_GATE_RUNS    ?= $(TB_RUNS)
-TB_GATE_BENCH   := tb/rse_tb.sv tb/rse_gate_checks.sv tb/rse_gate_tb.sv
+TB_GATE_BENCH   := tb/rse_tb.sv tb/rse_gate_checks.sv tb/rse_saturation_checks.sv tb/rse_gate_tb.sv
 TB_GATE_BUILD   := $(TB_BUILD)/gates
 TB_GATE_SOURCES  = $(TB_RTL) $(TB_MODELS) $(TB_GATE_BENCH)
 
@@ -117,6 +117,14 @@ tb-gates-run-%: $(TB_GATE_BUILD)/verilator/V$(TB_GATE_TOP)
 
 tb-gates: $(addprefix tb-gates-run-,$(TB_GATE_RUNS))
 
+# The scan_en assertion must fail when scan_en is forced high once
+tb-gates-scan-en-selftest: $(TB_GATE_BUILD)/verilator/V$(TB_GATE_TOP)
+	@if $(TB_GATE_BUILD)/verilator/V$(TB_GATE_TOP) +test=idle +period_ns=$(TB_PERIOD) +scan_en_high \
+	    > $(TB_GATE_BUILD)/scan_en_high.log 2>&1; then echo "the scan_en assertion passed scan_en high"; exit 1; fi
+	@grep -q 'scan_en rose in a functional run' $(TB_GATE_BUILD)/scan_en_high.log \
+	    || { echo "the scan_en run failed for another reason"; tail -3 $(TB_GATE_BUILD)/scan_en_high.log; exit 1; }
+	@echo "the scan_en assertion fails with scan_en forced high, as it must"
+
 # ----------------------------------------------------------------------------
 # Four-state simulator
 # ----------------------------------------------------------------------------
@@ -132,3 +140,104 @@ tb-sim4-%: $(TB_BUILD)/files.f $(TB_SOURCES)
 	! grep -q 'BENCH FAIL' $(TB_BUILD)/$*.sim4.log && test "$$verdict" = "BENCH PASS"
 
 tb-sim4-all: $(addprefix tb-sim4-,$(TB_RUNS))
+
+# ----------------------------------------------------------------------------
+# Clock gate and saturation checks on bad copies of the RTL
+# ----------------------------------------------------------------------------
+
+# Each case copies rtl/, applies one Perl edit to one file, and runs one run
+# of the gate bench on the copy. A case passes only when that run fails
+# with the message of the check that its edit breaks. The runs start from
+# all ones, so that a lost reset shows at the first reset, and the error
+# limit is raised so that an earlier report of another check cannot end
+# the run first. The cases build one after another, each with TB_JOBS cores.
+
+.PHONY: tb-gates-selftest
+
+TB_BAD_BUILD ?= build/h_bench_bad
+TB_BAD_CASES := flag_reset flag_cfg_reset event_abort status_reset enable_reset \
+                flag_gate event_gate status_gate status_clock enable_gate
+
+# core reset no longer clears the saturation flag
+TB_BAD_FILE_flag_reset     := rse_result.sv
+TB_BAD_EDIT_flag_reset     := s/if \(reset \| job_start\)/if (job_start)/
+TB_BAD_RUN_flag_reset      := core_reset
+TB_BAD_TEXT_flag_reset     := the job's saturation flag is still set after a cycle of core reset
+
+# cfg reset clears the saturation flag
+TB_BAD_FILE_flag_cfg_reset := rse.sv
+TB_BAD_EDIT_flag_cfg_reset := s/(\.job_start\s+)\(job_start\)(,\s+\.opa_bank0_data)/$$1(job_start | cfg_reset)$$2/
+TB_BAD_RUN_flag_cfg_reset  := cfg_reset
+TB_BAD_TEXT_flag_cfg_reset := a cfg reset alone cleared the job's saturation flag
+
+# the core reset that aborts a job raises the saturated event
+TB_BAD_FILE_event_abort    := rse_ctrl.sv
+TB_BAD_EDIT_event_abort    := s/\(job_end \| job_done_pulse\) & saturation/(job_end | job_done_pulse | abort_trigger) & saturation/
+TB_BAD_RUN_event_abort     := core_reset
+TB_BAD_TEXT_event_abort    := a job aborted by a core reset raised the saturated event
+
+# cfg reset no longer clears IRQ_STATUS[4]
+TB_BAD_FILE_status_reset   := rse_regs.sv
+TB_BAD_EDIT_status_reset   := s/irq_status <= \x270;/irq_status <= {irq_status[4], 4\x27d0};/
+TB_BAD_RUN_status_reset    := idle
+TB_BAD_TEXT_status_reset   := IRQ_STATUS.SATURATED is still set after a cycle of cfg reset
+
+# cfg reset no longer clears IRQ_ENABLE[4]
+TB_BAD_FILE_enable_reset   := rse_regs.sv
+TB_BAD_EDIT_enable_reset   := s/irq_enable <= \x270;/irq_enable <= {irq_enable[4], 4\x27d0};/
+TB_BAD_RUN_enable_reset    := cfg_reset
+TB_BAD_TEXT_enable_reset   := IRQ_ENABLE[4] is still set after a cycle of cfg reset
+
+# the saturation flag behind the result stage's root gate
+TB_BAD_FILE_flag_gate      := rse_result.sv
+TB_BAD_EDIT_flag_gate      := s/\@\(posedge clk\)(\s+begin\s+if \(reset \| job_start\))/\@(posedge result_clk)$$1/
+TB_BAD_RUN_flag_gate       := conflicts
+TB_BAD_TEXT_flag_gate      := not cleared in the START cycle, in which the result gates pass no edge
+
+# the saturated event behind the iterators root gate
+TB_BAD_FILE_event_gate     := rse_ctrl.sv
+TB_BAD_EDIT_event_gate     := s/\n\s*saturated_event  <= ([^;]*);(.*)\nendmodule/$$2\n  always_ff \@(posedge iterator_clk) saturated_event <= $$1;\nendmodule/s
+TB_BAD_RUN_event_gate      := conflicts
+TB_BAD_TEXT_event_gate     := saturated_event: 1 where done and the saturation flag give 0
+
+# IRQ_STATUS[4] behind the register file root gate
+TB_BAD_FILE_status_gate    := rse_regs.sv
+TB_BAD_EDIT_status_gate    := s/irq_status <= \x270;/irq_status[3:0] <= \x270;/; \
+                              s/irq_status <= \(irq_status & ~irq_clear\) \| irq_set;/irq_status[3:0] <= (irq_status[3:0] & ~irq_clear[3:0]) | irq_set[3:0];/; \
+                              s/\nendmodule/\n  always_ff \@(posedge register_clk) irq_status[4] <= !reset & (irq_set[4] | (irq_status[4] & !irq_clear[4]));\nendmodule/
+TB_BAD_RUN_status_gate     := conflicts
+TB_BAD_TEXT_status_gate    := irq_status[4]: 0 after the edge, where its set, W1C and reset give 1
+
+# IRQ_STATUS[4] on the falling edge of cfg_clk, a core_clk edge
+TB_BAD_FILE_status_clock   := rse_regs.sv
+TB_BAD_EDIT_status_clock   := s/irq_status <= \x270;/irq_status[3:0] <= \x270;/; \
+                              s/irq_status <= \(irq_status & ~irq_clear\) \| irq_set;/irq_status[3:0] <= (irq_status[3:0] & ~irq_clear[3:0]) | irq_set[3:0];/; \
+                              s/\nendmodule/\n  always_ff \@(negedge clk) irq_status[4] <= !reset & (irq_set[4] | (irq_status[4] & !irq_clear[4]));\nendmodule/
+TB_BAD_RUN_status_clock    := conflicts
+TB_BAD_TEXT_status_clock   := irq_status[4]: changed on a core_clk edge with no cfg_clk edge
+
+# IRQ_ENABLE[4] behind the register file root gate
+TB_BAD_FILE_enable_gate    := rse_regs.sv
+TB_BAD_EDIT_enable_gate    := s/irq_enable <= \x270;/irq_enable[3:0] <= \x270;/; \
+                              s/irq_enable <= irq_enable_merged\[4:0\];/irq_enable[3:0] <= irq_enable_merged[3:0];/; \
+                              s/\nendmodule/\n  always_ff \@(posedge register_clk) irq_enable[4] <= !reset & irq_enable_merged[4];\nendmodule/
+TB_BAD_RUN_enable_gate     := conflicts
+TB_BAD_TEXT_enable_gate    := changed on an edge that the IRQ_ENABLE gate did not pass
+
+tb-gates-selftest:
+	@failed=""; \
+	for case in $(TB_BAD_CASES); do $(MAKE) -s -f tb/tb.mk tb-gates-bad-$$case || failed="$$failed $$case"; done; \
+	test -z "$$failed" || { echo "tb-gates-selftest: no failure as required in:$$failed"; exit 1; }
+
+tb-gates-bad-%:
+	@rm -rf $(TB_BAD_BUILD)/$* && mkdir -p $(TB_BAD_BUILD)/$* && cp -r rtl $(TB_BAD_BUILD)/$*/rtl
+	@perl -0pi -e '$(TB_BAD_EDIT_$*)' $(TB_BAD_BUILD)/$*/rtl/$(TB_BAD_FILE_$*)
+	@! cmp -s rtl/$(TB_BAD_FILE_$*) $(TB_BAD_BUILD)/$*/rtl/$(TB_BAD_FILE_$*) || { echo "$*: the edit changed nothing"; exit 1; }
+	@$(MAKE) -s -f tb/tb.mk TB_BUILD=$(TB_BAD_BUILD)/$* TB_RTL="$(addprefix $(TB_BAD_BUILD)/$*/,$(TB_RTL))" \
+	  TB_JOBS=$(TB_JOBS) FLOW_HOME=$(FLOW_HOME) tb-gates-build
+	@log=$(TB_BAD_BUILD)/$*/$(TB_BAD_RUN_$*).log; \
+	$(TB_BAD_BUILD)/$*/gates/verilator/V$(TB_GATE_TOP) $(TB_PLUSARGS_$(TB_BAD_RUN_$*)) +period_ns=$(TB_PERIOD) \
+	  +verilator+rand+reset+1 +verilator+error+limit+100 > $$log 2>&1; \
+	found=$$(grep -F "$(TB_BAD_TEXT_$*)" $$log | grep -m1 '%Error'); \
+	if test -n "$$found"; then printf '%-15s fails as required: %s\n' $* "$$found"; \
+	else printf '%-15s no failure with "%s"; see %s\n' $* "$(TB_BAD_TEXT_$*)" $$log; exit 1; fi
