@@ -93,6 +93,7 @@ $(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/to
 # ----------------------------------------------------------------------------
 
 PNR := laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Four-state simulation: file list $(1), top $(2), seed $(3)
 TB_SIM4_RUN = poppy sim -f $(1) --top $(2) --seed $(3)
