@@ -272,11 +272,7 @@ read_constraints 10_clock_tree_built $flow_sdc_file
 estimate_parasitics -placement
 
 repair_design
-# The repair sizes every cell for slack and area unless it is held to
-# the failing paths: on met paths that took 1,214 cells up and 1,204 to a
-# faster threshold, and the flops among them then lost hold on their
-# scan links.
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/10_placement_faults.rpt} message]} {

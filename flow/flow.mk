@@ -21,11 +21,14 @@ PNR             ?= openroad
 PNR_FLAGS       ?= -no_splash -exit -threads 4
 IMAGE_TOOL      ?= openroad -no_splash -exit
 
-LAYOUT_COMMON   := $(LAYOUT_DIR)/settings.tcl $(LAYOUT_DIR)/load.tcl
+# Options of the place and route command's own, from the tools' make
+# include; OpenROAD runs the scripts without them
+PNR_HOOKS       ?=
+LAYOUT_COMMON   := $(LAYOUT_DIR)/settings.tcl $(LAYOUT_DIR)/load.tcl $(PNR_HOOKS)
 LAYOUT_VARS      = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) FLOW_SDC_FILE=$(FLOW_SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
                    PNR=$(PNR) $(PNR_FLAGS)
 LAYOUT_ENV       = BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) FLOW_SDC_FILE=$(FLOW_SDC_FILE) \
-                   PLATFORM_DIR=$(PLATFORM_DIR)
+                   PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS)
 
 .PHONY: layout layout-floorplan layout-macros layout-pins layout-pdn layout-taps \
         layout-scan-swap layout-global-place layout-scan-stitch layout-place \
@@ -60,7 +63,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,,$(NETLIST) $(SDC_FILE)))
 $(eval $(call layout_stage,2_macros,macros.tcl,$(LAYOUT_BUILD)/1_floorplan.odb,))
-$(eval $(call layout_stage,3_pins,pins.tcl,$(LAYOUT_BUILD)/2_macros.odb,))
+$(eval $(call layout_stage,3_pins,pins.tcl,$(LAYOUT_BUILD)/2_macros.odb,views/rse.lef))
 $(eval $(call layout_stage,4_pdn,pdn.tcl,$(LAYOUT_BUILD)/3_pins.odb,))
 $(eval $(call layout_stage,5_taps,taps.tcl,$(LAYOUT_BUILD)/4_pdn.odb,))
 $(eval $(call layout_stage,6_scan_swap,scan_swap.tcl,$(LAYOUT_BUILD)/5_taps.odb,))

@@ -186,9 +186,7 @@ set scan_parasitics_text "from the global routes"
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 repair_design
-# Held to the failing paths, as behind the tree: sized together on met
-# paths, 585 cells went up and 478 to a faster threshold.
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_hold $hold_margin
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/11_placement_faults.rpt} message]} {

@@ -94,18 +94,16 @@ proc setup_session {{tracks 1}} {
 
 # Hold repair takes the smallest buffer that it may use. It first gets
 # the longest delay cell alone, so that each path takes as few cells as
-# it can, then every delay cell and buffer for what is left. Ends that
-# meet the margin get no padding beyond it: that took 203 cells on the
-# global routes, and the ECO stage keeps its own floor after routing.
+# it can, then every delay cell and buffer for what is left.
 proc repair_hold {margin} {
     set buffers [get_lib_cells {*/BUF*_ASAP7_75t_* */HB*_ASAP7_75t_*}]
     set_dont_use $buffers
     unset_dont_use [lindex $::hold_cells end]
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     unset_dont_use $buffers
     set_dont_use $::dont_use
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     set_dont_use $::hold_cells
 }
 

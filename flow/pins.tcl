@@ -85,6 +85,34 @@ if {[llength $stray]} { fail "ports in no pin group: $stray" }
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $pin_corner_keep {*}$excluded
 
 # ------------------------------------------------------------------
+# Pins of the committed abstract
+# ------------------------------------------------------------------
+
+# The parent has integrated the committed abstract, and the wire order
+# above follows the netlist and placement, so every signal pin goes back
+# to the layer and box that the abstract gives it
+set kept 0
+if {$pin_abstract ne ""} {
+    if {![file exists $pin_abstract]} { fail "missing abstract $pin_abstract" }
+    set channel [open $pin_abstract]
+    set text [read $channel]
+    close $channel
+    set pattern {PIN (\S+)\s+DIRECTION \w+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;}
+    foreach {match name layer x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        if {[$block findBTerm $name] eq "NULL"} { fail "abstract pin $name is no port" }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr kept
+    }
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {$kept != $signals} { fail "the abstract places $kept of $signals signal pins" }
+    puts "$kept pins placed as $pin_abstract has them"
+}
+
+# ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
 

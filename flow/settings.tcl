@@ -101,6 +101,8 @@ set pin_layer_ver     M5
 set pin_centre_ports  {core_clk cfg_clk core_rst_n cfg_rst_n}
 set pin_centre_pitch  1.152
 set pin_corner_keep   5.0
+# Committed abstract whose pins every layout keeps
+set pin_abstract      [env_or PIN_ABSTRACT views/rse.lef]
 
 # Shares of the edge; an indexed group keeps its pins together, in the
 # order of their bus index, so that scan_in[i] sits beside scan_out[i]
@@ -253,6 +255,16 @@ set clock_latency_limits {core_clk 350 cfg_clk 420}
 # global routes
 set setup_margin        10
 set hold_margin         10
+
+# Extra options of the setup and hold repairs. The place and route
+# command's hook sets them: setup repair then changes the cells of failing
+# paths alone, where it would otherwise size every cell for slack and area
+# (on met paths that took 1,214 cells up and flops to faster thresholds,
+# which broke hold on their scan links), and hold repair pads no end that
+# meets the margin (203 cells on the global routes).
+set setup_repair_options {}
+set hold_repair_options  {}
+if {[env_or PNR_HOOKS ""] ne ""} { source $::env(PNR_HOOKS) }
 
 # The kit's delay cells, which the stock dont_use pattern *xp* bars, are
 # released for hold repair alone. Chains of BUFx2 built each delay
