@@ -240,3 +240,67 @@ listed below.
        instance untouchable.
      - the frozen check of the ECO's sign-off run (no cell moved, resized
        or removed); R011
+
+4 Findings on release 1.2
+=========================
+
+Release 1.2 lays out the function of 1.1 anew for less power and area,
+and its plan was reviewed in the same way. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The 138 fill input registers take about 50 ps of hold a bit. Clocked
+       50 ps early, every path out of them into the SRAM write pins and the
+       entry registers loses the same 50 ps, so the deficit returns there,
+       and a lead over 30 ps fails sign-off's port-register check.
+     - high
+     - The fill class stays; its cost is cut with the kit's delay cells.
+     - the hold cells by class in R014 (fill 557 to 277)
+   * - PR-2
+     - The register means of the two trees are already balanced at FF, yet
+       the latest core_clk flop trails the earliest cfg_clk flop by 36 ps,
+       so balancing the means removes none of the 690 descriptor-load
+       buffers.
+     - high
+     - Buffers ahead of the clock gates of the shadows and of the
+       registers that load them, chosen on the global routes within SS
+       setup of the loads and cfg_clk's insertion limit; no hold exception.
+     - the descriptor class in R014 (687 to 0); setup and hold of both
+       modes in R015
+   * - PR-3
+     - A hand-off SDC resolved at one corner is wrong by about 107 ps at
+       the other, since core_clk's register mean moves from 269 to 162 ps.
+     - medium
+     - One resolved file a mode and corner, each timed again against the
+       mode file within 0.1 ps.
+     - make handoff and make handoff-sdc-selftest (R015)
+   * - PR-4
+     - An LVT tree buffer is about 17% slower at SS, with 31.5 ps left to
+       the 350 ps limit; setup and hold cannot see insertion delay.
+     - medium
+     - The recovery stage leaves clock cells and gates alone and checks
+       both insertion limits.
+     - flow/recover.tcl's report; the clock report in R015
+   * - PR-5
+     - Removing 1,244 buffers saves at most about 0.3 mW, and 0.40 mW taken
+       from the lanes leaves them 66.2% of full load.
+     - medium
+     - A breakdown and a plan before the first routed run, at most 0.34 mW
+       from the lanes, the ratios measured on every routed layout.
+     - R013 and R014 (lane share 67.4% to 67.7%); the power target is
+       missed, R014 section 3
+   * - PR-6
+     - The stock dont_use pattern ``*xp*`` bars HB1xp67 to HB4xp67, so hold
+       repair builds each delay from BUFx2 cells.
+     - low
+     - The delay cells are released for hold repair alone, longest first;
+       the router reached their pins with no violation.
+     - the router's violation count of each routed layout in R014 and R015
