@@ -10,17 +10,16 @@ Warbler-RSE integration notes
 =======
 
 ``rse`` is one flat hard block for ASAP7 with six SRAM macros inside and,
-at NUM_QUEUES = 6, 23,969 standard cells after synthesis (R009). It runs at
+at NUM_QUEUES = 6, 23,964 standard cells after synthesis (R014). It runs at
 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It contains no hardened
 partition, so its timing views cover every path and no flat timing run
 across levels is needed. The ports and registers are given in the interface
 specification, and the function in the block specification.
 
-Every figure in these notes names the run in ``runs/`` that made it. Unless
-another run is named, it comes from the routed layout of release 1.0 in
-run R009 (commit cfbad72), on which the sign-off command gave SIGNOFF
-PASS. Release 1.1 is that layout with the ECO of section 9, whose figures
-come from run R011.
+Every figure in these notes names the run in ``runs/`` that made it.
+Release 1.2 re-implements the function of release 1.1 with less power
+and area and the same abstract; its layout is R014's layout D, signed off
+in R015. Section 9 lists what changed for integration.
 
 2 Hand-off views
 ================
@@ -50,8 +49,9 @@ Physical netlist        ``rse_physical.v``    final netlist with every physical-
 Parasitics              ``rse_SS.spef``,      the final extraction, one file for each
                         ``rse_TT.spef``,      corner. The kit has one set of extraction
                         ``rse_FF.spef``       rules, so the three files are equal.
-Constraints             ``rse_func.sdc``,     the block's functional and scan shift
-                        ``rse_shift.sdc``     modes
+Constraints             ``rse_func_SS.sdc``   the functional and scan shift modes at
+                        to                    each corner, six files
+                        ``rse_shift_FF.sdc``
 Power                   ``rse_power_TT.rpt``  power of the three workloads by unit at
                                               TT. The figures are estimates that rest on
                                               the SRAM views and leave the SRAMs out.
@@ -59,12 +59,21 @@ Power                   ``rse_power_TT.rpt``  power of the three workloads by un
 
 The timing views are written without an input drive, because the model
 would otherwise count the driving cell of the clock port into every arc.
-The parent's own drivers apply instead. Both SDC files source sign-off's
-helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. They must be read
-with that file in place and ``::clock_tree_built`` set to 1, on the routed
-netlist and its SPEF, so that each budget counts from the mean clock
-arrival at the block's registers. ``make handoff-parent`` reads the
-committed views in a parent with one instance of the block.
+The parent's own drivers apply instead.
+
+Each SDC file holds one mode at one corner. Its budgets count from the
+mean clock arrival at the block's registers, which was resolved on the
+routed netlist and its SPEF in a session with that corner's libraries
+alone. The file's header gives the early and late arrival of the register
+nearest the mean, and a budget's -max counts from the late arrival and its
+-min from the early one. The files set propagated clocks and need no other
+file. core_clk's mean differs by about 110 ps between SS and FF, so a file
+must only be read at its own corner. Each file is timed again in a fresh
+session on the routed netlist and must give the same worst setup and hold
+slacks, overall and on the port paths, as the mode file within 0.1 ps.
+
+``make handoff-parent`` reads the committed views in a parent with one
+instance of the block.
 
 3 Outline and pins
 ==================
@@ -120,9 +129,10 @@ centre on a 1.152 um pitch. ``scan_in[i]`` stands beside ``scan_out[i]``.
 From release 1.0 on, the pin map is the parent's. The pins are those of
 the committed abstract ``views/rse.lef``, and every rebuild repeats them
 exactly: sign-off proves the rebuilt abstract equal to the committed one.
-Release 1.1 keeps the same pins, pin order and outline, which its sign-off
-proves against the routed layout of release 1.0, and its abstract is the
-same file.
+Releases 1.1 and 1.2 keep the same pins, pin order and outline, and
+their abstract is the same file. Release 1.2 places every pin where the
+committed abstract has it, since its netlist would otherwise move the
+pins that follow the wire order.
 
 3.3 Supply pins
 ---------------
@@ -153,32 +163,37 @@ ports. Both clocks are timed together, every path between them is timed in
 one core_clk period, and the block has no synchronizer, so the parent must
 never treat them as asynchronous. An offset between the two edges at the
 ports counts against the crossing paths, whose hold slack is at least the
-block's worst of +11.3 ps at FF (R009).
+block's worst at FF (R015).
 
 The block is timed with 30 ps of setup uncertainty on core_clk, 60 ps on
 cfg_clk and 10 ps of hold uncertainty on both, and with derates of 5% on
-cells and nets and 10% on the SRAMs. With these, sign-off measured +29.7 ps
-of setup slack at SS and +11.3 ps of hold slack at FF in both modes (R009).
+cells and nets and 10% on the SRAMs. Sign-off's slacks of the release
+layout are given in R015.
 
 The insertion delay from each clock port to the registers is listed below
-for balancing with the neighbouring coprocessors (R009). Skew is the spread
-of the midway arrivals. The specification limits the greatest arrival at SS
-to 350 ps on core_clk and 420 ps on cfg_clk. The timing views carry the
-same insertion delay.
+for balancing with the neighbouring coprocessors (R014, layout D). Skew is
+the spread of the midway arrivals. The specification limits the greatest
+arrival at SS to 350 ps on core_clk and 420 ps on cfg_clk. The timing
+views carry the same insertion delay.
 
 ========  ======  =========  =========  =========  ============  =========
 Clock     Corner  Registers  Least      Mean       Greatest      Skew
                              (ps)       (ps)       (ps)          (ps)
 ========  ======  =========  =========  =========  ============  =========
-core_clk  SS      8,504      234.0      269.0      318.5         37.5
-core_clk  FF      8,504      137.3      161.9      185.9         26.1
-cfg_clk   SS      734        244.8      270.2      298.4         13.9
-cfg_clk   FF      734        149.6      164.4      178.4         7.7
+core_clk  SS      8,506      241.4      281.3      330.2         43.6
+core_clk  FF      8,506      146.7      169.9      203.9         32.4
+cfg_clk   SS      736        259.4      320.1      354.9         53.3
+cfg_clk   FF      736        157.7      194.2      213.7         33.0
 ========  ======  =========  =========  =========  ============  =========
 
+cfg_clk's mean lies later than in release 1.1 (270.2 ps at SS), because
+the shadow registers and the registers that load them take three buffers
+ahead of their clock gates (specification, section 4.1). The other cfg_clk
+registers, the AXI port registers among them, stay near 260 ps at SS.
+
 The SRAM clock pins are on the core_clk tree, each on a buffer of its own,
-and lead the registers' mean by about 30 ps at FF to ease their input
-hold (R009). cfg_clk's tree is balanced to core_clk's mean at SS. In the scan shift mode both clocks run at 200 MHz,
+and lead the registers' mean by 20 to 45 ps at FF to ease their input
+hold. cfg_clk's tree is balanced to core_clk's mean at SS. In the scan shift mode both clocks run at 200 MHz,
 as section 8 describes.
 
 5 Resets and start-up
@@ -276,7 +291,7 @@ the block's M9 pins, is what remains. With the figure of R009 that is
 ======
 
 The block has full scan with eight chains from ``scan_in[i]`` to
-``scan_out[i]`` and 9,238 scan flops (R009). The chains are shifted
+``scan_out[i]`` and 9,242 scan flops (R014). The chains are shifted
 at 200 MHz with ``scan_en`` high, which opens every clock gate. Both clocks
 must pulse at 200 MHz during shift, with aligned rising edges, because
 chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
@@ -284,49 +299,52 @@ chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
 ======  =====================  ========  =======  ==============
 Chain   Flops                  core_clk  cfg_clk  Lockup latches
 ======  =====================  ========  =======  ==============
-0 to 5  1,155 in each chain    1,155     0        0
-6       1,154                  1,154     0        0
-7       1,154                  420       734      1
+0, 1    1,156 in each chain    1,156     0        0
+2 to 6  1,155 in each chain    1,155     0        0
+7       1,155                  419       736      1
 ======  =====================  ========  =======  ==============
 
-Chain 7 shifts its 420 core_clk flops first and then its 734 cfg_clk flops.
+Chain 7 shifts its 419 core_clk flops first and then its 736 cfg_clk flops.
 Between them a lockup latch on core_clk (``scan_lockup_7_0``) holds the last
-core_clk bit through the next rising edge. A load takes 1,155 shift cycles.
-The order of the flops on each chain is written by the layout flow to
-``build/flow/8_scan_chains.txt``. Each scan output shows the last flop of
+core_clk bit through the next rising edge. A load takes 1,156 shift cycles.
+Since release 1.2 the layout orders each chain again on the global routes,
+within runs of nearby flops, so that its links run from later to earlier
+clock arrival. The order is written to ``build/flow/11_scan_chains.txt``,
+and the scan shift check holds that listing to the netlist.
+Each scan output shows the last flop of
 its chain in functional use too, so it has no functional meaning. Both
 resets are applied after shift, as section 5 describes.
 
-9 Release 1.1
+9 Release 1.2
 =============
 
-Release 1.1 adds the saturation status of the interface specification,
-revision 1.1, as an ECO on the routed layout of release 1.0 (R011). For
-integration it changes the items below, and nothing else: the outline,
-pins, pin order, port budgets, clocks, resets and SDC files are those of
-1.0.
+Release 1.2 has the function of release 1.1 (interface specification,
+revision 1.1, which added the saturation status: IRQ_STATUS and IRQ_ENABLE
+bit 4 and ID version 0x02). It is laid out anew from the RTL with less
+power and area. For integration it changes the items below; the outline,
+pins, pin order, port budgets, clocks and resets are those of 1.0 and 1.1.
 
 ======================  =====================================================
-Item                    Change in release 1.1
+Item                    Change in release 1.2
 ======================  =====================================================
-Registers               IRQ_STATUS bit 4 SATURATED and IRQ_ENABLE bit 4;
-                        ``irq`` covers bit 4 like bits 3:0
-ID                      version 0x02 in bits 15:8, 0x52530206 at six queues
-Abstract                ``views/rse.lef``, the same file as 1.0's
-Timing views            ``views/rse_eco1_SS.lib``, ``views/rse_eco1_TT.lib``
-                        and ``views/rse_eco1_FF.lib``, beside the 1.0 views
-Other views             ``make handoff`` builds them into
-                        ``build/eco/handoff/`` as section 2 lists
-Scan chains             chain 3 has 1,157 flops and chain 7 1,156 (420
-                        core_clk, 736 cfg_clk); a load takes 1,157 cycles.
-                        The order is in ``build/eco/flow/scan_chains.txt``.
-Power (estimate)        13.16 mW full load, idle 6.3%, two lanes 48.3%
-Timing                  setup +32.7 ps at SS, hold +11.3 ps at FF
+Abstract                ``views/rse.lef``, the same file as 1.0's and 1.1's
+Timing views            ``views/rse_SS.lib``, ``views/rse_TT.lib`` and
+                        ``views/rse_FF.lib`` of the new layout, which
+                        replace 1.0's and 1.1's
+Constraints             one resolved file a mode and corner
+                        (``rse_func_SS.sdc`` to ``rse_shift_FF.sdc``), which
+                        reads without the sign-off helper (section 2); a
+                        fanout limit of 90 in both modes
+Clocks                  cfg_clk's register mean at SS is 320.1 ps, against
+                        270.2 ps in 1.1 (section 4)
+Scan chains             1,155 or 1,156 flops a chain, reordered by clock
+                        arrival; the listing is ``build/flow/11_scan_chains.txt``
+Power (estimate)        see section 7; the workloads are those of 1.1
+Hold cells              410 against 2,484, most of them HB4xp67 delay cells
 ======================  =====================================================
 
-The 1.1 layout has 52 cells more than 1.0's, on sites of filler and decap
-cells taken out, and no 1.0 cell moved, resized or removed. The static
-drop stays 0.73% on VDD (R011).
+Release 1.1 (commit 956bd0a) was an ECO on the routed layout of 1.0 and
+rebuilds from its own commit, as the README says.
 
 10 What sign-off did not check
 ==============================

@@ -285,8 +285,9 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	    $(subst --run workload $(OWN_POWER)/workload --run idle $(OWN_POWER)/idle,\
 	      --run workload $(OWN_POWER)/idle --run idle $(OWN_POWER)/workload,$(OWN_POWER_ARGS)) \
 	    --result $(OWN_SELFTEST)/power.txt --report $(OWN_SELFTEST)/power.rpt)
-	@$(OWN_PYTHON) -c 'import json, re, sys; text = re.sub(r"\\\\(?![\\\\\"/bfnrtu])", "", open(sys.argv[1]).read()); \
-	  rows = json.loads(text); [row.update({key: 1.05 * value for key, value in row.items() if key != "name"}) for row in rows]; \
+	@$(OWN_PYTHON) -c 'import json, sys; sys.path.insert(0, "scripts"); import power_summary; \
+	  rows = list(power_summary.read_instances(sys.argv[1]).values()); \
+	  [row.update({key: 1.05 * value for key, value in row.items() if key != "name"}) for row in rows]; \
 	  json.dump(rows, open(sys.argv[2], "w"))' $(OWN_POWER)/workload.instances.json $(OWN_SELFTEST)/raised.instances.json
 	@cp $(OWN_POWER)/workload.ports.tsv $(OWN_SELFTEST)/raised.ports.tsv
 	@cp $(OWN_POWER)/workload.window.txt $(OWN_SELFTEST)/raised.window.txt

@@ -26,6 +26,10 @@ R009    cfbad72   sign-off PASS       +29.7     0        +11.3 FF  0         0  
 R010    de3f35d   release PASS        +29.7     0        +11.3 FF  0         0      5,684
 R011    9b22f95   ECO, 30 of 31 pass  +32.7     0        +11.3 FF  0         0      5,690.5
 R012    956bd0a   release PASS, both  +32.7     0        +11.3 FF  0         0      5,690.5
+R014.A  74ad9a9   routed, GDS         +1.9      0        +5.2 FF   0         0      5,638.1
+R014.B  73d05c6   routed, GDS         +0.0      0        +5.2 FF   0         0      5,514.3
+R014.C  73d05c6   routed, GDS         +6.4      0        +5.2 FF   0         0      5,462.5
+R014.D  ec25d7c   routed, GDS         +5.7      0        +5.2 FF   0         0      5,526.7
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -33,6 +37,11 @@ clocks before hold repair. R001 to R004 and R009.1 to R009.3 give the
 flow's own slacks, and R005 and R009 sign-off's. R009.1 to R009.3 are the
 layouts of the three attempts on the lane share in record R009. R006 and
 R008 record the mutant checks and R007 the hand-off views, and need no row.
-R011 is the ECO of release 1.1 on the routed layout of R009; its
+R013 breaks down release 1.1's layout and needs no row. R014.A to R014.D
+are the routed layouts of release 1.2 with the flow's own slacks after
+the recovery stage: R014.B ran 73d05c6 with no setup kept by recovery,
+and R014.C ran it with the placement's timing-driven buffers left out, a
+change taken back. R014.D is the release layout. R011 is the ECO of
+release 1.1 on the routed layout of R009; its
 sign-off passed every check but the record, which R012 wrote. R012 is
 the release of 1.1, whose row gives the ECO layout's figures.
