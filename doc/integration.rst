@@ -239,9 +239,10 @@ shift, step 2 is repeated before functional use.
 Every port except the clocks is registered inside the block. The budgets
 below are the specification's limits for the functional mode. Each is the
 external delay allowed outside the block, counted from the mean clock
-arrival at the block's registers, which is 269.0 ps after the port edge for
-core_clk and 270.2 ps for cfg_clk at SS (R009). The minimum external delay
-is 0 on every port.
+arrival at the block's registers, which is 281.3 ps after the port edge for
+core_clk and 320.1 ps for cfg_clk at SS (R014, layout D). The hand-off SDC
+files give the arrival of each corner. The minimum external delay is 0 on
+every port.
 
 ==================================  ====  ========  ===========
 Ports                               Dir   Clock     Budget (ps)
@@ -266,22 +267,25 @@ each output no more.
 =======================
 
 The power of the three workloads at TT (0.7 V, 25 C) on the routed layout
-is listed below (R009). The figures are estimates, because they leave the
-SRAM macros out and rest on the SRAM views and models. The breakdown by
-unit is in the hand-off power report.
+of release 1.2 is listed below (R014, layout D). The figures are estimates,
+because they leave the SRAM macros out and rest on the SRAM views and
+models. The breakdown by unit is in the hand-off power report, and by
+cell class and kind in ``build/own/power_classes.rpt``.
 
 ==========================  ==========  ==================
 Workload                    Power (mW)  Share of full load
 ==========================  ==========  ==================
-Sustained, eight lanes      13.14       100%
-Idle                        0.83        6.3%
-Two lanes                   6.34        48.2%
+Sustained, eight lanes      13.05       100%
+Idle                        0.88        6.8%
+Two lanes                   6.28        48.1%
 ==========================  ==========  ==================
+
+Release 1.2's target of 12.76 mW at full load is not met (R014).
 
 The static drop is analysed at TT with ideal supplies on the M9 pins, and
 with 2.0 mW for each fakeram_256x128 and 1.2 mW for each fakeram_256x64
 (10.4 mW for the six). The block's own drop is 0.73% (5.09 mV) on VDD,
-worst at the result macro u_ram_r0, and 0.68% (4.73 mV) on VSS (R009),
+worst at the result macro u_ram_r0, and 0.73% (5.13 mV) on VSS (R014),
 against the specification's limit of 3% (21 mV). In a hierarchy the limit
 is shared between the levels, and the parent's share, from its supply to
 the block's M9 pins, is what remains. With the figure of R009 that is
@@ -349,8 +353,8 @@ rebuilds from its own commit, as the README says.
 10 What sign-off did not check
 ==============================
 
-The sign-off command gave SIGNOFF PASS on the routed layout (R009). The
-items below were not checked, or were checked only in part.
+The sign-off command's verdict on the release layout is given in R015.
+The items below were not checked, or were checked only in part.
 
 =========================  =================================================
 Item                       Extent and reason
@@ -375,5 +379,6 @@ Committed views            the LEF and Liberty under views/ are proved
                            them but not placed or routed (R007)
 =========================  =================================================
 
-The project's own checks all pass (R009), the lanes' share of full-load
-power at 67.3% against a budget of two thirds (estimate).
+The project's own checks all pass but release 1.2's power target (R014),
+the lanes' share of full-load power at 67.3% against a budget of two
+thirds (estimate).

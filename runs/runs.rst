@@ -30,6 +30,7 @@ R014.A  74ad9a9   routed, GDS         +1.9      0        +5.2 FF   0         0  
 R014.B  73d05c6   routed, GDS         +0.0      0        +5.2 FF   0         0      5,514.3
 R014.C  73d05c6   routed, GDS         +6.4      0        +5.2 FF   0         0      5,462.5
 R014.D  ec25d7c   routed, GDS         +5.7      0        +5.2 FF   0         0      5,526.7
+R015    a30175b   release PASS        +12.3     0        +3.3 FF   0         0      5,406.7
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -41,7 +42,9 @@ R013 breaks down release 1.1's layout and needs no row. R014.A to R014.D
 are the routed layouts of release 1.2 with the flow's own slacks after
 the recovery stage: R014.B ran 73d05c6 with no setup kept by recovery,
 and R014.C ran it with the placement's timing-driven buffers left out, a
-change taken back. R014.D is the release layout. R011 is the ECO of
+change taken back. R014.D is the release layout. R015 is the release of
+1.2 from a clean checkout, with sign-off's slacks and its area without
+taps; its full-load power target is open. R011 is the ECO of
 release 1.1 on the routed layout of R009; its
 sign-off passed every check but the record, which R012 wrote. R012 is
 the release of 1.1, whose row gives the ECO layout's figures.
