@@ -21,8 +21,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "cfg_clk", "period_ns": 1.666, "target_ns": 1.666}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "more_resets": [

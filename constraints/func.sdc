@@ -8,13 +8,13 @@
 # ----------------------------------------------------------------------------
 
 # core_clk
-create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
+create_clock -name core_clk -period 833 -waveform {0 416.5} [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 
 # cfg_clk, divided by two outside the block with rising edges on core_clk's,
 # so both are timed together and every crossing gets one core_clk period
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+create_clock -name cfg_clk -period 1666 -waveform {0 833} [get_ports cfg_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold  10 [get_clocks cfg_clk]
 
@@ -80,9 +80,9 @@ set_output_delay {*}$core -min 0   [get_ports {done irq}]
 
 # core_clk: reset and scan
 set core_half [get_ports {core_rst_n scan_en scan_in[*]}]
-set_input_delay  {*}$core -max 500 $core_half
+set_input_delay  {*}$core -max 416.5 $core_half
 set_input_delay  {*}$core -min 0   $core_half
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 416.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
 # cfg_clk: AXI4-Lite slave
@@ -97,5 +97,5 @@ set_output_delay {*}$cfg -max 1000 $axi_outputs
 set_output_delay {*}$cfg -min 0    $axi_outputs
 
 # cfg_clk: reset
-set_input_delay  {*}$cfg -max 1000 [get_ports cfg_rst_n]
+set_input_delay  {*}$cfg -max 833  [get_ports cfg_rst_n]
 set_input_delay  {*}$cfg -min 0    [get_ports cfg_rst_n]

@@ -5,6 +5,11 @@
 kind = "block"
 kit  = "asap7"
 
+# Speed grade of release 1.3: core_clk at 1.2 GHz (833 ps) at SS and
+# cfg_clk its divide-by-two. The port budgets stay in picoseconds, since
+# they are the neighbours' own clock-to-output and wire. Release 1.2 is
+# the 1.0 GHz part.
+
 # Ceiling at twice the planned 24,000 standard cells, because
 # synthesis settings alone move the count by about half. The plan first
 # estimated 48,000; the full function at six queues synthesizes to about
@@ -48,13 +53,13 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 1.2 }
 [[timing.clock]]
 name           = ["core_clk"]
 modes          = ["func"]
-period_ns      = 1.0
+period_ns      = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
 name           = ["cfg_clk"]
 modes          = ["func"]
-period_ns      = 2.0
+period_ns      = 1.666
 uncertainty_ns = [0.010, 0.060]
 
 [[timing.clock]]
