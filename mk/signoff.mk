@@ -42,10 +42,13 @@ OWN_GATED_MIN_PCT     := 92
 OWN_SLVT_MAX_PCT      := 25
 OWN_POWER_VOLTS       := 0.7
 
-# Targets of release 1.2, against release 1.1's 13.16 mW and 2,484 hold
-# buffers (specification, section 6.3)
-OWN_FULL_MAX_MW       := 12.76
+# Targets of release 1.3 at 1.2 GHz, against release 1.2's 13.05 pJ a
+# cycle and 410 hold cells (specification, section 6.3)
+OWN_FULL_MAX_MW       ?= 16.4
 OWN_HOLD_MAX          := 1240
+
+# The bench's clock for the power runs, which must equal the constraints'
+OWN_PERIOD_NS         ?= 0.833
 
 # Outline of the specification, section 5, and the layout settings'
 # 54% floorplan share with ten points of growth for scan and repair
@@ -123,8 +126,13 @@ $(OWN_POWER)/obj/Vrse_tb: $(OWN_POWER)/models/cells.f $(OWN_MODELS) $(OWN_BENCH)
 	@$(OWN_VERILATOR) --Mdir $(OWN_POWER)/obj -f $(OWN_POWER)/files.f > $(OWN_LOGS)/power_build.log 2>&1 \
 	    || { tail -n 30 $(OWN_LOGS)/power_build.log; exit 1; }
 
-$(OWN_POWER)/%.window.txt: $(OWN_POWER)/obj/Vrse_tb scripts/bench_window.py
-	@$(OWN_POWER)/obj/Vrse_tb +test=$* +period_ns=1 > $(OWN_POWER)/$*.log 2>&1; \
+$(OWN_BUILD)/stamps/period.txt: own-force
+	@mkdir -p $(@D)
+	@echo "$(OWN_PERIOD_NS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OWN_POWER)/%.window.txt: $(OWN_POWER)/obj/Vrse_tb scripts/bench_window.py $(OWN_BUILD)/stamps/period.txt
+	@$(OWN_POWER)/obj/Vrse_tb +test=$* +period_ns=$(OWN_PERIOD_NS) > $(OWN_POWER)/$*.log 2>&1; \
 	  $(OWN_PYTHON) scripts/bench_window.py $(OWN_POWER)/$*.log --run test=$* -o $@
 
 .PRECIOUS: $(OWN_POWER)/%.window.txt
@@ -135,10 +143,11 @@ $(OWN_POWER)/%.instances.json: $(OWN_POWER)/%.window.txt $(OWN_DEF_DEP) $(OWN_SD
                                scripts/vcd_scope.py
 	@rm -f $@
 	@from=$$(awk '$$1 == "from_ns" {print $$2}' $<); to=$$(awk '$$1 == "to_ns" {print $$2}' $<); \
-	  $(OWN_POWER)/obj/Vrse_tb +test=$* +period_ns=1 +dump_from_ns=$$from +dump_to_ns=$$to \
+	  $(OWN_POWER)/obj/Vrse_tb +test=$* +period_ns=$(OWN_PERIOD_NS) +dump_from_ns=$$from +dump_to_ns=$$to \
 	    +dump_file=$(OWN_POWER)/$*.raw.vcd > $(OWN_POWER)/$*.dump.log 2>&1 \
 	    || { tail -n 5 $(OWN_POWER)/$*.dump.log; exit 1; }
 	@$(OWN_PYTHON) scripts/vcd_scope.py $(OWN_POWER)/$*.raw.vcd --scope $(OWN_SCOPE) -o $(OWN_POWER)/$*.vcd \
+	    --clock core_clk --period-out $(OWN_POWER)/$*.clock.txt \
 	    && rm -f $(OWN_POWER)/$*.raw.vcd
 	@echo "[own] power of test=$*"
 	@DEF=$(OWN_DEF) VCD=$(OWN_POWER)/$*.vcd SCOPE=$(subst .,/,$(OWN_SCOPE)) SDC_FILE=$(OWN_SDC) \
@@ -150,9 +159,9 @@ $(OWN_POWER)/%.instances.json: $(OWN_POWER)/%.window.txt $(OWN_DEF_DEP) $(OWN_SD
 
 OWN_POWER_DATA = $(foreach run,$(OWN_POWER_RUNS),--run $(run) $(OWN_POWER)/$(run)) --full $(OWN_POWER_FULL) \
                  --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --clocks core_clk cfg_clk
-OWN_POWER_ARGS = $(OWN_POWER_DATA) \
+OWN_POWER_ARGS = $(OWN_POWER_DATA) --sdc $(OWN_SDC) \
                  --max-ratio-pct idle $(OWN_IDLE_MAX_PCT) --max-ratio-pct two_lane $(OWN_TWO_LANE_MAX_PCT) \
-                 --min-lane-share-pct $(OWN_LANE_MIN_PCT) --max-full-mw $(OWN_FULL_MAX_MW)
+                 --min-lane-share-pct $(OWN_LANE_MIN_PCT) $(if $(OWN_FULL_MAX_MW),--max-full-mw $(OWN_FULL_MAX_MW))
 
 # The breakdown by cell category is written after the verdict, even
 # when a limit is missed, and the rule ends with the verdict's status
@@ -165,6 +174,22 @@ $(OWN_RESULTS)/power.txt: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).in
 	    && exit $$verdict
 
 own-power: $(OWN_RESULTS)/power.txt
+
+# The same layout at release 1.2's clock, with that release's functional
+# constraints and the bench at 1.0 ns, for its figure beside that
+# release's target. It reads the constraints from the release commit.
+OWN_1G0_BUILD   ?= build/own_1g0
+OWN_1G0_RELEASE := a30175b
+
+.PHONY: own-power-1g0
+own-power-1g0:
+	@mkdir -p $(OWN_1G0_BUILD)
+	@git show $(OWN_1G0_RELEASE):constraints/func.sdc > $(OWN_1G0_BUILD)/func_1g0.sdc.new \
+	    || { echo "own: release $(OWN_1G0_RELEASE) is not in this checkout's history"; exit 1; }
+	@if cmp -s $(OWN_1G0_BUILD)/func_1g0.sdc.new $(OWN_1G0_BUILD)/func_1g0.sdc; then \
+	    rm $(OWN_1G0_BUILD)/func_1g0.sdc.new; else mv $(OWN_1G0_BUILD)/func_1g0.sdc.new $(OWN_1G0_BUILD)/func_1g0.sdc; fi
+	$(MAKE) --no-print-directory own-power OWN_BUILD=$(OWN_1G0_BUILD) OWN_PERIOD_NS=1.0 \
+	    OWN_SDC=$(OWN_1G0_BUILD)/func_1g0.sdc OWN_FULL_MAX_MW=
 
 # ----------------------------------------------------------------------------
 # 2 to 4 Hold buffers, clock gating, threshold flavors and outline
@@ -265,9 +290,10 @@ own-checks:
 # ----------------------------------------------------------------------------
 # Every check must miss here. The inputs are copies, spoilt on purpose:
 # workload and idle swapped, every cell of the full-load run raised by 5%
-# against a target 4% over its figure, every flop clocked from the port, every cell
-# made SLVT, the die twice as wide, both resets one cycle short, one
-# flop taken out of the listing of chain 3, and two of its flops swapped.
+# against a target 4% over its figure, every run's clock period read as
+# 1.0 ns, every flop clocked from the port, every cell made SLVT, the die
+# twice as wide, both resets one cycle short, one flop taken out of the
+# listing of chain 3, and two of its flops swapped.
 
 OWN_SELFTEST := $(OWN_BUILD)/selftest
 
@@ -291,11 +317,21 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	  json.dump(rows, open(sys.argv[2], "w"))' $(OWN_POWER)/workload.instances.json $(OWN_SELFTEST)/raised.instances.json
 	@cp $(OWN_POWER)/workload.ports.tsv $(OWN_SELFTEST)/raised.ports.tsv
 	@cp $(OWN_POWER)/workload.window.txt $(OWN_SELFTEST)/raised.window.txt
+	@cp $(OWN_POWER)/workload.clock.txt $(OWN_SELFTEST)/raised.clock.txt
 	$(call own_expect_miss,power_target,$(OWN_PYTHON) scripts/power_summary.py \
 	    $(subst --run workload $(OWN_POWER)/workload,--run workload $(OWN_SELFTEST)/raised,$(OWN_POWER_ARGS)) \
 	    --max-full-mw $$($(OWN_PYTHON) -c 'import sys; print(float(sys.argv[1]) * 1.04)' \
 	      $$(sed -n 's/^NOTE rse_power_full \([0-9.]*\) mW.*/\1/p' $(OWN_RESULTS)/power.txt)) \
 	    --result $(OWN_SELFTEST)/power_target.txt --report $(OWN_SELFTEST)/power_target.rpt)
+	@for run in $(OWN_POWER_RUNS); do \
+	  cp $(OWN_POWER)/$$run.instances.json $(OWN_POWER)/$$run.ports.tsv $(OWN_POWER)/$$run.window.txt $(OWN_SELFTEST)/; \
+	  sed 's/^period_ns .*/period_ns  1.0000/' $(OWN_POWER)/$$run.clock.txt > $(OWN_SELFTEST)/$$run.clock.txt; \
+	done
+	$(call own_expect_miss,power_period,$(OWN_PYTHON) scripts/power_summary.py \
+	    $(subst $(OWN_POWER)/,$(OWN_SELFTEST)/,$(OWN_POWER_ARGS)) \
+	    --result $(OWN_SELFTEST)/power_period.txt --report $(OWN_SELFTEST)/power_period.rpt)
+	@grep -q '^FAIL rse_power_period ' $(OWN_SELFTEST)/power_period.log \
+	    || { echo "selftest power_period: the period check passed"; exit 1; }
 	@sed -E 's/\.CLK\([^)]*\)/.CLK(core_clk)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/ungated.v
 	$(call own_expect_miss,gated_flops,$(OWN_PYTHON) scripts/gated_flops.py $(OWN_SELFTEST)/ungated.v \
 	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) \

@@ -102,6 +102,25 @@ def load_units(design, kinds, loads, unit):
     return of
 
 
+def sdc_period_ns(path, clock):
+    with open(path) as sdc:
+        for line in sdc:
+            words = line.split()
+            if words[:1] == ["create_clock"] and "-name" in words and "-period" in words:
+                if words[words.index("-name") + 1] == clock:
+                    return float(words[words.index("-period") + 1]) / 1000.0
+    raise ValueError(f"no create_clock of {clock} in {path}")
+
+
+def read_period(path):
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["period_ns"]:
+                return float(words[1])
+    raise ValueError(f"no period_ns in {path}")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -119,6 +138,8 @@ def main():
     parser.add_argument("--max-ratio-pct", nargs=2, action="append", metavar=("NAME", "PCT"), default=[])
     parser.add_argument("--min-lane-share-pct", type=float, required=True)
     parser.add_argument("--max-full-mw", type=float, help="release target of full-load power")
+    parser.add_argument("--sdc", required=True, help="constraints that the power was computed with")
+    parser.add_argument("--sdc-clock", default="core_clk", help="clock whose period the runs must share")
     parser.add_argument("--result", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -137,6 +158,19 @@ def main():
                        read_window(prefix + ".window.txt")) for name, prefix in args.run}
     except (OSError, ValueError, KeyError, nl.ReadError) as error:
         results.cannot_run("rse_power_full", str(error))
+
+    # The activity densities hold only at the clock that the constraints give
+    try:
+        sdc_period = sdc_period_ns(args.sdc, args.sdc_clock)
+        simulated = {name: read_period(prefix + ".clock.txt") for name, prefix in args.run}
+    except (OSError, ValueError) as error:
+        results.cannot_run("rse_power_period", str(error))
+    # The simulator rounds each half period to its 1 ps precision
+    apart = {name: period for name, period in simulated.items() if abs(period - sdc_period) > 0.0011}
+    results.judge("rse_power_period", not apart,
+                  f"{args.sdc_clock} simulated at " + ", ".join(f"{period:g} ns ({name})" for name, period
+                                                               in simulated.items())
+                  + f"; the constraints give {sdc_period:g} ns")
 
     # Each instance's unit; a clock cell takes the unit it alone serves
     def unit(name):
@@ -219,7 +253,7 @@ def main():
                   f"{1e3 * full['units'][args.lane_unit]:.2f} mW ({ESTIMATE}); "
                   f"limit at least {args.min_lane_share_pct:.1f}%")
     if args.max_full_mw is not None:
-        results.judge("rse_power_target", 1e3 * full["total"] <= args.max_full_mw,
+        results.judge("rse_power_at_grade", 1e3 * full["total"] <= args.max_full_mw,
                       f"{1e3 * full['total']:.2f} mW at full load ({ESTIMATE}); target at most {args.max_full_mw:g} mW")
     results.close()
 

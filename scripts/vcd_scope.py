@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import re
+import statistics
 import sys
 
 
@@ -17,12 +19,17 @@ def main():
     parser.add_argument("vcd")
     parser.add_argument("--scope", required=True, help="dotted path, e.g. rse_tb.dut.netlist")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--clock", help="net of the scope whose period is measured")
+    parser.add_argument("--period-out", help="file for the clock's period in ns")
     args = parser.parse_args()
+    if bool(args.clock) != bool(args.period_out):
+        fail("--clock and --period-out go together")
 
     target = args.scope.split(".")
     depth = len(target)
     path, kept, declarations, timescale = [], set(), [], ""
     changes = 0
+    clock_code, clock_value, rises, now = None, None, [], 0
     try:
         source = open(args.vcd, errors="replace")
     except OSError as error:
@@ -48,6 +55,8 @@ def main():
                   and words[1] in ("wire", "reg", "logic")):
                 kept.add(words[3])
                 declarations.append(line)
+                if args.clock and len(path) == depth and words[4] == args.clock:
+                    clock_code = words[3]
             elif words[0] == "$enddefinitions":
                 break
         if not kept:
@@ -64,10 +73,16 @@ def main():
             first = line[:1]
             if first == "#":
                 out.write(line)
+                now = int(line[1:])
             elif first in "01xzXZ":
-                if line[1:].strip() in kept:
+                code = line[1:].strip()
+                if code in kept:
                     out.write(line)
                     changes += 1
+                if code == clock_code:
+                    if first == "1" and clock_value == "0":
+                        rises.append(now)
+                    clock_value = first
             elif first in "bB":
                 value, _, code = line.partition(" ")
                 if code.strip() in kept:
@@ -80,6 +95,21 @@ def main():
             else:
                 fail(f"unread line: {line.strip()[:60]}")
     print(f"vcd_scope: {len(kept)} signals of {args.scope} and its cells, {changes} changes")
+
+    # Simulated clock period, from the rising edges in the dump
+    if args.clock:
+        if clock_code is None:
+            fail(f"no net {args.clock} in scope {args.scope}")
+        unit = re.search(r"(\d+)\s*(s|ms|us|ns|ps|fs)\b", timescale)
+        if not unit:
+            fail(f"timescale not understood: {timescale.strip()}")
+        scale = int(unit[1]) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[unit[2]]
+        if len(rises) < 3:
+            fail(f"{args.clock} rises {len(rises)} times in the dump")
+        period = statistics.median(later - earlier for earlier, later in zip(rises, rises[1:])) * scale
+        with open(args.period_out, "w") as out:
+            out.write(f"clock      {args.clock}\nperiod_ns  {period:.4f}\nrises      {len(rises)}\n")
+        print(f"vcd_scope: {args.clock} period {period:.4f} ns over {len(rises)} rising edges")
 
 
 if __name__ == "__main__":

@@ -94,10 +94,11 @@ workload = "test=workload"
 # Release targets
 # ------------------------------------------------------------------
 
-# Release 1.2 recovers 2% of release 1.1's 5,690.5 um2 of standard cells
+# Release 1.3 at 1.2 GHz: at most 5,700 um2 of standard cells, against
+# release 1.2's 5,406.7 um2 at 1.0 GHz
 [[goal]]
 figure = "cell_area_um2"
-max    = 5575
+max    = 5700
 
 # ------------------------------------------------------------------
 # Hand-off views
