@@ -77,3 +77,25 @@ into a parent for 1.2; the abstract is the file that R007 loaded.
 Release 1.2 is not signed off: the own check of full-load power misses its
 target, 13.05 mW against 12.76 mW (estimate), and stands in
 ``signoff/pending`` with its cause (R014, section 3).
+
+Correction: worst paths
+-----------------------
+
+The record above gave no paths. The worst setup and hold path of each
+mode at SS and FF, read from the timing reports of the release check
+(``scripts/worst_paths.py`` on its ``timing`` folder), were these::
+
+  func   SS  setup    +12.3 ps  core_clk u_datapath.g_lane[5].u_lane.u_multiplier.save_sum[0] -> ...u_multiplier.product[31]
+  func   SS  hold     +21.9 ps  core_clk u_datapath.g_lane[0].u_lane.root_enable -> u_datapath.u_tree.save_carry[1]
+  func   FF  setup   +272.8 ps  core_clk u_regs.g_iterator[1].g_bound[0].bound_value[13] -> scan_out[7]
+  func   FF  hold      +3.3 ps  core_clk u_datapath.g_queue[5].u_queue.g_entry[10].value[40] -> u_fill.input_data[63]
+  shift  SS  setup  +2287.8 ps  cfg_clk  scan_lockup_7_0 -> u_regs.g_iterator[0].g_bound[0].bound_value[3]
+  shift  SS  hold     +21.9 ps  core_clk u_datapath.g_lane[0].u_lane.root_enable -> u_datapath.u_tree.save_carry[1]
+  shift  FF  setup  +2372.1 ps  cfg_clk  scan_lockup_7_0 -> u_regs.g_iterator[0].g_bound[0].bound_value[3]
+  shift  FF  hold      +3.3 ps  core_clk u_datapath.g_queue[5].u_queue.g_entry[10].value[40] -> u_fill.input_data[63]
+
+The functional setup path is the final carry-propagate add of a lane's
+multiplier (stage M3). The FF hold path in both modes is a scan link
+from a queue entry to the fill port's input register, whose scan input
+is timed in the functional mode too. The shift mode's setup paths leave
+the lockup latch of chain 7 on core_clk's falling edge.
