@@ -272,7 +272,7 @@ read_constraints 10_clock_tree_built $flow_sdc_file
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_setup $setup_margin
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/10_placement_faults.rpt} message]} {

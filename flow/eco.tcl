@@ -55,7 +55,7 @@ while {[llength $found] && $rounds < $eco_rounds} {
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_setup 0
     repair_hold $eco_hold_floor
 
     # Only new and resized cells move in legalisation

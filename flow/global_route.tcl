@@ -186,7 +186,7 @@ set scan_parasitics_text "from the global routes"
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_setup $setup_margin
 repair_hold $hold_margin
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/11_placement_faults.rpt} message]} {

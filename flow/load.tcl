@@ -107,6 +107,17 @@ proc repair_hold {margin} {
     set_dont_use $::hold_cells
 }
 
+# Setup repair takes LVT and RVT cells first, and SLVT only for the paths
+# that these leave failing, which keeps the SLVT share and the leakage low
+proc repair_setup {margin} {
+    set leaky [get_lib_cells */*_ASAP7_75t_SL]
+    set_dont_use $leaky
+    repair_timing -setup -setup_margin $margin {*}$::setup_repair_options
+    unset_dont_use $leaky
+    set_dont_use $::dont_use
+    repair_timing -setup -setup_margin $margin {*}$::setup_repair_options
+}
+
 proc open_stage {odb {corners {}}} {
     if {![file exists $odb]} { fail "missing database $odb" }
     read_db $odb
