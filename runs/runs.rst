@@ -31,6 +31,7 @@ R014.B  73d05c6   routed, GDS         +0.0      0        +5.2 FF   0         0  
 R014.C  73d05c6   routed, GDS         +6.4      0        +5.2 FF   0         0      5,462.5
 R014.D  ec25d7c   routed, GDS         +5.7      0        +5.2 FF   0         0      5,526.7
 R015    a30175b   release PASS        +12.3     0        +3.3 FF   0         0      5,406.7
+R016    74fcd4c   clock tree, trial   -42.7     -855     n/a       n/a       n/a    5,508.1 flow
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -47,4 +48,7 @@ change taken back. R014.D is the release layout. R015 is the release of
 taps; its full-load power target is open. R011 is the ECO of
 release 1.1 on the routed layout of R009; its
 sign-off passed every check but the record, which R012 wrote. R012 is
-the release of 1.1, whose row gives the ECO layout's figures.
+the release of 1.1, whose row gives the ECO layout's figures. From R016
+on, the period is 833 ps. R016 is the trial of release 1.2's netlist at
+that period, with the functional mode's slack at SS on placement
+parasitics and the flow's cell area with taps.
