@@ -55,14 +55,18 @@ test: ci
 
 # make signoff rebuilds the block to GDS from the RTL, then runs the
 # sign-off command and the project's own checks on the routed layout.
-# The own checks run even when the command fails.
+# The own checks run even when the command fails. Each half builds the
+# layout through layout-locked, so the two may also run side by side.
 
 .PHONY: signoff signoff-command signoff-own
 
-signoff-command: synth layout-routed handoff-views
+# The views read the routed database and never make it, so they are
+# made once the layout stands
+signoff-command: layout-locked
+	$(MAKE) handoff-views
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-own: synth layout-routed
+signoff-own: layout-locked
 	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \
 	  OWN_CHAINS=$(LAYOUT_BUILD)/11_scan_chains.txt
 

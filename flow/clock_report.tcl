@@ -11,7 +11,7 @@ read_constraints clock_report $flow_sdc_file
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 set spef $build_dir/clock_report.spef
 write_spef $spef
-read_spef $spef
+read_parasitics $spef
 
 # The limits may be lowered for a test of this report
 set limits [env_or CLOCK_LATENCY_LIMITS $clock_latency_limits]

@@ -8,19 +8,20 @@ set ::clock_tree_built 1
 read_constraints 13_eco $flow_sdc_file
 setup_clock_session
 set rules $platform_dir/$extraction_rules
+set hold_aim [expr {$eco_hold_floor + $eco_hold_guard}]
 
 proc extract {name} {
     extract_parasitics -ext_model_file $::rules
     write_spef $::build_dir/$name.spef
-    read_spef $::build_dir/$name.spef
+    read_parasitics $::build_dir/$name.spef
 }
 
 # Failing checks on the extracted wires: setup at each corner, hold
-# under its floor, then slew, capacitance and fanout
+# under the floor and its guard, then slew, capacitance and fanout
 proc violations {} {
     set found {}
     foreach scene $::session_corners {
-        foreach delay {max min} floor [list 0 $::eco_hold_floor] {
+        foreach delay {max min} floor [list 0 $::hold_aim] {
             set slack [worst_slack -$delay -scene $scene]
             if {$slack < $floor} { lappend found [format "%s %s %.1f ps" $scene [expr {$delay eq "max" ? "setup" : "hold"}] $slack] }
         }
@@ -56,7 +57,7 @@ while {[llength $found] && $rounds < $eco_rounds} {
     global_route -start_incremental
     repair_design
     repair_setup 0
-    repair_hold $eco_hold_floor
+    repair_hold $hold_aim
 
     # Only new and resized cells move in legalisation
     set locked {}

@@ -71,7 +71,7 @@ save_stage final 1
 
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_parasitics $build_dir/final.spef
 report_corner_timing $build_dir/reports/final_timing.rpt final
 puts [exec head -14 $build_dir/reports/final_timing.rpt]
 

@@ -34,7 +34,7 @@ LAYOUT_ENV       = BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_F
         layout-scan-swap layout-global-place layout-scan-stitch layout-place \
         layout-clock-tree layout-global-route layout-detail-route layout-eco layout-recover layout-final \
         layout-gds layout-route-image layout-clock-report layout-clock-report-selftest layout-routed \
-        layout-image layout-check layout-check-selftest layout-clean layout-force
+        layout-image layout-check layout-check-selftest layout-clean layout-force layout-locked
 
 layout-force:
 
@@ -79,9 +79,11 @@ $(eval $(call layout_stage,14_recover,recover.tcl,$(LAYOUT_BUILD)/13_eco.odb,$(F
 $(eval $(call layout_stage,final,final.tcl,$(LAYOUT_BUILD)/14_recover.odb,$(FLOW_SDC_FILE) $(SDC_FILE)))
 
 # The floorplan, placement and final stages write DEF beside their
-# database, the final stage its netlist too
+# database, the final stage its netlist too, and the scan stages list
+# their chains
 $(LAYOUT_BUILD)/1_floorplan.def: $(LAYOUT_BUILD)/1_floorplan.odb
 $(LAYOUT_BUILD)/9_place.def: $(LAYOUT_BUILD)/9_place.odb
+$(LAYOUT_BUILD)/8_scan_chains.txt: $(LAYOUT_BUILD)/8_scan_stitch.odb
 $(LAYOUT_BUILD)/11_scan_chains.txt: $(LAYOUT_BUILD)/11_global_route.odb
 $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.v: $(LAYOUT_BUILD)/final.odb
 
@@ -209,6 +211,21 @@ layout-clock-report-selftest: $(LAYOUT_BUILD)/final.odb
 	@echo "clock_report.tcl fails the lowered limit, as it must"
 
 layout-routed: layout-final layout-gds layout-route-image layout-clock-report
+
+# ------------------------------------------------------------------
+# Routed layout for makes side by side
+# ------------------------------------------------------------------
+
+# The halves of make signoff may run as two makes at once, and both
+# reach the netlist and the routed layout through this rule alone. It
+# holds a lock on the layout folder while it brings them up to date, and
+# only the holder rewrites stamps and runs stages. A make that waited
+# finds every stamp unchanged and runs no stage again.
+LAYOUT_LOCK := $(LAYOUT_BUILD)/.lock
+
+layout-locked:
+	@mkdir -p $(LAYOUT_BUILD) && flock $(LAYOUT_LOCK) \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth layout-routed
 
 layout-clean:
 	rm -f $(LAYOUT_BUILD)/*.odb $(LAYOUT_BUILD)/*.def $(LAYOUT_BUILD)/*.stamp $(LAYOUT_BUILD)/*.png \

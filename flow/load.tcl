@@ -125,6 +125,17 @@ proc open_stage {odb {corners {}}} {
     setup_session
 }
 
+# Extracted wires for every corner of the session. Read once without a
+# corner, the SPEF reached only the first corner in OpenROAD, which then
+# timed FF on estimated wires (hold -0.1 ps where sign-off read +3.3 ps).
+proc read_parasitics {file} {
+    if {[llength $::session_corners] < 2} {
+        read_spef $file
+        return
+    }
+    foreach corner $::session_corners { read_spef -corner $corner $file }
+}
+
 # Clock wires priced on their own layer, trunks routed above the leaves
 proc setup_clock_session {} {
     set_wire_rc -clock -layer $::clock_wire_layer

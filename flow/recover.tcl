@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 proc extract {name} {
     extract_parasitics -ext_model_file $::rules
     write_spef $::build_dir/$name.spef
-    read_spef $::build_dir/$name.spef
+    read_parasitics $::build_dir/$name.spef
 }
 
 proc vt_counts {} {
@@ -43,7 +43,8 @@ proc latency_line {} {
     return $line
 }
 
-# Failing checks on the extracted wires, as in the ECO stage
+# Failing checks on the extracted wires, as in the ECO stage but with
+# hold against the floor alone
 proc violations {} {
     set found {}
     foreach scene $::session_corners {

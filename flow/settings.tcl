@@ -295,10 +295,19 @@ set antenna_margin      10
 # Worst setup slack on the global routes with which detailed routing starts
 set route_setup_floor   -20
 set eco_rounds          2
-# Hold in ps that the routed layout keeps at every corner. Routing took
-# the 10 ps of the repairs down to 3 ps at FF, and a parent's flat timing
-# can read hold inside a block a few ps worse than the block alone.
-set eco_hold_floor      5
+# Hold in ps that the routed layout keeps at every corner, on the
+# router's extraction. Routing took the 10 ps of the repairs down to 3 ps
+# at FF, and a parent's flat timing can read hold inside a block a few ps
+# worse than the block alone, so sign-off is to read at least 5 ps at FF.
+# Sign-off extracts the wires itself, and on release 1.2 it read the FF
+# hold of the ends within 15 ps up to 2.6 ps below the router's figure
+# (1.95 ps on the worst end). The floor stands 3 ps above 5 ps for that.
+set eco_hold_floor      8
+# The ECO repairs hold this much above the floor, in ps, as recovery then
+# resizes cells and reroutes beside the repaired ends. Repaired to the
+# floor itself, the worst FF end of a layout at the 833 ps grade went
+# from 8.1 ps to just under 8 ps in recovery.
+set eco_hold_guard      1
 
 # ------------------------------------------------------------------
 # 14 Recovery
