@@ -191,6 +191,32 @@ own-power-1g0:
 	$(MAKE) --no-print-directory own-power OWN_BUILD=$(OWN_1G0_BUILD) OWN_PERIOD_NS=1.0 \
 	    OWN_SDC=$(OWN_1G0_BUILD)/func_1g0.sdc OWN_FULL_MAX_MW=
 
+# Both modes of release 1.2 (1.0 GHz) timed on the routed layout at SS and
+# FF, one session each, on sign-off's extraction when its folder of
+# parasitics is given and on the flow's otherwise
+OWN_TIMING_ODB      ?= $(OWN_LAYOUT)/final.odb
+OWN_TIMING_SPEF     ?= $(OWN_LAYOUT)/final.spef
+OWN_TIMING_SPEF_DIR ?=
+OWN_1G0_TIMING      := $(OWN_1G0_BUILD)/timing
+
+.PHONY: timing-1g0
+timing-1g0:
+	@mkdir -p $(OWN_1G0_TIMING)/logs
+	@for mode in func shift; do \
+	  git show $(OWN_1G0_RELEASE):constraints/$$mode.sdc > $(OWN_1G0_TIMING)/$${mode}_1g0.sdc \
+	    || { echo "own: release $(OWN_1G0_RELEASE) is not in this checkout's history"; exit 1; }; \
+	done
+	@rm -f $(OWN_1G0_TIMING)/*.txt
+	@for mode in func shift; do for corner in SS FF; do \
+	  spef=$(OWN_TIMING_SPEF); [ -z "$(OWN_TIMING_SPEF_DIR)" ] || spef=$(OWN_TIMING_SPEF_DIR)/$$corner.spef; \
+	  BUILD_DIR=$(OWN_1G0_TIMING) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TIMING_ODB=$(OWN_TIMING_ODB) \
+	  TIMING_SPEF=$$spef TIMING_SDC=$(OWN_1G0_TIMING)/$${mode}_1g0.sdc TIMING_CORNER=$$corner \
+	  TIMING_OUT=$(OWN_1G0_TIMING)/$${mode}_$$corner $(PNR) $(PNR_FLAGS) scripts/mode_timing.tcl \
+	    > $(OWN_1G0_TIMING)/logs/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(OWN_1G0_TIMING)/logs/$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner, parasitics $$spef"; cat $(OWN_1G0_TIMING)/$${mode}_$$corner.txt; \
+	done; done
+
 # ----------------------------------------------------------------------------
 # 2 to 4 Hold buffers, clock gating, threshold flavors and outline
 # ----------------------------------------------------------------------------

@@ -20,8 +20,12 @@ set ::clock_tree_built 1
 read_constraints endpoint_classes $sdc
 if {$parasitics eq "global_routing"} {
     estimate_parasitics -global_routing
-} else {
+} elseif {$parasitics eq "placement"} {
     estimate_parasitics -placement
+} elseif {[file exists $parasitics]} {
+    read_spef $parasitics
+} else {
+    fail "PARASITICS is placement, global_routing or a SPEF file, not $parasitics"
 }
 
 # ------------------------------------------------------------------
