@@ -16,7 +16,9 @@ and software cannot tell whether a job saturated.
 1 Ports
 =======
 
-Every port except the clocks is registered inside the block. Budgets are
+Every port except the clocks is registered inside the block. Only
+``drain_valid`` and ``drain_data`` pass logic after their flops, a 2:1
+select whose select comes from two flops (section 3). Budgets are
 external delays against the mean clock arrival at the registers. In the scan
 shift mode every port has a 2.0 ns budget. Every input is driven by
 BUFx2_ASAP7_75t_R and every output drives 4 fF.
@@ -83,10 +85,39 @@ reset discards held beats.
 A drain started over AXI4-Lite presents COUNT words of the chosen result bank
 from word FIRST, in address order, wrapping at 256. A word transfers on a
 rising core_clk edge where ``drain_valid`` and ``drain_ready`` are both high,
-and ``drain_data`` holds the word while ``drain_valid`` is high. The drain
-streams one word per cycle while ``drain_ready`` stays high. After its last
-word IRQ_STATUS.DRAIN_DONE is set. A core reset ends a drain and drops
-``drain_valid``.
+and ``drain_data`` holds the word while ``drain_valid`` is high and the word
+is not taken. The drain streams one word per cycle while ``drain_ready``
+stays high. After its last word IRQ_STATUS.DRAIN_DONE is set. A core reset
+ends a drain and drops ``drain_valid``.
+
+``drain_ready`` drives one flop and no other logic, so the block learns of
+a transfer in the cycle after its edge. The words behind the one shown wait
+in a three-word queue (specification, section 2.6), and the word after a
+transfer is shown from the transfer edge on, so the lag costs no
+throughput.
+
+Release 1.3 registers ``drain_ready``, which ends the drain and sets
+DRAIN_DONE one core_clk cycle later than release 1.2 did. The start of a
+drain (specification, section 2.6) and its stream are unchanged. The end of
+a drain is listed below in core_clk edges, with the edge of the last word's
+transfer as edge t.
+
+=============================  ===================================  =====================
+Event                          Edge, release 1.3                    Release 1.2
+=============================  ===================================  =====================
+Drain stops running            t + 1                                t
+(STATUS.DRAIN_RUN)
+A job waiting for the bank     t + 2                                t + 1
+starts running
+IRQ_STATUS.DRAIN_DONE set      the cfg_clk edge among t + 2         the cfg_clk edge
+                               and t + 3                            among t + 1 and t + 2
+=============================  ===================================  =====================
+
+DRAIN_DONE therefore comes on the same cfg_clk edge as in release 1.2 when
+edge t is a cfg_clk edge, and one cfg_clk cycle later when it is not. The
+drain-start that follows a drain is refused with code 5 up to one core_clk
+cycle longer. A core reset that acts on edge t still aborts the drain, and
+one that acts on edge t + 1 still lets it complete (section 6).
 
 4 AXI4-Lite slave
 =================

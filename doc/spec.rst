@@ -173,6 +173,26 @@ rises on the fourth rising core_clk edge after the edge on which
 level of ``drain_ready``. The reference model gives the same latency as
 DRAIN_START_CYCLES.
 
+``drain_ready`` is registered once and read by nothing but that flop, so
+the drain engine learns whether a word was taken in the cycle after the
+transfer. The engine reads the result bank ahead of the port into a queue
+of three 64-bit entries, each behind its own clock gate. Entry 0 holds the
+word shown in the previous cycle, and entries 1 and 2 the words after it in
+order. The port shows entry 1 when the registered ready shows that the word
+of entry 0 was taken, or when entry 0 is empty, and entry 0 otherwise.
+``drain_valid`` and ``drain_data`` thus come from flops through one 2:1
+select, and every register of the drain is loaded from registered signals
+alone. The word count and the end of the drain follow the registered
+transfer, so the drain ends one cycle after its last transfer.
+
+A read is issued only while the queue can hold its word even if the word
+shown now is not taken. Three entries are the fewest that keep one word per
+cycle. A read issued while a word is shown needs room for that word, for the
+word read in the cycle before and for its own, since the engine learns only
+in the next cycle whether the shown word left. In a stream, entry 0 holds
+the word just taken, entry 1 the word shown and one read is in flight, so a
+read is issued in every cycle.
+
 3 Pipeline
 ==========
 
@@ -302,8 +322,9 @@ gate's clock arrives about 200 ps before the leaves. Second-level gates below
 them serve each lane stage, each queue entry and head, each iterator level
 and each descriptor register. The fill and AXI input registers sit behind
 leaf gates enabled by their port valids, so they do not clock in idle.
-Control, the issue registers, the stage valid bits, the comparator tags and
-the handshakes run free, and stay under 8% of the flops.
+Control, the issue registers, the stage valid bits, the comparator tags,
+the handshakes and the registered ``drain_ready`` run free, and stay under
+8% of the flops.
 
 Clock activity sets the power targets, so each gate's enable is part of the
 function. A gate passes a clock edge exactly in the cycles listed below, and
@@ -344,8 +365,15 @@ Result rounding (W)     an emitting step is in W
 Result word, low half   an even result is paired
 Result word, high half  an odd result is paired, or the job's last result is
                         even
-Drain root              a drain is waiting or running
-Drain buffer entry k    a word read from the bank is pushed into entry k
+Drain root              a drain is waiting or running, up to the cycle after
+                        its last transfer
+Drain queue entry 0     entry 1 holds a word, and the word shown in the
+                        previous cycle was taken or none was shown
+Drain queue entry 1     a word arrives from the bank and does not go to
+                        entry 2, or entry 2 holds a word and the word shown
+                        in the previous cycle was taken
+Drain queue entry 2     a word arrives from the bank, and the word shown in
+                        the previous cycle was not taken
 Fill input              a fill beat transfers
 Fill holding register   a beat is in the fill input register
 Fill buffer entry k     a held beat is pushed into entry k
@@ -503,7 +531,10 @@ Tag, 7 bits                  pushing slots are below 16 * 6 = 96 < 128
 Tags, 7 (I to T2)            L = 8 with the decision cycle
 Fill buffer, 2 entries       ``fill_ready`` is registered, so two beats can
                              arrive after the first held one
-Drain output buffer, 2       the bank read has one cycle of latency
+Drain output queue, 3        a word shown, the word read the cycle before
+                             and the word read now, since the registered
+                             ``drain_ready`` tells one cycle late whether
+                             the word shown left
 Minimum core reset, 2        one cfg_clk edge must see it
 ===========================  ============================================
 

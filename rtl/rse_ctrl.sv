@@ -67,7 +67,7 @@ module rse_ctrl (
   assign job_accept   = start_request & !start_seen;
   assign drain_accept = drain_request & !drain_seen;
   assign job_end      = job_running & word_valid & word_last & !reset;
-  assign drain_end    = drain_running & drain_last & !reset;
+  assign drain_end    = drain_running & drain_last;
 
   assign drain_holds_job   = drain_active & (drain_bank == result_bank);
   assign job_holds_drain   = job_active & (result_bank == drain_bank);
@@ -142,7 +142,9 @@ module rse_ctrl (
   logic abort_pulse;
   logic abort_trigger;
 
-  assign abort_trigger = reset & (job_active | drain_active);
+  // The drain engine reports a last word one cycle after its transfer. A
+  // core reset acting in that cycle finds the drain complete, not aborted.
+  assign abort_trigger = reset & (job_active | (drain_active & !drain_end));
 
   always_ff @(posedge clk) begin
     job_done_pulse   <= job_end;

@@ -1,5 +1,5 @@
 // ============================================================================
-// rse_drain.sv  Result drain engine and output buffer
+// rse_drain.sv  Result drain engine and output queue
 // ============================================================================
 
 module rse_drain (
@@ -30,6 +30,7 @@ module rse_drain (
   logic [8:0]  words_left;
   logic        in_flight;
   logic        issue;
+  logic        room;
   logic [63:0] arriving;
 
   rse_clock_gate u_gate_drain (
@@ -40,20 +41,114 @@ module rse_drain (
   );
 
   // ==========================================================================
+  // Registered ready
+  // ==========================================================================
+
+  // drain_ready drives this flop's D pin and nothing else, so the flop has
+  // no reset. Its value counts only together with entry_valid0, which does.
+  // It runs free on the ungated clock, which launches it ahead of the
+  // drain's gated flops and leaves the output select room in the 450 ps
+  // budget.
+  logic ready_registered;
+
+  always_ff @(posedge clk) begin
+    ready_registered <= drain_ready;
+  end
+
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+
+  // Entry 0 holds the word shown in the previous cycle, entries 1 and 2 the
+  // words after it. The registered ready tells one cycle late whether the
+  // word of entry 0 was taken. The port then shows entry 1, as it does
+  // while entry 0 is empty.
+  logic [63:0] entry_data0;
+  logic [63:0] entry_data1;
+  logic [63:0] entry_data2;
+  logic        entry_valid0;
+  logic        entry_valid1;
+  logic        entry_valid2;
+  logic        taken;
+  logic        advance;
+  logic        held;
+  logic        move1;
+  logic        move2;
+  logic        to_entry1;
+  logic        to_entry2;
+  logic        entry0_clk;
+  logic        entry1_clk;
+  logic        entry2_clk;
+
+  assign taken   = ready_registered & entry_valid0;
+  assign advance = ready_registered | !entry_valid0;
+  assign held    = !advance;
+
+  assign drain_valid = advance ? entry_valid1 : entry_valid0;
+  assign drain_data  = advance ? entry_data1 : entry_data0;
+  assign last_taken  = taken & (words_left == 9'd1);
+
+  assign move1     = advance & entry_valid1;
+  assign move2     = advance & entry_valid2;
+  assign to_entry2 = in_flight & held;
+  assign to_entry1 = in_flight & !to_entry2;
+
+  always_ff @(posedge drain_clk) begin
+    if (reset) begin
+      entry_valid0 <= 1'b0;
+      entry_valid1 <= 1'b0;
+      entry_valid2 <= 1'b0;
+      words_left   <= '0;
+    end else begin
+      entry_valid0 <= drain_valid;
+      entry_valid1 <= in_flight | (advance ? entry_valid2 : entry_valid1);
+      entry_valid2 <= to_entry2 | (held & entry_valid2);
+      words_left   <= load ? count : words_left - {8'd0, taken};
+    end
+  end
+
+  rse_clock_gate u_gate_entry0 (
+    .clk         (drain_clk),
+    .enable      (move1 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (entry0_clk)
+  );
+
+  rse_clock_gate u_gate_entry1 (
+    .clk         (drain_clk),
+    .enable      (move2 | to_entry1 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+  );
+
+  rse_clock_gate u_gate_entry2 (
+    .clk         (drain_clk),
+    .enable      (to_entry2 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (entry2_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    entry_data0 <= entry_data1;
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    entry_data1 <= entry_valid2 ? entry_data2 : arriving;
+  end
+
+  always_ff @(posedge entry2_clk) begin
+    entry_data2 <= arriving;
+  end
+
+  // ==========================================================================
   // Bank reads
   // ==========================================================================
 
-  logic [63:0] buffer_data0;
-  logic [63:0] buffer_data1;
-  logic [1:0]  buffer_count;
-  logic        write_pointer;
-  logic        read_pointer;
-
-  // A read is issued only when the buffer can take its word and the one in
-  // flight without counting on drain_ready, which is a port. Between drains
-  // reads_left is zero, so nothing is read while the counters load.
-  assign issue = running & (reads_left != 9'd0) &
-                 ((buffer_count == 2'd0) | ((buffer_count == 2'd1) & !in_flight));
+  // A read is issued only when the queue can take its word even if the
+  // word shown now is not taken. Between drains reads_left is zero, so
+  // nothing is read while the counters load.
+  assign room  = !(held & (in_flight | entry_valid2));
+  assign issue = running & (reads_left != 9'd0) & room;
 
   assign read_enable[0] = issue & !bank;
   assign read_enable[1] = issue & bank;
@@ -69,71 +164,6 @@ module rse_drain (
       reads_left   <= load ? count : reads_left - {8'd0, issue};
       in_flight    <= issue;
     end
-  end
-
-  // ==========================================================================
-  // Output register and buffer
-  // ==========================================================================
-
-  logic out_free;
-  logic from_buffer;
-  logic from_bank;
-  logic push;
-  logic taken;
-  logic buffer0_clk;
-  logic buffer1_clk;
-
-  assign out_free    = !drain_valid | drain_ready;
-  assign from_buffer = out_free & (buffer_count != 2'd0);
-  assign from_bank   = out_free & (buffer_count == 2'd0) & in_flight;
-  assign push        = in_flight & !from_bank;
-  assign taken       = drain_valid & drain_ready;
-  assign last_taken  = taken & (words_left == 9'd1);
-
-  always_ff @(posedge drain_clk) begin
-    if (reset) begin
-      drain_valid   <= 1'b0;
-      buffer_count  <= '0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      words_left    <= '0;
-    end else begin
-      drain_valid   <= from_buffer | from_bank | !out_free;
-      buffer_count  <= buffer_count + {1'b0, push} - {1'b0, from_buffer};
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ from_buffer;
-      words_left    <= load ? count : words_left - {8'd0, taken};
-    end
-  end
-
-  always_ff @(posedge drain_clk) begin
-    if (from_buffer) begin
-      drain_data <= read_pointer ? buffer_data1 : buffer_data0;
-    end else if (from_bank) begin
-      drain_data <= arriving;
-    end
-  end
-
-  rse_clock_gate u_gate_buffer0 (
-    .clk         (drain_clk),
-    .enable      ((push & !write_pointer) | reset),
-    .test_enable (scan_en),
-    .gated_clk   (buffer0_clk)
-  );
-
-  rse_clock_gate u_gate_buffer1 (
-    .clk         (drain_clk),
-    .enable      ((push & write_pointer) | reset),
-    .test_enable (scan_en),
-    .gated_clk   (buffer1_clk)
-  );
-
-  always_ff @(posedge buffer0_clk) begin
-    buffer_data0 <= arriving;
-  end
-
-  always_ff @(posedge buffer1_clk) begin
-    buffer_data1 <= arriving;
   end
 
 endmodule

@@ -168,8 +168,9 @@ package rse_gate_pkg;
       "u_fill.u_gate_entry0":                                     begin kind = FILL_ENTRY; index = 0; end
       "u_fill.u_gate_entry1":                                     begin kind = FILL_ENTRY; index = 1; end
       "u_drain.u_gate_drain":                                     kind = DRAIN_ROOT;
-      "u_drain.u_gate_buffer0":                                   begin kind = DRAIN_ENTRY; index = 0; end
-      "u_drain.u_gate_buffer1":                                   begin kind = DRAIN_ENTRY; index = 1; end
+      "u_drain.u_gate_entry0":                                    begin kind = DRAIN_ENTRY; index = 0; end
+      "u_drain.u_gate_entry1":                                    begin kind = DRAIN_ENTRY; index = 1; end
+      "u_drain.u_gate_entry2":                                    begin kind = DRAIN_ENTRY; index = 2; end
       "u_regs.u_gate_aw":                                         begin kind = AXI_INPUT; index = 0; end
       "u_regs.u_gate_w":                                          begin kind = AXI_INPUT; index = 1; end
       "u_regs.u_gate_ar":                                         begin kind = AXI_INPUT; index = 2; end
@@ -468,7 +469,7 @@ module rse_gate_monitor (
     expected[ITERATOR_LEVEL]   = 9;
     expected[REC_LEVEL]        = 3;
     expected[FILL_ENTRY]       = 2;
-    expected[DRAIN_ENTRY]      = 2;
+    expected[DRAIN_ENTRY]      = 3;
     expected[AXI_INPUT]        = 3;
     expected[STORAGE_REGISTER] = 21;
     for (int k = 1; k < KIND_COUNT; k++) begin
@@ -768,9 +769,10 @@ module rse_gate_monitor (
   bit         drain_reset_seen = 1'b0;
   int         drain_words      = 0;
   int         drain_taken      = 0;
+  bit         drain_ending     = 1'b0;
   bit         drain_arriving   = 1'b0;
-  int         drain_count      = 0;
-  bit         drain_write_entry = 1'b0;
+  bit         drain_ready_last = 1'b0;
+  bit         drain_entry [3]  = '{1'b0, 1'b0, 1'b0};
 
   initial begin
     for (int s = 0; s < STAGES; s++) begin
@@ -982,7 +984,7 @@ module rse_gate_monitor (
     bit    head [6];
     bit    fill_pop, fill_direct, fill_push, fill_stall;
     bit    fill_owned_input, fill_owned_head;
-    bit    out_free, from_buffer, from_bank, drain_push;
+    bit    drain_advance, drain_held, drain_shown, drain_load [3];
     bit    iterator_step [3];
 
     job_phase_step();
@@ -1011,12 +1013,20 @@ module rse_gate_monitor (
     if (!core_now.reset && (fill_pop | fill_direct) != core_now.operand_write)
       model_error($sformatf("operand SRAM write %b where the fill model gives %b", core_now.operand_write, fill_pop | fill_direct));
 
-    // drain buffer: a word arriving from the bank goes to the output
-    // register when it is free and the buffer empty, else into an entry
-    out_free    = !core_now.drain_valid | core_now.drain_ready;
-    from_buffer = out_free && drain_count > 0;
-    from_bank   = out_free && drain_count == 0 && drain_arriving;
-    drain_push  = drain_arriving && !from_bank;
+    // drain output queue: entry 0 holds the word shown in the previous
+    // cycle, and the port shows entry 1 once that word was taken or if none
+    // was shown. A word from the bank goes to entry 2 while the shown word
+    // stays, else to entry 1, and entry 2 moves up when entry 1 does.
+    drain_advance = drain_ready_last | !drain_entry[0];
+    drain_held    = !drain_advance;
+    drain_shown   = drain_advance ? drain_entry[1] : drain_entry[0];
+    drain_load[0] = drain_advance & drain_entry[1];
+    drain_load[2] = drain_arriving & drain_held;
+    drain_load[1] = (drain_advance & drain_entry[2]) | (drain_arriving & !drain_load[2]);
+    if (!core_now.reset && drain_arriving && drain_held && drain_entry[2])
+      model_error("a word arrived from the result bank with the drain queue full");
+    if (!core_now.reset && core_now.drain_valid !== drain_shown)
+      model_error($sformatf("drain_valid %b where the drain queue gives %b", core_now.drain_valid, drain_shown));
 
     iterator_step[0] = stage[STAGE_I].valid;
     iterator_step[1] = stage[STAGE_I].valid;
@@ -1050,7 +1060,7 @@ module rse_gate_monitor (
         FILL_HOLD:      rule = fill_input_valid;
         FILL_ENTRY:     rule = fill_push && fill_write_entry == gate_index[id][0];
         DRAIN_ROOT:     rule = drain_phase == ACTIVE;
-        DRAIN_ENTRY:    rule = drain_push && drain_write_entry == gate_index[id][0];
+        DRAIN_ENTRY:    rule = drain_load[gate_index[id]];
         default:        rule = 1'b0;
       endcase
       rule = rule | core_now.reset;
@@ -1103,18 +1113,25 @@ module rse_gate_monitor (
       fill_read_entry  = 1'b0;
     end
 
-    // drain
+    // drain, which ends in the cycle after its last transfer, when the
+    // registered ready shows it
+    if (drain_ending) begin
+      drain_ending = 1'b0;
+      drain_phase  = IDLE;
+    end
     if (drain_phase == ACTIVE && core_now.drain_valid && core_now.drain_ready) begin
       drain_taken++;
-      if (drain_taken >= drain_words) drain_phase = IDLE;
+      if (drain_taken >= drain_words) drain_ending = 1'b1;
     end
-    drain_count = drain_count + int'(drain_push) - int'(from_buffer);
-    if (drain_push) drain_write_entry = !drain_write_entry;
-    drain_arriving = core_now.result_read;
+    drain_entry[1] = drain_arriving | (drain_advance ? drain_entry[2] : drain_entry[1]);
+    drain_entry[2] = drain_load[2] | (drain_held & drain_entry[2]);
+    drain_entry[0] = drain_shown;
+    drain_arriving   = core_now.result_read;
+    drain_ready_last = core_now.drain_ready;
     if (core_now.reset) begin
-      drain_count       = 0;
-      drain_write_entry = 1'b0;
-      drain_arriving    = 1'b0;
+      drain_ending   = 1'b0;
+      drain_arriving = 1'b0;
+      for (int e = 0; e < 3; e++) drain_entry[e] = 1'b0;
     end
 
     // job and pipeline, into cycle k+1
