@@ -304,3 +304,65 @@ and its plan was reviewed in the same way. The findings are listed below.
      - The delay cells are released for hold repair alone, longest first;
        the router reached their pins with no violation.
      - the router's violation count of each routed layout in R014 and R015
+
+5 Findings on release 1.3
+=========================
+
+Release 1.3 closes the block at 1.2 GHz, and its plan was reviewed in the
+same way. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Scaled to 1.2 GHz, release 1.2 spends 10.54 mW in the lanes and
+       5.12 mW outside. Two thirds in the lanes allows 5.27 mW outside, so
+       the 0.35 mW that the plan allowed outside gives a lane share of
+       65.8% and a two-lane run of about 50.6%.
+     - high
+     - Growth outside the lanes at most 0.15 mW plus half of the lanes'
+       growth, paid for by recovery outside the lanes; both ratios at the
+       trial and every routed run.
+     - the own power check at the grade; R016 and R018 (outside the
+       lanes 4.77 to 5.01 mW, lane share 67.8% to 69.0%)
+   * - SR-2
+     - Port budgets scaled by 0.833 (fill 333 ps, done and irq 458 ps)
+       give the block time that the neighbours do not give up, and change
+       locked figures that releases 1.0 to 1.2 were signed off against.
+     - medium
+     - The budgets stay in picoseconds; only the two periods change in
+       the limits. The drain's ready path, which then fails, is registered
+       at its pin.
+     - sign-off's sdc and slack checks at the grade (R018)
+   * - SR-3
+     - A stage added between the operand read and step A makes L = 9, and
+       a job with D = 8 then runs at 7.1 MACs per cycle instead of the full
+       rate that the interface promises.
+     - medium
+     - L stays 8; no stage is added before A.
+     - the locked testbench's sustained, lone and conflict runs on the
+       RTL and netlist of 1.3
+   * - SR-4
+     - A root gate's clock leads the leaves by about 200 ps at either
+       period, so its enable keeps about 133 ps at 833 ps; clocking the
+       enable's flop 40 ps early takes 40 ps of SS setup from its input
+       path from the comparator.
+     - medium
+     - A failing enable gets a copy of its flop beside the gate; a flop
+       clocked early is counted for SS setup on its input and FF hold on
+       its fan-out.
+     - sign-off's gating checks at SS in both modes; the enable class in
+       R016 and R018 (no enable failed, worst +83.5 ps on the trial)
+   * - SR-5
+     - A queue holds at most ceil(D / NUM_QUEUES) partials whatever L is,
+       so a START check tightened for a longer loop would refuse jobs that
+       1.1 accepts (NUM_QUEUES 6, D 96, n2 2).
+     - low
+     - The START check stays as it is.
+     - the locked testbench's error and random runs

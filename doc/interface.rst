@@ -6,10 +6,14 @@
 Warbler-RSE interface specification
 ===================================
 
-Revision 1.2. The interface is unchanged from revision 1.1, which added
-the saturation status: IRQ_STATUS and IRQ_ENABLE bit 4 and ID version 0x02
-(section 5), and the rows on SATURATED in section 6. Release 1.0 of the
-block implements revision 1.0, which lacks them: there the ID version reads
+Revision 1.3. The block runs at 1.2 GHz (core_clk 833 ps, cfg_clk
+1,666 ps), and ``drain_ready`` is registered at its pin, which moves the end
+of a drain by one core_clk cycle (section 3). Everything else is unchanged
+from revision 1.1, which added the saturation status: IRQ_STATUS and
+IRQ_ENABLE bit 4 and ID version 0x02 (section 5), and the rows on SATURATED
+in section 6. Release 1.2 implements revision 1.2, the same interface at
+1.0 GHz with the drain's end one cycle earlier. Release 1.0 implements
+revision 1.0, which lacks the saturation status: there the ID version reads
 0x01, bit 4 of IRQ_STATUS and IRQ_ENABLE reads as zero and ignores writes,
 and software cannot tell whether a job saturated.
 
@@ -25,37 +29,37 @@ BUFx2_ASAP7_75t_R and every output drives 4 fF.
 
 The ports are listed below by interface.
 
-==================  =====  ======  ========  =======  =========================
-Port                Dir    Width   Clock     Budget   Description
-==================  =====  ======  ========  =======  =========================
-core_clk            in     1                          core clock, 1.0 GHz
-cfg_clk             in     1                          configuration clock,
-                                                      core_clk / 2, aligned
-core_rst_n          in     1       core_clk  500 ps   core reset, active low
-cfg_rst_n           in     1       cfg_clk   1000 ps  register reset, active low
-fill_valid          in     1       core_clk  400 ps   fill beat valid
-fill_ready          out    1       core_clk  400 ps   fill beat accepted
-fill_addr           in     10      core_clk  400 ps   {stream, bank, word[7:0]}
-fill_data           in     128     core_clk  400 ps   eight Q1.15 operands
-drain_valid         out    1       core_clk  450 ps   result word valid
-drain_ready         in     1       core_clk  450 ps   result word taken
-drain_data          out    64      core_clk  450 ps   result word
-s_axil_aw*          in     12      cfg_clk   1000 ps  write address, valid
+==================  =====  ======  ========  ========  =========================
+Port                Dir    Width   Clock     Budget    Description
+==================  =====  ======  ========  ========  =========================
+core_clk            in     1                           core clock, 1.2 GHz
+cfg_clk             in     1                           configuration clock,
+                                                       core_clk / 2, aligned
+core_rst_n          in     1       core_clk  416.5 ps  core reset, active low
+cfg_rst_n           in     1       cfg_clk   833 ps    register reset, active low
+fill_valid          in     1       core_clk  400 ps    fill beat valid
+fill_ready          out    1       core_clk  400 ps    fill beat accepted
+fill_addr           in     10      core_clk  400 ps    {stream, bank, word[7:0]}
+fill_data           in     128     core_clk  400 ps    eight Q1.15 operands
+drain_valid         out    1       core_clk  450 ps    result word valid
+drain_ready         in     1       core_clk  450 ps    result word taken
+drain_data          out    64      core_clk  450 ps    result word
+s_axil_aw*          in     12      cfg_clk   1000 ps   write address, valid
 s_axil_awready      out    1       cfg_clk   1000 ps
-s_axil_w*           in     32, 4   cfg_clk   1000 ps  write data, strobes, valid
+s_axil_w*           in     32, 4   cfg_clk   1000 ps   write data, strobes, valid
 s_axil_wready       out    1       cfg_clk   1000 ps
-s_axil_b*           out    2       cfg_clk   1000 ps  write response, valid
+s_axil_b*           out    2       cfg_clk   1000 ps   write response, valid
 s_axil_bready       in     1       cfg_clk   1000 ps
-s_axil_ar*          in     12      cfg_clk   1000 ps  read address, valid
+s_axil_ar*          in     12      cfg_clk   1000 ps   read address, valid
 s_axil_arready      out    1       cfg_clk   1000 ps
-s_axil_r*           out    32, 2   cfg_clk   1000 ps  read data, response, valid
+s_axil_r*           out    32, 2   cfg_clk   1000 ps   read data, response, valid
 s_axil_rready       in     1       cfg_clk   1000 ps
-done                out    1       core_clk  550 ps   job finished, one cycle
-irq                 out    1       core_clk  550 ps   interrupt, level, high
-scan_en             in     1       core_clk  500 ps   scan shift enable
-scan_in             in     8       core_clk  500 ps   scan chain inputs
-scan_out            out    8       core_clk  500 ps   scan chain outputs
-==================  =====  ======  ========  =======  =========================
+done                out    1       core_clk  550 ps    job finished, one cycle
+irq                 out    1       core_clk  550 ps    interrupt, level, high
+scan_en             in     1       core_clk  416.5 ps  scan shift enable
+scan_in             in     8       core_clk  416.5 ps  scan chain inputs
+scan_out            out    8       core_clk  416.5 ps  scan chain outputs
+==================  =====  ======  ========  ========  =========================
 
 ``scan_en`` must be low in functional use. The scan ports are stitched by the
 layout flow. ``scan_out`` is low in the RTL, while in the layout each scan

@@ -13,18 +13,21 @@ The recurrence stream engine computes eight-lane dot products of two operand
 streams held in on-block SRAM, adds each dot product to a partial from an
 earlier step of the same recurrence, and writes rounded results to a result
 bank. One engine serves each of the four DSP coprocessors of the radio SoC.
-The block ``rse`` is hardened in ASAP7 as one flat block at 1.0 GHz in the
+The block ``rse`` is hardened in ASAP7 as one flat block at 1.2 GHz in the
 slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
-This is revision 1.2 of the specification. Its function is that of
+This is revision 1.3 of the specification. Its function is that of
 revision 1.1, which added the saturation status (sections 2.4, 4.2 and
-4.3, and the interface specification's sections 5 and 6). Revision 1.2
-adds the clock schedule of the descriptor registers (section 4.1), a
-maximum fanout (section 6.1) and the power and area targets of release
-1.2 (section 6.3), which re-implements the function of release 1.1 with
-the same abstract. Release 1.0 implements revision 1.0 and lacks the
+4.3, and the interface specification's sections 5 and 6). Revision 1.3
+closes the block at the 1.2 GHz speed grade (section 6.1) with the same
+abstract, the same loop latency L = 8 and the cycle behaviour of 1.1,
+except that ``drain_ready`` is registered at its pin, which ends a drain one
+cycle later (section 2.6). It sets the targets of release 1.3 (section
+6.3). Revision 1.2 added the clock schedule of the descriptor registers
+(section 4.1) and a maximum fanout (section 6.1); release 1.2, the 1.0 GHz
+part, implements it. Release 1.0 implements revision 1.0 and lacks the
 saturation status.
 
 Software loads descriptors and the lane mask over AXI4-Lite, fills the
@@ -48,7 +51,7 @@ Recurrence queues              NUM_QUEUES (2 to 6) of 16 entries x 48 bits
 Loop latency L                 8 cycles
 Operand banks                  2 streams x 2 banks of 256 x 128 bits
 Result banks                   2 banks of 256 x 64 bits
-Clocks                         core_clk 1.0 GHz, cfg_clk 500 MHz
+Clocks                         core_clk 1.2 GHz, cfg_clk 600 MHz
 =============================  ===========================================
 
 2 Function
@@ -502,21 +505,41 @@ each 256x64 macro.
 6.1 Timing
 ----------
 
-A core_clk path at SS has 1,000 ps less 30 ps of uncertainty, with 5% derate
-on cells and nets and 10% on the SRAMs. The SRAM read stage R starts with the
-macro's 218 ps clock-to-output (240 ps with derate) and leaves about 650 ps
-for the bank select, isolation and register setup. The re-injection step A is
-the hardest path: a NUM_QUEUES to one select of registered heads, the pass-0
-zeroing and a 48-bit add, about 800 ps from Liberty figures. A root gate's
-enable has about 300 ps after its flop, because its clock arrives about
-200 ps before the leaves.
+The speed grade is 1.2 GHz, the coprocessor clock of the SoC's faster
+variant. core_clk has a period of 833 ps at SS, and cfg_clk, its synchronous
+divide-by-two, 1,666 ps with rising edges aligned. The port budgets stay in
+picoseconds (fill 400 ps, drain 450 ps, AXI4-Lite 1.0 ns, done and irq
+550 ps, minimum delays 0), because they are the neighbours' own
+clock-to-output and wire, which a faster clock does not shorten. The resets
+and the scan ports keep half their clock, 416.5 ps on core_clk and 833 ps
+for cfg_rst_n. The uncertainties (30 and 60 ps for setup, 10 ps for hold),
+the insertion limits, the derates, the shift mode at 200 MHz and the fanout
+limit are those of release 1.2. The grade's constraints thus cover those
+of 1.0 GHz, with the same budgets in a shorter period and hold checks that
+do not depend on the period, so a layout closed at 833 ps also serves
+1.0 GHz.
+
+A core_clk path at SS has 833 ps less 30 ps of uncertainty, with 5% derate
+on cells and nets and 10% on the SRAMs. The SRAM read stage R starts with
+the macro's 218 ps clock-to-output (240 ps with derate) and leaves about
+480 ps for the bank select, isolation and register setup. The re-injection
+step A stays one cycle, with the select of registered one-hot heads, the
+pass-0 zeroing and the 48-bit add together, and no stage is added before
+it, so L stays 8. A root gate's enable keeps about 133 ps after its flop,
+because its clock arrives about 200 ps before the leaves. ``drain_ready``
+has 833 ps less its 450 ps budget and the uncertainty, 353 ps, from which
+the early clock of the drain's gated registers is also taken, so it drives
+one register beside its pin (section 2.6). Cells are taken in LVT or RVT
+first, and SLVT only where these miss.
 
 Every net of both modes is limited to a fanout of 90. The kit's Liberty
 sets no fanout limit, only a 320 ps slew limit, which a BUFx4 reaches at
 87 fF at SS. At 0.95 fF a load, the 90th percentile of the routed nets
 with 16 or more loads, that is 92 loads. The routed layout's largest
 fanout is 63 on a signal net and 36 on a clock net, so the limit costs no
-repair.
+repair. The limit rests on the kit's slew limit and the buffer's drive,
+not on the period, so it holds at the grade (R018 gives the largest
+fanouts of the layout at 833 ps).
 
 6.2 Sizes derived
 -----------------
@@ -547,20 +570,29 @@ with the lane count (the lanes, their operand registers and clock branches,
 and the first tree level) must therefore carry at least two thirds of
 full-load power. At least 92% of the flops sit behind clock gates.
 
-Release 1.2 keeps these ratios and must also meet the targets below
-against release 1.1's layout. Power is at TT from the testbench's
-workload and is an estimate, because it rests on the SRAM views.
+Release 1.3 keeps these ratios at 1.2 GHz and must also meet the targets
+below, set against release 1.2 before any layout at the grade was routed.
+Power is at TT from the testbench's workloads run at the grade's clock
+(``+period_ns=0.833``), so that the activity matches the constraints, and
+is an estimate, because it rests on the SRAM views.
 
-=============================  =================  =================
-Figure                         Release 1.1        Release 1.2 target
-=============================  =================  =================
-Hold buffers and delay cells   2,484              at most 1,240
-Full-load power, TT            13.16 mW           at most 12.76 mW
-Standard-cell area             5,690.5 um2        at most 5,575 um2
-=============================  =================  =================
+=============================  ========================  ==========================
+Figure                         Release 1.2 (R015)        Release 1.3 target
+=============================  ========================  ==========================
+core_clk period at SS          1,000 ps                  833 ps, both modes signed
+                                                         off
+Full-load power, TT            13.05 mW at 1.0 GHz       at most 16.4 mW at 1.2 GHz
+                               (13.05 pJ a cycle)        (13.67 pJ a cycle)
+Standard-cell area             5,406.7 um2               at most 5,700 um2
+Hold buffers and delay cells   410                       at most 1,240
+=============================  ========================  ==========================
 
-Lane power is the function's. At 12.76 mW at most 0.34 mW can come out of
-the lanes before their share falls under two thirds.
+Release 1.2 spends 8.78 mW in the lanes and 4.27 mW outside them at
+1.0 GHz, 10.54 and 5.12 mW scaled to 1.2 GHz. A lane share of two thirds
+allows at most half the lane power outside, 5.27 mW, so speed fixes
+outside the lanes may add at most 0.15 mW plus half of what the lanes
+gain, and are paid for by recovery outside the lanes. Release 1.2's own
+target of 12.76 mW at 1.0 GHz, which it missed, belongs to that release.
 
 6.4 Size and outline
 --------------------
