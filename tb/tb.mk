@@ -157,7 +157,7 @@ tb-sim4-all: $(addprefix tb-sim4-,$(TB_RUNS))
 TB_BAD_BUILD ?= build/h_bench_bad
 TB_BAD_CASES := flag_reset flag_cfg_reset event_abort status_reset enable_reset \
                 flag_gate event_gate status_gate status_clock enable_gate \
-                drain_entry_gate drain_queue_full
+                drain_gate drain_full
 
 # core reset no longer clears the saturation flag
 TB_BAD_FILE_flag_reset     := rse_result.sv
@@ -226,16 +226,16 @@ TB_BAD_RUN_enable_gate     := conflicts
 TB_BAD_TEXT_enable_gate    := changed on an edge that the IRQ_ENABLE gate did not pass
 
 # drain queue entry 2 clocks for every word from the bank
-TB_BAD_FILE_drain_entry_gate := rse_drain.sv
-TB_BAD_EDIT_drain_entry_gate := s/\(to_entry2 \| reset\)/(in_flight | reset)/
-TB_BAD_RUN_drain_entry_gate  := random
-TB_BAD_TEXT_drain_entry_gate := clock gate u_drain.u_gate_entry2: enable 1 where the rule gives 0
+TB_BAD_FILE_drain_gate     := rse_drain.sv
+TB_BAD_EDIT_drain_gate     := s/\(to_entry2 \| reset\)/(in_flight | reset)/
+TB_BAD_RUN_drain_gate      := random
+TB_BAD_TEXT_drain_gate     := clock gate u_drain.u_gate_entry2: enable 1 where the rule gives 0
 
 # a read is issued with one word in flight and the shown word held
-TB_BAD_FILE_drain_queue_full := rse_drain.sv
-TB_BAD_EDIT_drain_queue_full := s/\(in_flight \| entry_valid2\)/entry_valid2/
-TB_BAD_RUN_drain_queue_full  := random
-TB_BAD_TEXT_drain_queue_full := a word arrived from the result bank with the drain queue full
+TB_BAD_FILE_drain_full     := rse_drain.sv
+TB_BAD_EDIT_drain_full     := s/\(in_flight \| entry_valid2\)/entry_valid2/
+TB_BAD_RUN_drain_full      := random
+TB_BAD_TEXT_drain_full     := a word arrived from the result bank with the drain queue full
 
 tb-gates-selftest:
 	@failed=""; \
