@@ -10,16 +10,17 @@ Warbler-RSE integration notes
 =======
 
 ``rse`` is one flat hard block for ASAP7 with six SRAM macros inside and,
-at NUM_QUEUES = 6, 23,964 standard cells after synthesis (R014). It runs at
-1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It contains no hardened
+at NUM_QUEUES = 6, 24,064 standard cells after synthesis (R019). It runs at
+1.2 GHz in the slow corner (SS, 0.63 V, 100 C), and its layout also meets
+the 1.0 GHz constraints of release 1.2 (section 9). It contains no hardened
 partition, so its timing views cover every path and no flat timing run
 across levels is needed. The ports and registers are given in the interface
 specification, and the function in the block specification.
 
 Every figure in these notes names the run in ``runs/`` that made it.
-Release 1.2 re-implements the function of release 1.1 with less power
-and area and the same abstract; its layout is R014's layout D, signed off
-in R015. Section 9 lists what changed for integration.
+Release 1.3 closes the function of release 1.1 at the 1.2 GHz grade with
+the same abstract; its layout is R018's layout B, signed off in R019.
+Section 9 lists what changed for integration.
 
 2 Hand-off views
 ================
@@ -130,9 +131,9 @@ From release 1.0 on, the pin map is the parent's. The pins are those of
 the committed abstract ``views/rse.lef``, and every rebuild repeats them
 exactly: sign-off proves the rebuilt abstract equal to the committed one.
 Releases 1.1 and 1.2 keep the same pins, pin order and outline, and
-their abstract is the same file. Release 1.2 places every pin where the
-committed abstract has it, since its netlist would otherwise move the
-pins that follow the wire order.
+their abstract is the same file, as does release 1.3. Since release 1.2
+the layout places every pin where the committed abstract has it, since
+the netlist would otherwise move the pins that follow the wire order.
 
 3.3 Supply pins
 ---------------
@@ -157,44 +158,44 @@ held at the supply, so the parent must connect every stripe of both nets.
 4 Clocks
 ========
 
-core_clk runs at 1.0 GHz. cfg_clk is core_clk divided by two outside the
-block, and its rising edges must be aligned with core_clk's at the block's
-ports. Both clocks are timed together, every path between them is timed in
-one core_clk period, and the block has no synchronizer, so the parent must
-never treat them as asynchronous. An offset between the two edges at the
-ports counts against the crossing paths, whose hold slack is at least the
-block's worst at FF (R015).
+core_clk runs at 1.2 GHz (833 ps). cfg_clk is core_clk divided by two
+outside the block (1,666 ps), and its rising edges must be aligned with
+core_clk's at the block's ports. Both clocks are timed together, every path
+between them is timed in one core_clk period, and the block has no
+synchronizer, so the parent must never treat them as asynchronous. An
+offset between the two edges at the ports counts against the crossing
+paths, whose hold slack is at least the block's worst at FF (R019).
 
 The block is timed with 30 ps of setup uncertainty on core_clk, 60 ps on
 cfg_clk and 10 ps of hold uncertainty on both, and with derates of 5% on
 cells and nets and 10% on the SRAMs. Sign-off's slacks of the release
-layout are given in R015.
+layout are given in R019.
 
 The insertion delay from each clock port to the registers is listed below
-for balancing with the neighbouring coprocessors (R014, layout D). Skew is
-the spread of the midway arrivals. The specification limits the greatest
-arrival at SS to 350 ps on core_clk and 420 ps on cfg_clk. The timing
-views carry the same insertion delay.
+for balancing with the neighbouring coprocessors (R018, layout B, the
+flow's clock report). Skew is the spread of the midway arrivals. The
+specification limits the greatest arrival at SS to 350 ps on core_clk and
+420 ps on cfg_clk. The timing views carry the same insertion delay.
 
 ========  ======  =========  =========  =========  ============  =========
 Clock     Corner  Registers  Least      Mean       Greatest      Skew
                              (ps)       (ps)       (ps)          (ps)
 ========  ======  =========  =========  =========  ============  =========
-core_clk  SS      8,506      241.4      281.3      330.2         43.6
-core_clk  FF      8,506      146.7      169.9      203.9         32.4
-cfg_clk   SS      736        259.4      320.1      354.9         53.3
-cfg_clk   FF      736        157.7      194.2      213.7         33.0
+core_clk  SS      8,505      244.0      281.7      329.1         36.6
+core_clk  FF      8,505      148.1      169.0      194.7         21.9
+cfg_clk   SS      736        251.6      295.8      331.7         40.0
+cfg_clk   FF      736        153.6      178.9      198.8         22.7
 ========  ======  =========  =========  =========  ============  =========
 
-cfg_clk's mean lies later than in release 1.1 (270.2 ps at SS), because
-the shadow registers and the registers that load them take three buffers
-ahead of their clock gates (specification, section 4.1). The other cfg_clk
-registers, the AXI port registers among them, stay near 260 ps at SS.
+cfg_clk's mean lies 14 ps after core_clk's at SS. The shadow registers and
+the registers that load them take delay buffers ahead of their clock gates
+(specification, section 4.1), and the other cfg_clk registers, the AXI
+port registers among them, lie earlier.
 
 The SRAM clock pins are on the core_clk tree, each on a buffer of its own,
-and lead the registers' mean by 20 to 45 ps at FF to ease their input
-hold. cfg_clk's tree is balanced to core_clk's mean at SS. In the scan shift mode both clocks run at 200 MHz,
-as section 8 describes.
+and lead the registers' mean at FF to ease their input hold. cfg_clk's
+tree is balanced to core_clk's mean at SS. In the scan shift mode both
+clocks run at 200 MHz, as section 8 describes.
 
 5 Resets and start-up
 =====================
@@ -236,11 +237,14 @@ shift, step 2 is repeated before functional use.
 6 Port timing
 =============
 
-Every port except the clocks is registered inside the block. The budgets
-below are the specification's limits for the functional mode. Each is the
-external delay allowed outside the block, counted from the mean clock
-arrival at the block's registers, which is 281.3 ps after the port edge for
-core_clk and 320.1 ps for cfg_clk at SS (R014, layout D). The hand-off SDC
+Every port except the clocks is registered inside the block; drain_valid
+and drain_data leave their flops through one 2:1 select. The budgets
+below are the specification's limits for the functional mode, the same
+picoseconds as at 1.0 GHz except for the resets and scan ports, which
+keep half their clock. Each is the external delay allowed outside the
+block, counted from the mean clock arrival at the block's registers, which
+is 281.7 ps after the port edge for core_clk and 295.8 ps for cfg_clk at
+SS (R018, layout B). The hand-off SDC
 files give the arrival of each corner. The minimum external delay is 0 on
 every port.
 
@@ -252,9 +256,10 @@ fill_ready                          out   core_clk  400
 drain_ready                         in    core_clk  450
 drain_valid, drain_data             out   core_clk  450
 done, irq                           out   core_clk  550
-core_rst_n, scan_en, scan_in        in    core_clk  500
-scan_out                            out   core_clk  500
-s_axil_* inputs, cfg_rst_n          in    cfg_clk   1,000
+core_rst_n, scan_en, scan_in        in    core_clk  416.5
+scan_out                            out   core_clk  416.5
+s_axil_* inputs                     in    cfg_clk   1,000
+cfg_rst_n                           in    cfg_clk   833
 s_axil_* outputs                    out   cfg_clk   1,000
 ==================================  ====  ========  ===========
 
@@ -267,35 +272,39 @@ each output no more.
 =======================
 
 The power of the three workloads at TT (0.7 V, 25 C) on the routed layout
-of release 1.2 is listed below (R014, layout D). The figures are estimates,
-because they leave the SRAM macros out and rest on the SRAM views and
-models. The breakdown by unit is in the hand-off power report, and by
-cell class and kind in ``build/own/power_classes.rpt``.
+of release 1.3 is listed below at both clocks (R018 and R019): the
+testbench runs at the clock's period, and the power is computed with the
+functional constraints of that clock. The figures are estimates, because
+they leave the SRAM macros out and rest on the SRAM views and models. The
+breakdown by unit is in the hand-off power report, and by cell class and
+kind in ``build/own/power_classes.rpt``.
 
-==========================  ==========  ==================
-Workload                    Power (mW)  Share of full load
-==========================  ==========  ==================
-Sustained, eight lanes      13.05       100%
-Idle                        0.88        6.8%
-Two lanes                   6.28        48.1%
-==========================  ==========  ==================
+==========================  =================  =================
+Workload                    1.2 GHz, mW        1.0 GHz, mW
+==========================  =================  =================
+Sustained, eight lanes      15.74 (100%)       13.14 (100%)
+Idle                        0.94 (6.0%)        0.79 (6.0%)
+Two lanes                   7.48 (47.5%)       6.25 (47.6%)
+==========================  =================  =================
 
-Release 1.2's target of 12.76 mW at full load is not met (R014).
+Release 1.3's target of 16.4 mW at full load at 1.2 GHz is met. Release
+1.2's target of 12.76 mW at 1.0 GHz, which release 1.2 missed at
+13.05 mW, is not met by the 1.3 layout at 1.0 GHz either (13.14 mW).
 
 The static drop is analysed at TT with ideal supplies on the M9 pins, and
 with 2.0 mW for each fakeram_256x128 and 1.2 mW for each fakeram_256x64
-(10.4 mW for the six). The block's own drop is 0.73% (5.09 mV) on VDD,
-worst at the result macro u_ram_r0, and 0.73% (5.13 mV) on VSS (R014),
-against the specification's limit of 3% (21 mV). In a hierarchy the limit
-is shared between the levels, and the parent's share, from its supply to
-the block's M9 pins, is what remains. With the figure of R009 that is
-2.27% (15.9 mV).
+(10.4 mW for the six). At 1.2 GHz the block's own drop is 0.94%
+(6.58 mV) on VDD and 0.98% (6.87 mV) on VSS, worst at the root buffer of
+lane 7's gated clock (R019), against the specification's limit of 3%
+(21 mV). In a hierarchy the limit is shared between the levels, and the
+parent's share, from its supply to the block's M9 pins, is what remains,
+2.02% (14.1 mV) with these figures.
 
 8 Scan
 ======
 
 The block has full scan with eight chains from ``scan_in[i]`` to
-``scan_out[i]`` and 9,242 scan flops (R014). The chains are shifted
+``scan_out[i]`` and 9,241 scan flops (R018). The chains are shifted
 at 200 MHz with ``scan_en`` high, which opens every clock gate. Both clocks
 must pulse at 200 MHz during shift, with aligned rising edges, because
 chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
@@ -303,8 +312,8 @@ chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
 ======  =====================  ========  =======  ==============
 Chain   Flops                  core_clk  cfg_clk  Lockup latches
 ======  =====================  ========  =======  ==============
-0, 1    1,156 in each chain    1,156     0        0
-2 to 6  1,155 in each chain    1,155     0        0
+0       1,156                  1,156     0        0
+1 to 6  1,155 in each chain    1,155     0        0
 7       1,155                  419       736      1
 ======  =====================  ========  =======  ==============
 
@@ -319,41 +328,61 @@ Each scan output shows the last flop of
 its chain in functional use too, so it has no functional meaning. Both
 resets are applied after shift, as section 5 describes.
 
-9 Release 1.2
+9 Release 1.3
 =============
 
-Release 1.2 has the function of release 1.1 (interface specification,
-revision 1.1, which added the saturation status: IRQ_STATUS and IRQ_ENABLE
-bit 4 and ID version 0x02). It is laid out anew from the RTL with less
-power and area. For integration it changes the items below; the outline,
-pins, pin order, port budgets, clocks and resets are those of 1.0 and 1.1.
+Release 1.3 has the function of release 1.1 (interface specification,
+revision 1.1, which added the saturation status) at the 1.2 GHz grade. For
+integration it changes the items below; the outline, pins, pin order and
+resets are those of releases 1.0 to 1.2.
 
 ======================  =====================================================
-Item                    Change in release 1.2
+Item                    Change in release 1.3
 ======================  =====================================================
-Abstract                ``views/rse.lef``, the same file as 1.0's and 1.1's
+Clocks                  core_clk 833 ps and cfg_clk 1,666 ps; uncertainties,
+                        derates and insertion limits unchanged (section 4)
+Port budgets            unchanged in picoseconds; resets and scan ports at
+                        half their clock, 416.5 ps and 833 ps (section 6)
+Drain                   ``drain_ready`` is registered at its pin; a drain
+                        ends, and DRAIN_DONE follows, one core_clk cycle
+                        later than in 1.2 (interface specification,
+                        section 3)
+Abstract                ``views/rse.lef``, the same file as 1.0's to 1.2's
 Timing views            ``views/rse_SS.lib``, ``views/rse_TT.lib`` and
-                        ``views/rse_FF.lib`` of the new layout, which
-                        replace 1.0's and 1.1's
+                        ``views/rse_FF.lib`` of the new layout at 833 ps,
+                        which replace 1.2's
 Constraints             one resolved file a mode and corner
-                        (``rse_func_SS.sdc`` to ``rse_shift_FF.sdc``), which
-                        reads without the sign-off helper (section 2); a
-                        fanout limit of 90 in both modes
-Clocks                  cfg_clk's register mean at SS is 320.1 ps, against
-                        270.2 ps in 1.1 (section 4)
-Scan chains             1,155 or 1,156 flops a chain, reordered by clock
-                        arrival; the listing is ``build/flow/11_scan_chains.txt``
-Power (estimate)        see section 7; the workloads are those of 1.1
-Hold cells              410 against 2,484, most of them HB4xp67 delay cells
+                        (``rse_func_SS.sdc`` to ``rse_shift_FF.sdc``) at the
+                        grade (section 2)
+Scan chains             1,155 or 1,156 flops a chain; the listing is
+                        ``build/flow/11_scan_chains.txt`` (section 8)
+Power (estimate)        at both clocks, section 7
+Hold cells              538, against 410 in 1.2
 ======================  =====================================================
 
-Release 1.1 (commit 956bd0a) was an ECO on the routed layout of 1.0 and
-rebuilds from its own commit, as the README says.
+The grade's constraints cover those of 1.0 GHz, since the budgets are the
+same and hold does not depend on the period. Timed with release 1.2's
+mode files (1.0 GHz) on sign-off's extraction of the release layout, one
+session for each mode and corner (``make timing-1g0``), the layout has
+the slacks below (R019), so integration may use release 1.3 at either
+clock.
+
+=====  ======  ===========  ===========
+Mode   Corner  Setup (ps)   Hold (ps)
+=====  ======  ===========  ===========
+func   SS      +117.4       +23.0
+func   FF      +289.4       +7.7
+shift  SS      +2,273.6     +23.0
+shift  FF      +2,365.8     +7.7
+=====  ======  ===========  ===========
+
+Release 1.2 (commit a30175b) is the 1.0 GHz part and rebuilds from its
+own commit, as the README says.
 
 10 What sign-off did not check
 ==============================
 
-The sign-off command's verdict on the release layout is given in R015.
+The sign-off command's verdict on the release layout is given in R019.
 The items below were not checked, or were checked only in part.
 
 =========================  =================================================
@@ -362,7 +391,7 @@ Item                       Extent and reason
 Design rules               The deck ran on 50 of the die's 247 windows,
                            drawn by sign-off's own sampling. Another seed
                            draws other windows.
-Design rules of the kit    35,884 markers in 14 rules that stock blocks
+Design rules of the kit    36,932 markers in 14 rules that stock blocks
                            also break were not judged.
 SRAM layout                The SRAMs are black boxes without layout. Design
                            rules and LVS take them as their LEF pins.
@@ -379,6 +408,6 @@ Committed views            the LEF and Liberty under views/ are proved
                            them but not placed or routed (R007)
 =========================  =================================================
 
-The project's own checks all pass but release 1.2's power target (R014),
-the lanes' share of full-load power at 67.3% against a budget of two
-thirds (estimate).
+The project's own checks all pass on the release layout (R019); the lanes
+carry 68.2% of full-load power against a budget of two thirds
+(estimate).

@@ -32,6 +32,8 @@ R014.C  73d05c6   routed, GDS         +6.4      0        +5.2 FF   0         0  
 R014.D  ec25d7c   routed, GDS         +5.7      0        +5.2 FF   0         0      5,526.7
 R015    a30175b   release PASS        +12.3     0        +3.3 FF   0         0      5,406.7
 R016    74fcd4c   clock tree, trial   -42.7     -855     n/a       n/a       n/a    5,508.1 flow
+R018.A  92fa655   routed, GDS         +5.5      0        +8.3 FF   0         0      5,448.4 flow
+R018.B  fed56bb   routed, GDS         +13.2     0        +7.7 FF   0         0      5,436.8 flow
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -51,4 +53,7 @@ sign-off passed every check but the record, which R012 wrote. R012 is
 the release of 1.1, whose row gives the ECO layout's figures. From R016
 on, the period is 833 ps. R016 is the trial of release 1.2's netlist at
 that period, with the functional mode's slack at SS on placement
-parasitics and the flow's cell area with taps.
+parasitics and the flow's cell area with taps. R017 records two findings
+of the flow and needs no row. R018.A and R018.B are the routed layouts of
+the closure at 833 ps, with sign-off's slacks and the flow's cell area
+without taps; R018.B is the layout of release 1.3.
