@@ -34,6 +34,7 @@ R015    a30175b   release PASS        +12.3     0        +3.3 FF   0         0  
 R016    74fcd4c   clock tree, trial   -42.7     -855     n/a       n/a       n/a    5,508.1 flow
 R018.A  92fa655   routed, GDS         +5.5      0        +8.3 FF   0         0      5,448.4 flow
 R018.B  fed56bb   routed, GDS         +13.2     0        +7.7 FF   0         0      5,436.8 flow
+R019    cf6aefd   release PASS        +13.2     0        +7.7 FF   0         0      5,436.8
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -56,4 +57,5 @@ that period, with the functional mode's slack at SS on placement
 parasitics and the flow's cell area with taps. R017 records two findings
 of the flow and needs no row. R018.A and R018.B are the routed layouts of
 the closure at 833 ps, with sign-off's slacks and the flow's cell area
-without taps; R018.B is the layout of release 1.3.
+without taps; R018.B is the layout of release 1.3. R019 is the release
+of 1.3 from a clean checkout, with sign-off's slacks and area.
