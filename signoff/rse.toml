@@ -54,6 +54,16 @@ files    = ["tb/rse_tb.sv", "tb/rse_gate_checks.sv", "tb/rse_saturation_checks.s
 plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1", "+test=model",
             "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
 
+# A core reset acting on the edge of a drain's last transfer aborts the
+# drain, and one acting on the next edge lets it complete (interface
+# specification, sections 3 and 6). The main bench does not place a reset
+# on these edges, so this bench does, with the last edge t in both cfg_clk
+# phases.
+[[extra_bench]]
+top      = "rse_drain_reset_tb"
+files    = ["tb/rse_drain_reset_tb.sv"]
+plusargs = ["+case=all"]
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

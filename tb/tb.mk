@@ -254,3 +254,62 @@ tb-gates-bad-%:
 	found=$$(grep -F "$(TB_BAD_TEXT_$*)" $$log | grep -m1 '%Error'); \
 	if test -n "$$found"; then printf '%-15s fails as required: %s\n' $* "$$found"; \
 	else printf '%-15s no failure with "%s"; see %s\n' $* "$(TB_BAD_TEXT_$*)" $$log; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Core reset at the last transfer of a drain
+# ----------------------------------------------------------------------------
+
+.PHONY: tb-drain-reset tb-drain-reset-build tb-drain-reset-selftest
+
+TB_DRAIN_TOP      := rse_drain_reset_tb
+TB_DRAIN_BENCH    := tb/rse_drain_reset_tb.sv
+TB_DRAIN_BUILD    := $(TB_BUILD)/drain_reset
+TB_DRAIN_PLUSARGS := +case=all
+TB_DRAIN_SOURCES   = $(TB_RTL) $(TB_MODELS) $(TB_DRAIN_BENCH)
+
+$(TB_DRAIN_BUILD)/files.f: $(wildcard design.json) tb/tb.mk | $(TB_BUILD)
+	@test -n "$(TB_RTL)" || { echo "tb.mk: no RTL files (design.json missing or unreadable)"; exit 1; }
+	mkdir -p $(TB_DRAIN_BUILD)
+	printf '%s\n' $(TB_RTL) $(TB_MODELS) $(TB_KIT_CELLS) $(TB_DRAIN_BENCH) > $@
+
+$(TB_DRAIN_BUILD)/verilator/V$(TB_DRAIN_TOP): $(TB_DRAIN_BUILD)/files.f $(TB_DRAIN_SOURCES)
+	verilator $(subst --top-module $(TB_TOP),--top-module $(TB_DRAIN_TOP),$(TB_VERILATOR_FLAGS)) \
+	  --Mdir $(TB_DRAIN_BUILD)/verilator -f $(TB_DRAIN_BUILD)/files.f \
+	  > $(TB_DRAIN_BUILD)/verilator.build.log 2>&1 || { tail -30 $(TB_DRAIN_BUILD)/verilator.build.log; exit 1; }
+
+tb-drain-reset-build: $(TB_DRAIN_BUILD)/verilator/V$(TB_DRAIN_TOP)
+
+# The log is build/tb/drain_reset/run.log
+tb-drain-reset: $(TB_DRAIN_BUILD)/verilator/V$(TB_DRAIN_TOP)
+	@start=$$(date +%s.%N); \
+	$(TB_DRAIN_BUILD)/verilator/V$(TB_DRAIN_TOP) $(TB_DRAIN_PLUSARGS) +period_ns=$(TB_PERIOD) \
+	  > $(TB_DRAIN_BUILD)/run.log 2>&1; \
+	end=$$(date +%s.%N); \
+	verdict=$$(grep -v -E '^(- |FIGURE )' $(TB_DRAIN_BUILD)/run.log | grep -v '^\s*$$' | tail -1); \
+	printf '%-12s %6.2f s  %s\n' drain_reset $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	! grep -q -E 'BENCH FAIL|%Error' $(TB_DRAIN_BUILD)/run.log && test "$$verdict" = "BENCH PASS"
+
+# The bench must fail on a copy of the RTL with release 1.2's abort term,
+# which aborts a drain whose last word transferred on the edge before the
+# reset acts.
+TB_DRAIN_BAD_BUILD := $(TB_BAD_BUILD)/drain_end
+TB_DRAIN_BAD_FILE  := rse_ctrl.sv
+TB_DRAIN_BAD_EDIT  := s/\(job_active \| \(drain_active & !drain_end\)\)/(job_active | drain_active)/
+TB_DRAIN_BAD_TEXT  := BENCH FAIL reset_t1
+
+tb-drain-reset-selftest:
+	@rm -rf $(TB_DRAIN_BAD_BUILD) && mkdir -p $(TB_DRAIN_BAD_BUILD) && cp -r rtl $(TB_DRAIN_BAD_BUILD)/rtl
+	@perl -0pi -e '$(TB_DRAIN_BAD_EDIT)' $(TB_DRAIN_BAD_BUILD)/rtl/$(TB_DRAIN_BAD_FILE)
+	@! cmp -s rtl/$(TB_DRAIN_BAD_FILE) $(TB_DRAIN_BAD_BUILD)/rtl/$(TB_DRAIN_BAD_FILE) \
+	  || { echo "tb-drain-reset-selftest: the edit changed nothing"; exit 1; }
+	@$(MAKE) -s -f tb/tb.mk TB_BUILD=$(TB_DRAIN_BAD_BUILD) \
+	  TB_RTL="$(addprefix $(TB_DRAIN_BAD_BUILD)/,$(TB_RTL))" \
+	  TB_JOBS=$(TB_JOBS) FLOW_HOME=$(FLOW_HOME) tb-drain-reset-build
+	@log=$(TB_DRAIN_BAD_BUILD)/run.log; \
+	$(TB_DRAIN_BAD_BUILD)/drain_reset/verilator/V$(TB_DRAIN_TOP) $(TB_DRAIN_PLUSARGS) +period_ns=$(TB_PERIOD) \
+	  > $$log 2>&1; \
+	verdict=$$(grep -v -E '^(- |FIGURE )' $$log | grep -v '^\s*$$' | tail -1); \
+	found=$$(grep -m1 -F "$(TB_DRAIN_BAD_TEXT)" $$log); \
+	if test "$$verdict" = "BENCH PASS"; then echo "tb-drain-reset-selftest: the bench passed the faulty copy"; exit 1; \
+	elif test -n "$$found"; then echo "drain_end fails as required: $$found"; \
+	else echo "tb-drain-reset-selftest: no line with \"$(TB_DRAIN_BAD_TEXT)\"; see $$log"; exit 1; fi
