@@ -18,14 +18,15 @@ slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
-This is revision 1.3 of the specification. Its function is that of
+This is revision 1.4 of the specification. Its function is that of
 revision 1.1, which added the saturation status (sections 2.4, 4.2 and
 4.3, and the interface specification's sections 5 and 6). Revision 1.3
 closes the block at the 1.2 GHz speed grade (section 6.1) with the same
 abstract, the same loop latency L = 8 and the cycle behaviour of 1.1,
 except that ``drain_ready`` is registered at its pin, which ends a drain one
 cycle later (section 2.6). It sets the targets of release 1.3 (section
-6.3). Revision 1.2 added the clock schedule of the descriptor registers
+6.3). Revision 1.4 adds a pool of spare cells for metal-only changes
+(section 7) and changes nothing else. Revision 1.2 added the clock schedule of the descriptor registers
 (section 4.1) and a maximum fanout (section 6.1); release 1.2, the 1.0 GHz
 part, implements it. Release 1.0 implements revision 1.0 and lacks the
 saturation status.
@@ -620,3 +621,103 @@ Die to core margin         2.16 um east and west, 3.24 um north and south
 Die                        123.66 x 185.49 um (22,937.7 um2)
 Die area, ceiling          22,938 um2
 =========================  ================================================
+
+7 Spare cells
+=============
+
+7.1 Pool
+--------
+
+Release 1.4 adds a pool of spare cells to the base layers, so that a later
+functional change can be made in the metal and via layers alone. The spares
+are LVT, because a metal-only change cannot change a threshold, and an RVT
+gate costs 25 to 40 ps on a lane path against the lanes' margin of about
+10 ps at 833 ps. They stand in groups, each with its own tie-low cell, whose
+output holds every spare input low. A change frees an input by cutting the
+metal beside it, and a combinational output is left open until a change
+uses it.
+
+Each group holds the cells listed below. The mix was checked against the
+netlist patch of release 1.1, whose 52 cells are counted by kind in run
+R020. Twelve of its 48 gates were NOR3, which two-input gates build only
+in pairs, so the group gains a NOR3 beside the eleven cells first planned.
+A NOR3 on the QN outputs of the scan flops also gives a three-input AND of
+their values.
+
+==========================  ==================================  =======
+Kind (instance suffix)      Cell                                Count
+==========================  ==================================  =======
+Scan flop (``flop``)        SDFHx1_ASAP7_75t_L                  1
+Inverter (``inv``)          INVx1_ASAP7_75t_L                   1
+Buffer (``buf``)            BUFx2_ASAP7_75t_L                   1
+NAND2 (``nand2_1``, ``_2``) NAND2x1_ASAP7_75t_L                 2
+NOR2 (``nor2_1``, ``_2``)   NOR2x1_ASAP7_75t_L                  2
+NOR3 (``nor3``)             NOR3x1_ASAP7_75t_L                  1
+AOI22 (``aoi22``)           AOI22x1_ASAP7_75t_L                 1
+OAI22 (``oai22``)           OAI22x1_ASAP7_75t_L                 1
+XOR2 (``xor2``)             XOR2x1_ASAP7_75t_L                  1
+AO22 (``ao22``)             AO22x1_ASAP7_75t_L                  1
+Tie-low (``tielo``)         TIELOx1_ASAP7_75t_L                 1
+==========================  ==================================  =======
+
+An instance is named ``spare_g``, the group number in three digits and the
+kind, for example ``spare_g017_nand2_1`` and ``spare_g017_tielo``. The
+spare flop is the scan swap's kind, so that a register added later can be
+stitched into a chain in metal. Its data, scan-in and scan-enable pins are
+tied low and its clock pin is a sink of a free-running leaf of the tree
+beside it: cfg_clk where most flops around the group are on cfg_clk (the
+register file) and core_clk elsewhere. A clock pin without a clock would
+leave the register unclocked in timing. The spare flops are in no scan
+chain, so the chains keep 1,155 to 1,156 flops.
+
+7.2 Count and spread
+--------------------
+
+The count follows from reach, measured on the placement of release 1.3.
+Every flop of the design has a group centre within 12 um (Manhattan
+distance from the flop's origin), and every lane flop one within 8 um,
+since a change on a lane path has the least slack to pay for wire. Every
+unit (register file and control, drain and result path, queues and
+accumulator, lanes, iterators, fill port) holds at least two groups, a
+group counting for the unit of most flops within 8 um of its centre. A
+group keeps 3 um clear of the macros' pin edges and of the port regions
+(the pin runs of each edge, 5 um into the core), where a change finds no
+free tracks, and none stands in the empty south-west corner under the
+result pair. A group fills at most two rows.
+
+The points were chosen by a greedy cover of the flops, planned 1 um inside
+each reach to allow for legalisation, and are committed with the layout
+settings. The lane flops set most of the count: those along the pin edges
+of the shared channel lie 2 to 3 um from it, so a group 3 um off the edge
+reaches only about 5 um along the channel. The figures below are the
+targets of the pool, which the spare check of the own checks holds the
+layout to.
+
+==============================  ==========================================
+Figure                          Release 1.4 target
+==============================  ==========================================
+Groups                          127, at the committed points
+Cells                           1,651 (13 a group), 207.4 um2
+Reach, lane flops               at most 8 um to a group centre
+Reach, other flops              at most 12 um
+Groups in each unit             at least 2
+Rows a group spans              at most 2
+Clearance                       3 um from macro pin edges and port regions
+==============================  ==========================================
+
+7.3 Cost and targets
+--------------------
+
+The spares join the layout after the scan stitch and before detailed
+placement. Their area counts against the standard-cell area, and the spare
+flops' clock pins (an estimated 0.15 mW at 1.2 GHz) and every spare's
+leakage count in power. The targets of release 1.3 (section 6.3) hold for
+release 1.4 unchanged: SIGNOFF PASS at 833 ps in both modes at SS and FF,
+full-load power at most 16.4 mW at 1.2 GHz, standard-cell area at most
+5,700 um2 with the spares, hold buffers and delay cells at most 1,240,
+insertion delay at most 350 ps on core_clk and 420 ps on cfg_clk with the
+spare sinks, and every ratio of section 6.3. The checks count spares as
+follows. The gated-flop share counts the spare flops as flops that no gate
+serves, and gives the share without them beside it. The SLVT share and the
+area count every spare, the hold-cell count leaves them out, and the
+synthesized cell count does not change, since the spares join in layout.

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage $build_dir/8_scan_stitch.odb
+open_stage $build_dir/8_spares.odb
 read_constraints 9_place
 if {[check_macros]} { fail "illegal macro placement" }
 if {[check_supply_pins]} { fail "supply pins off their nets" }
@@ -19,6 +19,24 @@ optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/9_placement_faults.rpt} message]} {
     fail "placement is not legal: $message"
 }
+
+# Spare groups stand FIRM on their sites, so that legalisation here and
+# every later move, repair and hold cell goes around them
+set spans {}
+set loose {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+    dict lappend spans $group [[$inst getBBox] yMin]
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend loose [$inst getName] }
+}
+set wide {}
+dict for {group rows} $spans {
+    set rows [lsort -unique -integer $rows]
+    if {[llength $rows] > $spare_group_rows} { lappend wide "$group [llength $rows] rows" }
+}
+puts "[dict size $spans] spare groups"
+if {[llength $loose]} { fail "spares not FIRM: [lrange $loose 0 9]" }
+if {[llength $wide]} { fail "spare groups over $spare_group_rows rows: [join $wide {, }]" }
 
 # ------------------------------------------------------------------
 # Checks

@@ -80,6 +80,7 @@ set counts {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" :
+        [string match spare_* [$inst getName]] ? "spare" :
         $master eq $tap_master ? "tap" :
         $master in $fill_masters ? "fill" :
         [string match ICG* $master] ? "clock_gate" :

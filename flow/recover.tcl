@@ -90,6 +90,26 @@ foreach inst [$block getInsts] {
 }
 puts $log "kept as they are: [llength $kept] clock, gate and hold cells"
 
+# Spares keep their kind and threshold, which a later metal-only change
+# counts on. The flops have no timing path, so recovery would take them
+# to RVT for leakage; they are held here alone and left free again.
+proc spare_masters {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} { dict set found [$inst getName] [[$inst getMaster] getName] }
+    }
+    return $found
+}
+set spares_before [spare_masters]
+set spare_flops {}
+foreach name [dict keys $spares_before] {
+    set inst [$block findInst $name]
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend spare_flops $inst
+    }
+}
+
 # ------------------------------------------------------------------
 # Recovery
 # ------------------------------------------------------------------
@@ -126,10 +146,17 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/reports/14_route_drc.rpt -verbose 0
 global_connect
 foreach inst $kept { $inst setDoNotTouch 0 }
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
+set spares_after [spare_masters]
+set spares_changed 0
+dict for {name master} $spares_before {
+    if {![dict exists $spares_after $name] || [dict get $spares_after $name] ne $master} { incr spares_changed }
+}
 
 extract 14_recover
 set found [violations]
 puts $log "recovery: $resized cells resized or swapped, $widened of them to another width"
+puts $log "spares: [dict size $spares_before] before, [dict size $spares_after] after, $spares_changed changed"
 puts $log [format "after: cell area %.1f um2 (%+.1f), flavors %s, latest arrival at %s %s" \
     [cell_area] [expr {[cell_area] - $start_area}] [vt_counts] $corner [latency_line]]
 puts $log "violations: [expr {[llength $found] ? [join $found {, }] : {none}}]"
@@ -151,6 +178,7 @@ puts [exec cat $build_dir/reports/14_recover.rpt]
 report_corner_timing $build_dir/reports/14_recover_timing.rpt 14_recover
 puts [exec head -12 $build_dir/reports/14_recover_timing.rpt]
 if {$drc} { fail "$drc violations of the router's rules after recovery" }
+if {$spares_changed || [dict size $spares_after] != [dict size $spares_before]} { fail "recovery changed $spares_changed spares" }
 if {[llength $found]} { fail "violations after recovery: [join $found {, }]" }
 if {[llength $over]} { fail "insertion delay over the limit at $corner: [join $over {, }]" }
 if {[check_supply_pins]} { fail "supply pins off their nets" }

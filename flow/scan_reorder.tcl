@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
     set scan_x($name) [expr {([$box xMin] + [$box xMax]) / 2}]
     set scan_y($name) [expr {([$box yMin] + [$box yMax]) / 2}]
     set clock_pin [$inst findITerm CLK]
-    if {[$inst findITerm SI] eq "NULL" || $clock_pin eq "NULL"} continue
+    if {[$inst findITerm SI] eq "NULL" || $clock_pin eq "NULL" || [string match spare_* $name]} continue
     foreach scene $scan_scenes {
         lassign [rise_arrival $clock_pin $scene] clock early late
         set scan_early($scene,$name) $early

@@ -8,31 +8,6 @@ open_stage $build_dir/7_global_place.odb
 set block [ord::get_db_block]
 lassign $scan_flop_map plain scan
 
-# Clock port behind a clock pin
-proc clock_of {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
 # Clock gate behind a clock pin, or the clock port for a free-running flop
 proc gate_of {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -68,7 +43,7 @@ proc output_net {inst pin} {
 set domains {}
 foreach clock $scan_clocks { dict set domains $clock {} }
 foreach inst [$block getInsts] {
-    if {![string match ${scan}* [[$inst getMaster] getName]]} continue
+    if {![string match ${scan}* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     set clock [clock_of $clock_net]
     if {![dict exists $domains $clock]} { fail "[$inst getName] is clocked from '$clock', not by $scan_clocks" }

@@ -176,6 +176,40 @@ set scan_lockup        DLLx1_ASAP7_75t_R
 set scan_passthrough   {BUF* HB*}
 
 # ------------------------------------------------------------------
+# 8 and 9 Spare cells
+# ------------------------------------------------------------------
+
+# One group of LVT cells, since a metal-only change cannot change a
+# threshold. The flop is the scan swap's kind. The NOR3 joins the group
+# because the saturation patch of release 1.1 used twelve, and a NOR3 on
+# the flops' QN outputs also gives a three-input AND of their values.
+#   kind     master
+set spare_cells {
+    flop     SDFHx1_ASAP7_75t_L
+    inv      INVx1_ASAP7_75t_L
+    buf      BUFx2_ASAP7_75t_L
+    nand2_1  NAND2x1_ASAP7_75t_L
+    nand2_2  NAND2x1_ASAP7_75t_L
+    nor2_1   NOR2x1_ASAP7_75t_L
+    nor2_2   NOR2x1_ASAP7_75t_L
+    nor3     NOR3x1_ASAP7_75t_L
+    aoi22    AOI22x1_ASAP7_75t_L
+    oai22    OAI22x1_ASAP7_75t_L
+    xor2     XOR2x1_ASAP7_75t_L
+    ao22     AO22x1_ASAP7_75t_L
+    tielo    TIELOx1_ASAP7_75t_L
+}
+set spare_plan_file   [file join [file dirname [info script]] spare_plan.tcl]
+
+# Reach in um from a flop's origin to the nearest group centre, the
+# clearance of a group from the macros' pin edges and the port regions,
+# and the depth of a port region from the core edge
+set spare_reach       {lanes 8.0 other 12.0}
+set spare_clearance   3.0
+set spare_port_depth  5.0
+set spare_group_rows  2
+
+# ------------------------------------------------------------------
 # 7 and 9 Placement
 # ------------------------------------------------------------------
 

@@ -63,7 +63,7 @@ OWN_SHIFT_EXTRA       := 300
 # Netlist of the layout
 # ----------------------------------------------------------------------------
 
-.PHONY: own-checks own-selftest own-power own-hold own-gated own-slvt own-outline own-reset-x own-scan own-force \
+.PHONY: own-checks own-selftest own-power own-hold own-gated own-slvt own-outline own-spares own-reset-x own-scan own-force \
         own-sim4-tool
 
 # The layout's files are read, never made, here: their stamps change
@@ -239,10 +239,18 @@ $(OWN_RESULTS)/hold_buffers.txt: $(OWN_NETLIST_DEP) scripts/hold_causes.py scrip
 	@$(OWN_PYTHON) scripts/hold_causes.py $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) \
 	    --max-total $(OWN_HOLD_MAX) --result $@ --report $(OWN_BUILD)/hold_causes.rpt > $(OWN_LOGS)/hold_causes.log
 
+# Spare cell groups against their plan: reach, units, rows, keep-outs, ties
+OWN_SPARE_ARGS = --lef $(OWN_LEF) --settings flow/settings.tcl --plan flow/spare_plan.tcl
+
+$(OWN_RESULTS)/spares.txt: $(OWN_DEF_DEP) scripts/spare_check.py scripts/spares.py scripts/check_floorplan.py \
+                           scripts/netlist.py flow/settings.tcl flow/spare_plan.tcl
+	@$(OWN_PYTHON) scripts/spare_check.py $(OWN_DEF) $(OWN_SPARE_ARGS) --result $@ --report $(OWN_BUILD)/spares.rpt
+
 own-hold: $(OWN_RESULTS)/hold_buffers.txt
 own-gated: $(OWN_RESULTS)/gated_flops.txt
 own-slvt: $(OWN_RESULTS)/slvt_share.txt
 own-outline: $(OWN_RESULTS)/outline.txt
+own-spares: $(OWN_RESULTS)/spares.txt
 
 # ----------------------------------------------------------------------------
 # 5 and 6 Four-state runs: reset from X, scan shift
@@ -287,7 +295,7 @@ own-scan: $(OWN_RESULTS)/scan_shift.txt
 # result line is written down as one that did not run.
 
 OWN_CHECKS := power:rse_power_full hold_buffers:rse_hold_buffers gated_flops:rse_gated_flops slvt_share:rse_slvt_share \
-              outline:rse_outline reset_x:rse_reset_x scan_shift:rse_scan_shift
+              outline:rse_outline spares:rse_spare_pool reset_x:rse_reset_x scan_shift:rse_scan_shift
 
 own-checks:
 	@mkdir -p $(OWN_RESULTS) $(OWN_LOGS)
@@ -318,8 +326,9 @@ own-checks:
 # workload and idle swapped, every cell of the full-load run raised by 5%
 # against a target 4% over its figure, every run's clock period read as
 # 1.0 ns, every flop clocked from the port, every cell made SLVT, the die
-# twice as wide, both resets one cycle short, one flop taken out of the
-# listing of chain 3, and two of its flops swapped.
+# twice as wide, the first spare group taken out, both resets one cycle
+# short, one flop taken out of the listing of chain 3, and two of its
+# flops swapped.
 
 OWN_SELFTEST := $(OWN_BUILD)/selftest
 
@@ -369,6 +378,11 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	@awk '$$1 == "DIEAREA" { $$7 = 2 * $$7 } 1' $(OWN_DEF) > $(OWN_SELFTEST)/wide.def
 	$(call own_expect_miss,outline,$(OWN_PYTHON) scripts/outline.py $(OWN_SELFTEST)/wide.def $(OWN_OUTLINE_ARGS) \
 	    --result $(OWN_SELFTEST)/outline.txt --report $(OWN_SELFTEST)/outline.rpt)
+	@awk '$$1 == "-" && $$2 ~ /^spare_g001_/ { skip = 1 } !skip { print } skip && /;[[:space:]]*$$/ { skip = 0 }' \
+	    $(OWN_DEF) > $(OWN_SELFTEST)/one_group_less.def
+	@! cmp -s $(OWN_DEF) $(OWN_SELFTEST)/one_group_less.def || { echo "selftest spares: no group was removed"; exit 1; }
+	$(call own_expect_miss,spares,$(OWN_PYTHON) scripts/spare_check.py $(OWN_SELFTEST)/one_group_less.def \
+	    $(OWN_SPARE_ARGS) --result $(OWN_SELFTEST)/spares.txt --report $(OWN_SELFTEST)/spares.rpt)
 	@$(call GATE_SIM4_RUN,$(OWN_SIM4)/reset_x_tb.f,reset_x_tb,1) +core_reset_cycles=1 +cfg_reset_cycles=1 \
 	    > $(OWN_SELFTEST)/reset_x.sim.log 2>&1 || true
 	$(call own_expect_miss,reset_x,$(OWN_PYTHON) scripts/sim_result.py $(OWN_SELFTEST)/reset_x.sim.log \

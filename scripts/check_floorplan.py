@@ -424,7 +424,9 @@ class Checker:
         passthrough = tcl_list(self.settings["scan_passthrough"])
         clocks = tcl_list(self.settings["scan_clocks"])
         count = int(self.settings["scan_chains"])
-        flops = {name for name, c in design.components.items() if c["master"].startswith(scan)}
+        # Spare flops stay out of the chains
+        flops = {name for name, c in design.components.items()
+                 if c["master"].startswith(scan) and not name.startswith("spare_")}
         plain_left = [name for name, c in design.components.items() if c["master"].startswith(plain)]
         self.result("scan_flops", flops and not plain_left, f"{len(flops)} scan flops, {len(plain_left)} plain ones left")
 

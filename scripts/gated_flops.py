@@ -63,6 +63,8 @@ def main():
     sources = collections.Counter()
     ungated = collections.defaultdict(list)
     flops = 0
+    spares = 0
+    spares_gated = 0
     for instance in design.instances.values():
         kind = kinds.get(instance.master)
         if kind is None:
@@ -77,22 +79,30 @@ def main():
         flops += 1
         source, name = clock_source(design, kinds, drivers, instance.pins.get(kind["clocks"][0]))
         sources[source] += 1
+        # Spare flops count as flops that no gate serves
+        if instance.name.startswith("spare_"):
+            spares += 1
+            if source == "gate":
+                spares_gated += 1
         if source != "gate":
             ungated[nl.unit_of(instance.name)].append(f"{instance.name} ({source} {name})")
     if not flops:
         results.cannot_run(args.key, f"no flops in {args.netlist}")
 
-    share = 100.0 * sources["gate"] / flops
+    share = 100.0 * (sources["gate"] - spares_gated) / flops
+    own = flops - spares
+    own_share = 100.0 * (sources["gate"] - spares_gated) / own if own else 0.0
     with open(args.report, "w") as report:
         report.write(f"netlist  {args.netlist}\n")
-        report.write(f"flops    {flops}\n")
+        report.write(f"flops    {flops}, {spares} of them spares\n")
         for source, count in sources.most_common():
             report.write(f"  clocked from {source:10s} {count:6d}\n")
         report.write("\nflops not behind a gate, by unit\n")
         for unit, names in sorted(ungated.items(), key=lambda item: -len(item[1])):
             report.write(f"  {unit:20s} {len(names):6d}   e.g. {names[0]}\n")
     results.judge(args.key, share >= args.min_pct,
-                  f"{share:.1f}% of {flops} flops behind clock gates; limit at least {args.min_pct:g}%")
+                  f"{share:.1f}% of {flops} flops behind clock gates ({own_share:.1f}% of {own} without the "
+                  f"{spares} spare flops); limit at least {args.min_pct:g}%")
     results.close()
 
 

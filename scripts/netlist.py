@@ -277,6 +277,7 @@ def flavor(master):
 # ----------------------------------------------------------------------------
 
 UNITS = [
+    ("spare cells", r"spare_g"),
     ("lanes", r"u_datapath\.g_lane"),
     ("adder tree", r"u_datapath\.u_tree"),
     ("accumulator", r"u_datapath\.u_accum"),
