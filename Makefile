@@ -83,9 +83,12 @@ signoff:
 
 .PHONY: doc-images
 
-doc-images: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/final.def
+doc-images: $(LAYOUT_BUILD)/9_place.def $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds $(HANDOFF)/rse_spares.csv
 	mkdir -p doc/images
 	$(LAYOUT_ENV) IMAGE_NAME=9_place IMAGE_WIDTH=800 IMAGE_OUT=doc/images/placed.png \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(LAYOUT_DIR)/image.tcl > $(LAYOUT_BUILD)/logs/doc_placed.log 2>&1
 	$(LAYOUT_ENV) IMAGE_NAME=final IMAGE_WIDTH=480 IMAGE_OUT=doc/images/routed.png \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) $(LAYOUT_DIR)/image.tcl > $(LAYOUT_BUILD)/logs/doc_routed.log 2>&1
+	$(GDS_TOOL) -zz -r scripts/spare_picture.py -rd gds_file=$(LAYOUT_BUILD)/final.gds \
+	  -rd spares_file=$(HANDOFF)/rse_spares.csv -rd out_file=doc/images/spares.png -rd width=480 \
+	  > $(LAYOUT_BUILD)/logs/doc_spares.log 2>&1

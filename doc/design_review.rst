@@ -366,3 +366,66 @@ same way. The findings are listed below.
      - low
      - The START check stays as it is.
      - the locked testbench's error and random runs
+
+6 Findings on release 1.4
+=========================
+
+Release 1.4 adds a pool of spare cells to release 1.3, and its plan was
+reviewed in the same way, with the flow's stage order, the scan scripts
+and the sign-off command's notes on frozen checks and spares. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC-1
+     - A spare flop clocked from a tie cell has a clock pin without a
+       clock. Timing lists such a register as unclocked, so sign-off's
+       constrained check fails in both modes at every corner, in CI's
+       early check from the first landing with spares.
+     - high
+     - Each spare flop's clock pin is a sink of a free-running leaf
+       beside it (cfg_clk in the register file, core_clk elsewhere); its
+       data, scan-in and scan-enable pins are tied low.
+     - sign-off's constrained and clock checks in CI's early check and
+       the release run (R021); the readiness trial moves a register with
+       its scan link onto a spare flop (R022)
+   * - SC-2
+     - Spares created before the scan stitch would be taken into the
+       chains by cell type, which changes the chains' lengths and order.
+     - medium
+     - Spares are created after the stitch, and the stitch, the reorder
+       and the project's checks that find flops by cell type skip
+       ``spare_*``.
+     - the scan shift check against the listed order, and the chain
+       lengths of 1,155 to 1,156 flops (R021)
+   * - SC-3
+     - A metal change cannot change a threshold, and an RVT spare costs
+       25 to 40 ps on a lane path against about 10 ps of margin at 833 ps.
+     - medium
+     - Spares are LVT, and every lane flop has a group within 8 um.
+     - the spare check's reach in the lanes (R021); the readiness trial's
+       lane gate on a path within 20 ps of the worst, judged at SS (R022)
+   * - SC-4
+     - Groups in proportion to the flops put most of them in the queues,
+       while reach in the operand channel needs far more there, so count,
+       reach and proportion cannot all hold.
+     - low
+     - The count follows from reach on the 1.3 placement, each unit holds
+       at least two groups, and groups keep 3 um from the macros' pin
+       edges and the port regions; the count was committed before the
+       first routed run of the committed plan.
+     - the spare check's reach, units and area (R020, R021)
+   * - SC-5
+     - After their first legalisation the groups would drift, since later
+       stages move clock gates and add and resize thousands of cells.
+     - low
+     - Spares are FIRM from their placement on; the check measures each
+       group's row span.
+     - the spare check's row spans (at most two rows, R021)

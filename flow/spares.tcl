@@ -111,7 +111,9 @@ foreach {number x_um y_um unit} $spare_groups {
         lset lengths $side [expr {[lindex $lengths $side] + $width}]
     }
 
-    set tie_net [odb::dbNet_create $block ${prefix}_tielo]
+    # The tie net may not take the tie cell's name, which a netlist
+    # reader refuses for a wire and a cell in one module
+    set tie_net [odb::dbNet_create $block ${prefix}_tie]
     set clock [group_clock $x $boundary]
     set clock_net [[$block findBTerm $clock] getNet]
     if {$clock_net eq "NULL"} { fail "no net on the clock port $clock" }

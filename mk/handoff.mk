@@ -25,8 +25,8 @@ HANDOFF_LOGS     := $(HANDOFF)/logs
 
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib)
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).spef)
-HANDOFF_VIEWS    := rse.lef $(HANDOFF_LIBS)
-HANDOFF_FILES    := rse.gds rse.lef $(HANDOFF_LIBS) rse.v rse_physical.v $(HANDOFF_SPEFS) \
+HANDOFF_VIEWS    := rse.lef $(HANDOFF_LIBS) rse_spares.csv
+HANDOFF_FILES    := rse.gds rse.lef $(HANDOFF_LIBS) rse.v rse_physical.v rse_spares.csv $(HANDOFF_SPEFS) \
                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rse_$(mode)_$(corner).sdc)) \
                     rse_power_TT.rpt
 
@@ -87,6 +87,16 @@ $(eval $(call handoff_stamp,netlist,$(HANDOFF_NETLIST)))
 $(HANDOFF)/rse.v: $(HANDOFF)/stamps/netlist.sha256
 	@cp $(HANDOFF_NETLIST) $@.part && mv $@.part $@
 	@echo "[handoff] netlist"
+
+# The spare cells with their groups, places and clock leaves
+$(eval $(call handoff_stamp,spares,$(HANDOFF_DEF) scripts/spare_list.py scripts/spares.py scripts/check_floorplan.py))
+
+$(HANDOFF)/rse_spares.csv: $(HANDOFF)/stamps/spares.sha256
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(PYTHON) scripts/spare_list.py $(HANDOFF_DEF) --lef $(GDS_LEFS) --header "$(HANDOFF_HEADER) with scripts/spare_list.py" \
+	    -o $@.part > $(HANDOFF_LOGS)/spares.log 2>&1 || { cat $(HANDOFF_LOGS)/spares.log; exit 1; }
+	@mv $@.part $@
+	@echo "[handoff] spare cells: $$(tail -n 1 $(HANDOFF_LOGS)/spares.log)"
 
 # ----------------------------------------------------------------------------
 # Timing views
@@ -258,8 +268,8 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # The views that sign-off compares with the committed ones
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
-# views/ holds the abstract and the timing views, committed for a
-# parent; this rule refreshes them from the build
+# views/ holds the abstract, the timing views and the list of spare
+# cells, committed for a parent; this rule refreshes them from the build
 views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@mkdir -p $(HANDOFF_COMMIT)
 	@for file in $(HANDOFF_VIEWS); do \

@@ -130,3 +130,7 @@ built     = "build/handoff/rse_TT.lib"
 [[rebuilt]]
 committed = "views/rse_FF.lib"
 built     = "build/handoff/rse_FF.lib"
+
+[[rebuilt]]
+committed = "views/rse_spares.csv"
+built     = "build/handoff/rse_spares.csv"
