@@ -390,9 +390,11 @@ findings are listed below.
        constrained check fails in both modes at every corner, in CI's
        early check from the first landing with spares.
      - high
-     - Each spare flop's clock pin is a sink of a free-running leaf
-       beside it (cfg_clk in the register file, core_clk elsewhere); its
-       data, scan-in and scan-enable pins are tied low.
+     - Each spare flop's clock pin is a sink of a leaf of the tree beside
+       it; its data, scan-in and scan-enable pins are tied low. The plan
+       put every spare flop on free-running core_clk (cfg_clk in the
+       register file); that cost 0.45 mW and the lane share (R021), so
+       each takes the leaf of most flops around it, gated or free.
      - sign-off's constrained and clock checks in CI's early check and
        the release run (R021); the readiness trial moves a register with
        its scan link onto a spare flop (R022)

@@ -664,10 +664,15 @@ An instance is named ``spare_g``, the group number in three digits and the
 kind, for example ``spare_g017_nand2_1`` and ``spare_g017_tielo``. The
 spare flop is the scan swap's kind, so that a register added later can be
 stitched into a chain in metal. Its data, scan-in and scan-enable pins are
-tied low and its clock pin is a sink of a free-running leaf of the tree
-beside it: cfg_clk where most flops around the group are on cfg_clk (the
-register file) and core_clk elsewhere. A clock pin without a clock would
-leave the register unclocked in timing. The spare flops are in no scan
+tied low, and its clock pin is a sink of the leaf that clocks most flops
+around the group, behind the same clock gate or free-running, so that the
+spare stops with the logic beside it (cfg_clk in the register file,
+core_clk elsewhere). A clock pin without a clock would leave the register
+unclocked in timing. A change that uses the flop may move its clock pin to
+another leaf. On free-running core_clk throughout, as first planned, the
+spare flops took branches of their own into the gated regions and cost
+0.45 mW at full load, three times the estimate, which left the lanes under
+two thirds of full-load power (run R021). The spare flops are in no scan
 chain, so the chains keep 1,155 to 1,156 flops.
 
 7.2 Count and spread

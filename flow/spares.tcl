@@ -15,29 +15,44 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # Flops by clock
 # ------------------------------------------------------------------
 
-# A spare flop takes the clock of most flops around its group, which is
-# cfg_clk in the register file and core_clk elsewhere
+# A spare flop is a sink of the leaf that clocks most flops around its
+# group, behind the same gate or free-running, so that it stops with the
+# logic beside it. On free-running core_clk throughout, the 127 spare
+# flops each took a branch of their own into the gated regions and cost
+# 0.45 mW at full load, three times the plan's estimate, which left the
+# lanes 66.1% of full-load power (run R021).
 set flops {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [clock_of $net] eq ""} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y [clock_of [$clock_pin getNet]]]
+    lappend flops [list $x $y $net]
 }
-if {![llength $flops]} { fail "no scan flops in the stitched database" }
+if {![llength $flops]} { fail "no clocked scan flops in the stitched database" }
 
+# Clock net for a group: the one of most flops within the lanes' reach,
+# else that of the nearest flop
 proc group_clock {x y} {
-    set reach [expr {round([lindex $::spare_reach end] * [dbu])}]
+    set reach [expr {round([lindex $::spare_reach 1] * [dbu])}]
     set votes {}
+    set nearest ""
+    set nearest_distance Inf
     foreach flop $::flops {
-        lassign $flop fx fy clock
-        if {abs($fx - $x) + abs($fy - $y) <= $reach && $clock ne ""} { dict incr votes $clock }
+        lassign $flop fx fy net
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance <= $reach} { dict incr votes $net }
+        if {$distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
     }
-    set best [lindex $::scan_clocks 0]
+    set best $nearest
     set most 0
-    dict for {clock count} $votes {
+    dict for {net count} $votes {
         if {$count > $most} {
-            set best $clock
+            set best $net
             set most $count
         }
     }
@@ -114,9 +129,9 @@ foreach {number x_um y_um unit} $spare_groups {
     # The tie net may not take the tie cell's name, which a netlist
     # reader refuses for a wire and a cell in one module
     set tie_net [odb::dbNet_create $block ${prefix}_tie]
-    set clock [group_clock $x $boundary]
-    set clock_net [[$block findBTerm $clock] getNet]
-    if {$clock_net eq "NULL"} { fail "no net on the clock port $clock" }
+    set clock_net [group_clock $x $boundary]
+    set clock [clock_of $clock_net]
+    set gated [expr {[llength [$clock_net getBTerms]] ? "free-running" : "gated"}]
 
     foreach side {0 1} {
         set y [lindex $rows $side]
@@ -152,7 +167,7 @@ foreach {number x_um y_um unit} $spare_groups {
     }
     $tie_net setDoNotTouch 1
     dict incr counts $unit
-    dict lappend clocks $clock $number
+    dict lappend clocks "$clock, $gated" $number
 }
 global_connect
 if {[check_supply_pins]} { fail "supply pins off their nets" }
@@ -164,7 +179,7 @@ if {[check_supply_pins]} { fail "supply pins off their nets" }
 set report [open $build_dir/reports/8_spares.rpt w]
 puts $report "[expr {[llength $spare_groups] / 4}] groups, $created cells"
 dict for {unit count} $counts { puts $report [format "  %-28s %4d groups" $unit $count] }
-dict for {clock numbers} $clocks { puts $report [format "  flops on %-19s %4d" $clock [llength $numbers]] }
+dict for {clock numbers} $clocks { puts $report [format "  flops on %-26s %4d" $clock [llength $numbers]] }
 close $report
 puts [exec cat $build_dir/reports/8_spares.rpt]
 

@@ -48,6 +48,9 @@ def connectivity(design, views):
     return design.connectivity(direction)
 
 
+SPARE_UNIT = "spare cells"
+
+
 def clock_network(design, kinds, loads, clocks):
     """Clock cells (gates, buffers, inverters reached from the clock
     ports) with the set of units of the registers and macros they clock."""
@@ -76,6 +79,13 @@ def clock_network(design, kinds, loads, clocks):
         if clock not in design.ports:
             raise nl.ReadError(f"no clock port {clock}")
         sinks_of(clock)
+
+    # A spare flop on a unit's leaf leaves the leaf that unit's own: the
+    # leaf's gate stops the spare with the unit, and the spare's own
+    # power is counted with the spare cells
+    for name, units in served.items():
+        if len(units) > 1 and SPARE_UNIT in units:
+            served[name] = units - {SPARE_UNIT}
     return served
 
 
