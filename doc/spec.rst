@@ -644,21 +644,21 @@ in pairs, so the group gains a NOR3 beside the eleven cells first planned.
 A NOR3 on the QN outputs of the scan flops also gives a three-input AND of
 their values.
 
-==========================  ==================================  =======
-Kind (instance suffix)      Cell                                Count
-==========================  ==================================  =======
-Scan flop (``flop``)        SDFHx1_ASAP7_75t_L                  1
-Inverter (``inv``)          INVx1_ASAP7_75t_L                   1
-Buffer (``buf``)            BUFx2_ASAP7_75t_L                   1
-NAND2 (``nand2_1``, ``_2``) NAND2x1_ASAP7_75t_L                 2
-NOR2 (``nor2_1``, ``_2``)   NOR2x1_ASAP7_75t_L                  2
-NOR3 (``nor3``)             NOR3x1_ASAP7_75t_L                  1
-AOI22 (``aoi22``)           AOI22x1_ASAP7_75t_L                 1
-OAI22 (``oai22``)           OAI22x1_ASAP7_75t_L                 1
-XOR2 (``xor2``)             XOR2x1_ASAP7_75t_L                  1
-AO22 (``ao22``)             AO22x1_ASAP7_75t_L                  1
-Tie-low (``tielo``)         TIELOx1_ASAP7_75t_L                 1
-==========================  ==================================  =======
+==============================  ==================================  =======
+Kind (instance suffix)          Cell                                Count
+==============================  ==================================  =======
+Scan flop (``flop``)            SDFHx1_ASAP7_75t_L                  1
+Inverter (``inv``)              INVx1_ASAP7_75t_L                   1
+Buffer (``buf``)                BUFx2_ASAP7_75t_L                   1
+NAND2 (``nand2_1``, ``_2``)     NAND2x1_ASAP7_75t_L                 2
+NOR2 (``nor2_1``, ``_2``)       NOR2x1_ASAP7_75t_L                  2
+NOR3 (``nor3``)                 NOR3x1_ASAP7_75t_L                  1
+AOI22 (``aoi22``)               AOI22x1_ASAP7_75t_L                 1
+OAI22 (``oai22``)               OAI22x1_ASAP7_75t_L                 1
+XOR2 (``xor2``)                 XOR2x1_ASAP7_75t_L                  1
+AO22 (``ao22``)                 AO22x1_ASAP7_75t_L                  1
+Tie-low (``tielo``)             TIELOx1_ASAP7_75t_L                 1
+==============================  ==================================  =======
 
 An instance is named ``spare_g``, the group number in three digits and the
 kind, for example ``spare_g017_nand2_1`` and ``spare_g017_tielo``. The

@@ -35,6 +35,9 @@ R016    74fcd4c   clock tree, trial   -42.7     -855     n/a       n/a       n/a
 R018.A  92fa655   routed, GDS         +5.5      0        +8.3 FF   0         0      5,448.4 flow
 R018.B  fed56bb   routed, GDS         +13.2     0        +7.7 FF   0         0      5,436.8 flow
 R019    cf6aefd   release PASS        +13.2     0        +7.7 FF   0         0      5,436.8
+R020    e756a76   detailed placement  +17.0     0        -6.9 id.  n/a       n/a    5,554.1 flow
+R021.A  5455ec4   sign-off, stopped   +13.3     0        +7.3 FF   0         0      5,657.0 flow
+R021.B  db84ca1   sign-off, record    +12.7     0        +7.4 FF   0         0      5,682.3
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -59,3 +62,9 @@ of the flow and needs no row. R018.A and R018.B are the routed layouts of
 the closure at 833 ps, with sign-off's slacks and the flow's cell area
 without taps; R018.B is the layout of release 1.3. R019 is the release
 of 1.3 from a clean checkout, with sign-off's slacks and area.
+R020 places release 1.4's spare groups, with the placement's own slack
+and the flow's cell area with taps. R021.A and R021.B are the routed
+layouts with the spares, with sign-off's slacks: on R021.A the spare
+flops ran on free-running core_clk and the run was stopped once its lane
+share missed; R021.B, the layout of release 1.4, passed every check but
+the record, which it renewed.

@@ -9,7 +9,7 @@ rse,bench_macs_per_cycle_start_ns,1466.6
 rse,bench_two_lane_macs_per_cycle,7.967
 rse,bench_two_lane_macs_per_cycle_end_ns,4905.2
 rse,bench_two_lane_macs_per_cycle_start_ns,1474.9
-rse,cell_area_um2,5436.77
+rse,cell_area_um2,5682.34
 rse,core_area_um2,21363.1
 rse,die_area_um2,22937.7
 rse,excepted_endpoints,0
