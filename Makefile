@@ -11,6 +11,7 @@ SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
+include mk/metal.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/handoff.mk

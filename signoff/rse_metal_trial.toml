@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------
+# rse_metal_trial.toml  Sign-off of the metal-only readiness trial
+# ------------------------------------------------------------------
+
+include = "signoff/rse.limits.toml"
+design  = "design.json"
+
+# cfg_clk is core_clk divided by two outside the block, edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# The trial changes no function, so the netlist of release 1.4's
+# synthesis stays the reference for equivalence
+[files]
+synth = "build/synth/rse.v"
+def   = "build/metal_trial/final.def"
+gds   = "build/metal_trial/final.gds"
+
+# ------------------------------------------------------------------
+# Change against the 1.4 routed layout
+# ------------------------------------------------------------------
+
+# The base layers are those of release 1.4: the same cells in the same
+# places, fill and spares included, and the supply straps of M8 and M9
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["M8", "V8", "M9"]
+reason = "the trial moves three functions onto spare cells in the metal and via layers below M8 alone"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------
+# Bench with gate checkers
+# ------------------------------------------------------------------
+
+# The testbench runs again with checkers bound to every clock gate cell
+# and SRAM macro, which hold each gate to the specification's section 4.2,
+# to the four flops of the saturation status, and to the resets' clear of
+# the saturation flag, which the ports cannot show. It also asserts that
+# scan_en stays low, which the layout's multicycle paths from scan_en
+# rest on. The main bench may not reach inside the design, so these run here.
+[[extra_bench]]
+top      = "rse_gate_tb"
+files    = ["tb/rse_tb.sv", "tb/rse_gate_checks.sv", "tb/rse_saturation_checks.sv", "tb/rse_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1", "+test=model",
+            "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
+
+# A core reset acting on the edge of a drain's last transfer aborts the
+# drain, and one acting on the next edge lets it complete (interface
+# specification, sections 3 and 6). The main bench does not place a reset
+# on these edges, so this bench does, with the last edge t in both cfg_clk
+# phases.
+[[extra_bench]]
+top      = "rse_drain_reset_tb"
+files    = ["tb/rse_drain_reset_tb.sv"]
+plusargs = ["+case=all"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the eight chains stitched by the layout flow"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to cfg_clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rresp", "s_axil_bresp[0]"]
+reason = "reads always answer OKAY, and writes answer OKAY or SLVERR, so these bits stay low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register has a field above bit 24"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Release targets
+# ------------------------------------------------------------------
+
+# Release 1.3 at 1.2 GHz: at most 5,700 um2 of standard cells, against
+# release 1.2's 5,406.7 um2 at 1.0 GHz
+[[goal]]
+figure = "cell_area_um2"
+max    = 5700
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed views are those of the 1.4 layout, and the trial is not
+# released, so no views are built from it and none is compared here
