@@ -10,7 +10,8 @@ Warbler-RSE integration notes
 =======
 
 ``rse`` is one flat hard block for ASAP7 with six SRAM macros inside and,
-at NUM_QUEUES = 6, 24,064 standard cells after synthesis (R019). It runs at
+at NUM_QUEUES = 6, 24,064 standard cells after synthesis (R021), and 1,651 spare cells
+join them in layout. It runs at
 1.2 GHz in the slow corner (SS, 0.63 V, 100 C), and its layout also meets
 the 1.0 GHz constraints of release 1.2 (section 9). It contains no hardened
 partition, so its timing views cover every path and no flat timing run
@@ -18,18 +19,19 @@ across levels is needed. The ports and registers are given in the interface
 specification, and the function in the block specification.
 
 Every figure in these notes names the run in ``runs/`` that made it.
-Release 1.3 closes the function of release 1.1 at the 1.2 GHz grade with
-the same abstract; its layout is R018's layout B, signed off in R019.
-Section 9 lists what changed for integration.
+Release 1.4 is release 1.3 with a pool of spare cells in its base layers
+for later metal-only changes; its layout is R021's layout B. Release 1.3
+closed the function of release 1.1 at the 1.2 GHz grade with the same
+abstract. Sections 9 and 10 list what each changed for integration.
 
 2 Hand-off views
 ================
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 routed layout, and lists them with their checksums in ``manifest.sha256``.
-``make views`` copies the abstract and the three timing views into
-``views/``, where they are committed, and sign-off checks the committed
-copies equal to the build.
+``make views`` copies the abstract, the three timing views and the list
+of spare cells into ``views/``, where they are committed, and sign-off
+checks the committed copies equal to the build.
 
 ======================  ====================  ===========================================
 View                    File                  Content and how it is built
@@ -56,6 +58,9 @@ Constraints             ``rse_func_SS.sdc``   the functional and scan shift mode
 Power                   ``rse_power_TT.rpt``  power of the three workloads by unit at
                                               TT. The figures are estimates that rest on
                                               the SRAM views and leave the SRAMs out.
+Spare cells             ``rse_spares.csv``    every spare cell with its master, group,
+                                              kind, origin, orientation and, for a
+                                              flop, its clock leaf (section 10)
 ======================  ====================  ===========================================
 
 The timing views are written without an input drive, because the model
@@ -164,16 +169,16 @@ core_clk's at the block's ports. Both clocks are timed together, every path
 between them is timed in one core_clk period, and the block has no
 synchronizer, so the parent must never treat them as asynchronous. An
 offset between the two edges at the ports counts against the crossing
-paths, whose hold slack is at least the block's worst at FF (R019).
+paths, whose hold slack is at least the block's worst at FF (R021).
 
 The block is timed with 30 ps of setup uncertainty on core_clk, 60 ps on
 cfg_clk and 10 ps of hold uncertainty on both, and with derates of 5% on
 cells and nets and 10% on the SRAMs. Sign-off's slacks of the release
-layout are given in R019.
+layout are given in R021.
 
 The insertion delay from each clock port to the registers is listed below
-for balancing with the neighbouring coprocessors (R018, layout B, the
-flow's clock report). Skew is the spread of the midway arrivals. The
+for balancing with the neighbouring coprocessors (R021, layout B, the
+flow's clock report, with the spare flops among the sinks). Skew is the spread of the midway arrivals. The
 specification limits the greatest arrival at SS to 350 ps on core_clk and
 420 ps on cfg_clk. The timing views carry the same insertion delay.
 
@@ -181,13 +186,13 @@ specification limits the greatest arrival at SS to 350 ps on core_clk and
 Clock     Corner  Registers  Least      Mean       Greatest      Skew
                              (ps)       (ps)       (ps)          (ps)
 ========  ======  =========  =========  =========  ============  =========
-core_clk  SS      8,505      244.0      281.7      329.1         36.6
-core_clk  FF      8,505      148.1      169.0      194.7         21.9
-cfg_clk   SS      736        251.6      295.8      331.7         40.0
-cfg_clk   FF      736        153.6      178.9      198.8         22.7
+core_clk  SS      8,619      239.1      276.9      324.3         38.8
+core_clk  FF      8,619      142.7      167.1      204.5         35.7
+cfg_clk   SS      749        246.2      284.2      315.7         30.8
+cfg_clk   FF      749        150.9      172.0      189.0         17.2
 ========  ======  =========  =========  =========  ============  =========
 
-cfg_clk's mean lies 14 ps after core_clk's at SS. The shadow registers and
+cfg_clk's mean lies 7 ps after core_clk's at SS. The shadow registers and
 the registers that load them take delay buffers ahead of their clock gates
 (specification, section 4.1), and the other cfg_clk registers, the AXI
 port registers among them, lie earlier.
@@ -243,8 +248,8 @@ below are the specification's limits for the functional mode, the same
 picoseconds as at 1.0 GHz except for the resets and scan ports, which
 keep half their clock. Each is the external delay allowed outside the
 block, counted from the mean clock arrival at the block's registers, which
-is 281.7 ps after the port edge for core_clk and 295.8 ps for cfg_clk at
-SS (R018, layout B). The hand-off SDC
+is 276.9 ps after the port edge for core_clk and 284.2 ps for cfg_clk at
+SS (R021, layout B). The hand-off SDC
 files give the arrival of each corner. The minimum external delay is 0 on
 every port.
 
@@ -272,39 +277,42 @@ each output no more.
 =======================
 
 The power of the three workloads at TT (0.7 V, 25 C) on the routed layout
-of release 1.3 is listed below at both clocks (R018 and R019): the
-testbench runs at the clock's period, and the power is computed with the
-functional constraints of that clock. The figures are estimates, because
+of release 1.4 is listed below (R021). The testbench runs at the
+clock's period, and the power is computed with the functional
+constraints of that clock. The figures are estimates, because
 they leave the SRAM macros out and rest on the SRAM views and models. The
 breakdown by unit is in the hand-off power report, and by cell class and
-kind in ``build/own/power_classes.rpt``.
+kind in ``build/own/power_classes.rpt``. The spare cells draw 0.105 mW at
+full load and 0.003 mW in idle at 1.2 GHz.
 
-==========================  =================  =================
-Workload                    1.2 GHz, mW        1.0 GHz, mW
-==========================  =================  =================
-Sustained, eight lanes      15.74 (100%)       13.14 (100%)
-Idle                        0.94 (6.0%)        0.79 (6.0%)
-Two lanes                   7.48 (47.5%)       6.25 (47.6%)
-==========================  =================  =================
+==========================  =================
+Workload                    1.2 GHz, mW
+==========================  =================
+Sustained, eight lanes      15.95 (100%)
+Idle                        0.99 (6.2%)
+Two lanes                   7.61 (47.7%)
+==========================  =================
 
-Release 1.3's target of 16.4 mW at full load at 1.2 GHz is met. Release
-1.2's target of 12.76 mW at 1.0 GHz, which release 1.2 missed at
-13.05 mW, is not met by the 1.3 layout at 1.0 GHz either (13.14 mW).
+The target of 16.4 mW at full load at 1.2 GHz is met. The power at
+1.0 GHz, with release 1.2's constraints and the bench at 1.0 ns, is given
+in R023 beside release 1.2's own target of 12.76 mW, which release 1.2
+missed at 13.05 mW and the 1.3 layout at 1.0 GHz missed at 13.14 mW.
 
 The static drop is analysed at TT with ideal supplies on the M9 pins, and
 with 2.0 mW for each fakeram_256x128 and 1.2 mW for each fakeram_256x64
-(10.4 mW for the six). At 1.2 GHz the block's own drop is 0.94%
-(6.58 mV) on VDD and 0.98% (6.87 mV) on VSS, worst at the root buffer of
-lane 7's gated clock (R019), against the specification's limit of 3%
-(21 mV). In a hierarchy the limit is shared between the levels, and the
-parent's share, from its supply to the block's M9 pins, is what remains,
-2.02% (14.1 mV) with these figures.
+(10.4 mW for the six). At 1.2 GHz the block's own drop is 0.84%
+(5.86 mV) on VDD, at an SRAM clock buffer beside the south stream A
+macro, and 0.81% (5.70 mV) on VSS (R021), against the specification's
+limit of 3% (21 mV). In a hierarchy the limit is shared between the
+levels, and the parent's share, from its supply to the block's M9 pins,
+is what remains, 2.16% (15.1 mV) with these figures.
 
 8 Scan
 ======
 
 The block has full scan with eight chains from ``scan_in[i]`` to
-``scan_out[i]`` and 9,241 scan flops (R018). The chains are shifted
+``scan_out[i]`` and 9,241 scan flops (R021). The 127 spare flops are in no
+chain. The chains are shifted
 at 200 MHz with ``scan_en`` high, which opens every clock gate. Both clocks
 must pulse at 200 MHz during shift, with aligned rising edges, because
 chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
@@ -379,10 +387,70 @@ shift  FF      +2,365.8     +7.7
 Release 1.2 (commit a30175b) is the 1.0 GHz part and rebuilds from its
 own commit, as the README says.
 
-10 What sign-off did not check
+10 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with a pool of spare cells in its base layers
+(specification, section 7). The function, the cycle behaviour, the
+outline, the pins, the pin order and the resets are those of release 1.3.
+For integration it changes the items below.
+
+======================  =====================================================
+Item                    Change in release 1.4
+======================  =====================================================
+Spare cells             127 groups, 1,651 LVT cells, 207.4 um2, listed in
+                        ``views/rse_spares.csv``
+Abstract                ``views/rse.lef``, the same file as 1.0's to 1.3's
+Timing views            ``views/rse_SS.lib``, ``views/rse_TT.lib`` and
+                        ``views/rse_FF.lib`` of the new layout, which
+                        replace 1.3's
+Clocks                  the spare flops are sinks of the trees, on the leaf
+                        of the flops beside them (section 4)
+Scan chains             unchanged in length, 1,155 or 1,156 flops; the spare
+                        flops are in no chain (section 8)
+Power (estimate)        15.95 mW at full load at 1.2 GHz, the spares 0.105 mW
+                        of it (section 7)
+Hold cells              721, against 538 in 1.3
+======================  =====================================================
+
+A later functional change that fits the pool is made in the metal and via
+layers alone, so that only those masks are made again. Each group holds a
+scan flop, an inverter, a buffer, two NAND2, two NOR2, a NOR3, an AOI22,
+an OAI22, an XOR2 and an AO22, all LVT at x1 size, and a tie-low cell whose
+net holds every spare input low. A change is written as a patch file of
+moves in the form of ``eco/readiness_patch.tcl``: each move names the
+cell whose function goes onto a spare, or a new function's spare, with a
+pin map. The metal-only stage (``flow/metal_eco.tcl``, ``make metal-trial``
+with ``METAL_PATCH`` and ``METAL_START``) runs on a copy of the routed
+database. It checks that each spare is unused and of the cell's function,
+moves the connections inside an incremental global route, takes the wires
+off every touched net and routes them anew with the detailed router. No
+placement step runs, and the stage fails if any instance, fill and taps
+included, has moved, gone or changed its master. A spare flop's clock pin
+may move to another leaf of the same clock, and its scan pins may join a
+chain in metal.
+
+The change may touch the signal layers M1 to M7 and their vias; the
+cells, the fill, the taps and the supply straps of M8 and M9 stay as
+release 1.4 has them. It is judged by a sign-off configuration of its
+own with the same limits (``signoff/rse_metal_trial.toml`` is the
+pattern), whose frozen check starts from the 1.4 DEF and keeps the ports,
+pins, pin order, outline, placement and base layers, and by equivalence
+with the new function's synthesized netlist, timing in both modes at
+every corner, routing, DRC and LVS. The spare check of the own checks
+holds the unused groups to their ties.
+
+A change on a lane path costs setup. Moving a lane inverter from SLVT to
+an LVT spare 0.3 to 1.7 um away cost 14 to 16 ps at SS in the readiness
+trial (R022), because the old cell's input stays a load on its net and the
+spare is slower. A lane path with less margin than that needs the old
+cell's inputs cut and tied as well, which is also metal.
+
+11 What sign-off did not check
 ==============================
 
-The sign-off command's verdict on the release layout is given in R019.
+The sign-off command's verdict on the release layout is given in R021
+and R023.
 The items below were not checked, or were checked only in part.
 
 =========================  =================================================
@@ -391,7 +459,7 @@ Item                       Extent and reason
 Design rules               The deck ran on 50 of the die's 247 windows,
                            drawn by sign-off's own sampling. Another seed
                            draws other windows.
-Design rules of the kit    36,932 markers in 14 rules that stock blocks
+Design rules of the kit    37,235 markers in 14 rules that stock blocks
                            also break were not judged.
 SRAM layout                The SRAMs are black boxes without layout. Design
                            rules and LVS take them as their LEF pins.
@@ -408,6 +476,7 @@ Committed views            the LEF and Liberty under views/ are proved
                            them but not placed or routed (R007)
 =========================  =================================================
 
-The project's own checks all pass on the release layout (R019); the lanes
-carry 68.2% of full-load power against a budget of two thirds
-(estimate).
+The project's own checks all pass on the release layout (R021); the lanes
+carry 67.2% of full-load power against a budget of two thirds
+(estimate). The readiness trial of a metal-only change (R022) is not
+part of the release.
