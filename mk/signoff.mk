@@ -180,6 +180,10 @@ own-power: $(OWN_RESULTS)/power.txt
 # release's target. It reads the constraints from the release commit.
 OWN_1G0_BUILD   ?= build/own_1g0
 OWN_1G0_RELEASE := a30175b
+# The routed layout, which own-power would otherwise replace by the
+# placed one of its default
+OWN_1G0_DEF     ?= $(OWN_LAYOUT)/final.def
+OWN_1G0_SPEF    ?= $(OWN_LAYOUT)/final.spef
 
 .PHONY: own-power-1g0
 own-power-1g0:
@@ -189,7 +193,7 @@ own-power-1g0:
 	@if cmp -s $(OWN_1G0_BUILD)/func_1g0.sdc.new $(OWN_1G0_BUILD)/func_1g0.sdc; then \
 	    rm $(OWN_1G0_BUILD)/func_1g0.sdc.new; else mv $(OWN_1G0_BUILD)/func_1g0.sdc.new $(OWN_1G0_BUILD)/func_1g0.sdc; fi
 	$(MAKE) --no-print-directory own-power OWN_BUILD=$(OWN_1G0_BUILD) OWN_PERIOD_NS=1.0 \
-	    OWN_SDC=$(OWN_1G0_BUILD)/func_1g0.sdc OWN_FULL_MAX_MW=
+	    OWN_SDC=$(OWN_1G0_BUILD)/func_1g0.sdc OWN_FULL_MAX_MW= OWN_DEF=$(OWN_1G0_DEF) OWN_SPEF=$(OWN_1G0_SPEF)
 
 # Both modes of release 1.2 (1.0 GHz) timed on the routed layout at SS and
 # FF, one session each, on sign-off's extraction when its folder of
