@@ -293,10 +293,11 @@ Idle                        0.99 (6.2%)
 Two lanes                   7.61 (47.7%)
 ==========================  =================
 
-The target of 16.4 mW at full load at 1.2 GHz is met. The power at
-1.0 GHz, with release 1.2's constraints and the bench at 1.0 ns, is given
-in R023 beside release 1.2's own target of 12.76 mW, which release 1.2
-missed at 13.05 mW and the 1.3 layout at 1.0 GHz missed at 13.14 mW.
+The target of 16.4 mW at full load at 1.2 GHz is met. At 1.0 GHz, with
+release 1.2's constraints and the bench at 1.0 ns, the layout draws
+13.31 mW at full load, 6.2% in idle and 47.8% with two lanes (R023).
+Release 1.2's own target of 12.76 mW, which it missed at 13.05 mW, is not
+met by the 1.4 layout either.
 
 The static drop is analysed at TT with ideal supplies on the M9 pins, and
 with 2.0 mW for each fakeram_256x128 and 1.2 mW for each fakeram_256x64

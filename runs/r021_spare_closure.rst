@@ -207,7 +207,9 @@ and equivalence checks had passed (setup +13.3 ps, hold +7.3 ps).
 7 Pictures
 ==========
 
-The routed layout B with the 127 groups marked. The column of groups at
+The routed layout B with the 127 groups marked. The groups stand FIRM
+from placement on, so the marks are those of the placed layout too. The
+column of groups at
 the west edge serves the fill port's registers, which stand in the port
 region that the groups keep clear of.
 

@@ -38,6 +38,9 @@ R019    cf6aefd   release PASS        +13.2     0        +7.7 FF   0         0  
 R020    e756a76   detailed placement  +17.0     0        -6.9 id.  n/a       n/a    5,554.1 flow
 R021.A  5455ec4   sign-off, stopped   +13.3     0        +7.3 FF   0         0      5,657.0 flow
 R021.B  db84ca1   sign-off, record    +12.7     0        +7.4 FF   0         0      5,682.3
+R022.A  aa5d1c4   trial, 11 failed    -1.0      -1.0     +7.3 FF   0         0      5,657.0 flow
+R022    aa5d1c4   trial, record       +12.7     0        +7.4 FF   0         0      5,682.3
+R023    c36f068   release PASS        +12.7     0        +7.4 FF   0         0      5,682.3
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -68,3 +71,7 @@ layouts with the spares, with sign-off's slacks: on R021.A the spare
 flops ran on free-running core_clk and the run was stopped once its lane
 share missed; R021.B, the layout of release 1.4, passed every check but
 the record, which it renewed.
+R022.A and R022 are the metal-only readiness trials on layouts A and B of
+R021, with sign-off's slacks; R022.A ran on a base whose tie nets shared
+their cells' names, which stopped its netlist checks. R023 is the release
+of 1.4 from a clean checkout.
