@@ -12,6 +12,7 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include mk/metal.mk
+include mk/eco2.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/handoff.mk
