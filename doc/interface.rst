@@ -6,13 +6,22 @@
 Warbler-RSE interface specification
 ===================================
 
-Revision 1.3. The block runs at 1.2 GHz (core_clk 833 ps, cfg_clk
+Revision 1.5. Software can raise the interrupt without running a job: a
+write of CONTROL bit 1 (SOFT_IRQ) sets IRQ_STATUS bit 5 (SOFT), which
+IRQ_ENABLE bit 5 enables, and the ID version reads 0x03 (section 5, and the
+rows on SOFT in section 6). Release 1.5 implements this revision as a
+metal-only change of release 1.4. Releases 1.3 and 1.4 implement revision
+1.3, which lacks the software interrupt: there the ID version reads 0x02,
+CONTROL bit 1 is ignored, and bit 5 of IRQ_STATUS and IRQ_ENABLE reads as
+zero and ignores writes.
+
+Revision 1.3 runs the block at 1.2 GHz (core_clk 833 ps, cfg_clk
 1,666 ps), and ``drain_ready`` is registered at its pin, which moves the end
-of a drain by one core_clk cycle (section 3). Everything else is unchanged
-from revision 1.1, which added the saturation status: IRQ_STATUS and
-IRQ_ENABLE bit 4 and ID version 0x02 (section 5), and the rows on SATURATED
-in section 6. Release 1.2 implements revision 1.2, the same interface at
-1.0 GHz with the drain's end one cycle earlier. Release 1.0 implements
+of a drain by one core_clk cycle (section 3). Everything else in it is
+unchanged from revision 1.1, which added the saturation status: IRQ_STATUS
+and IRQ_ENABLE bit 4 and ID version 0x02 (section 5), and the rows on
+SATURATED in section 6. Release 1.2 implements revision 1.2, the same
+interface at 1.0 GHz with the drain's end one cycle earlier. Release 1.0 implements
 revision 1.0, which lacks the saturation status: there the ID version reads
 0x01, bit 4 of IRQ_STATUS and IRQ_ENABLE reads as zero and ignores writes,
 and software cannot tell whether a job saturated.
@@ -136,8 +145,8 @@ until ``s_axil_rready``. A read and a write in the same cycle are both
 accepted, and the read returns the register's value from before the write.
 
 WSTRB selects the bytes written to a storage register. START acts when
-WSTRB[0] is set and WDATA[0] is 1, and IRQ_STATUS bits clear only with
-WSTRB[0]. Every write to DRAIN starts a drain with the fields that the
+WSTRB[0] is set and WDATA[0] is 1, SOFT_IRQ when WSTRB[0] is set and
+WDATA[1] is 1, and IRQ_STATUS bits clear only with WSTRB[0]. Every write to DRAIN starts a drain with the fields that the
 strobes merge in, and a refused drain-start leaves DRAIN as it was. An
 address that no register uses, including one whose bits 1:0 are not zero,
 reads as zero and ignores writes, with OKAY. The next write is accepted only
@@ -154,14 +163,15 @@ The registers are listed below. Reset values apply after cfg_rst_n.
 ======  ============  ======  =====================================  ==========
 Offset  Name          Access  Fields                                 Reset
 ======  ============  ======  =====================================  ==========
-0x000   ID            RO      [31:16] 0x5253, [15:8] version 0x02,   0x5253020N
+0x000   ID            RO      [31:16] 0x5253, [15:8] version 0x03,   0x5253030N
                               [7:0] NUM_QUEUES
-0x004   CONTROL       WO      [0] START (write 1)                    0
+0x004   CONTROL       WO      [0] START (write 1),                   0
+                              [1] SOFT_IRQ (write 1)
 0x008   STATUS        RO      see below                              0
 0x00C   IRQ_STATUS    W1C     [0] JOB_DONE, [1] DRAIN_DONE,          0
                               [2] REFUSED, [3] ABORTED,
-                              [4] SATURATED
-0x010   IRQ_ENABLE    RW      [4:0], one for each IRQ_STATUS bit     0
+                              [4] SATURATED, [5] SOFT
+0x010   IRQ_ENABLE    RW      [5:0], one for each IRQ_STATUS bit     0
 0x014   JOB           RW      [0] OPERAND_BANK, [4] RESULT_BANK,     0
                               [8] EMIT
 0x018   LANE_MASK     RW      [7:0], bit l enables lane l            0xFF
@@ -224,9 +234,17 @@ belongs to one job: every accepted START begins a job with it clear, so the
 bit reports the jobs that ended since software last cleared it. A job that a
 core reset aborts sets ABORTED and never SATURATED, and a job that a cfg
 reset found under way sets neither JOB_DONE nor SATURATED. SATURATED is
-cleared like the other bits, by a write of 1 to bit 4 with WSTRB[0]. ``irq`` is high while any IRQ_STATUS bit is
-set together with its IRQ_ENABLE bit. It follows the registers one core_clk
-cycle later.
+cleared like the other bits, by a write of 1 to bit 4 with WSTRB[0].
+
+SOFT is set by a write to CONTROL with WSTRB[0] set and WDATA[1] = 1, in
+the cfg_clk cycle in which the write takes effect, as an event sets the
+other bits. START and SOFT_IRQ act independently in one write: a START that
+is refused is still answered with SLVERR, and SOFT is still set. SOFT is
+cleared by a write of 1 to bit 5 of IRQ_STATUS with WSTRB[0] and by a cfg
+reset. A core reset leaves it as it is. CONTROL reads as zero.
+
+``irq`` is high while any of IRQ_STATUS bits 5:0 is set together with its
+IRQ_ENABLE bit. It follows the registers one core_clk cycle later.
 
 6 Requests that meet on one resource
 ====================================
@@ -283,4 +301,29 @@ START accepted in the cycle after       the new job begins with its flag
 JOB_DONE is set for a saturating job    clear; SATURATED stays set until
                                         software clears it, and the new job
                                         sets it again only if it saturates
+CONTROL write of START and SOFT_IRQ     both act: SOFT is set, and the START
+together                                is accepted or refused as alone; a
+                                        refused one is answered with SLVERR
+                                        and also sets REFUSED
+SOFT_IRQ write in the cycle in which    both bits are set
+an event sets another IRQ_STATUS bit
+SOFT_IRQ write while SOFT is set        SOFT stays set
+Write of 1 to IRQ_STATUS bit 5 and a    cannot meet, since one write is
+SOFT_IRQ write                          accepted at a time
+IRQ_STATUS write of 1 to bit 5 with     only the bits written with 1 clear;
+other bits                              SOFT clears with them
+SOFT_IRQ write or IRQ_STATUS write      no effect on SOFT
+with WSTRB[0] low
+SOFT_IRQ write while the core is in     SOFT is set; a START in the same
+reset                                   write is refused with SLVERR, code 4
+Core reset while SOFT is set            SOFT stays set, and ``irq`` stays high
+                                        while IRQ_ENABLE bit 5 is set
+cfg reset while SOFT is set             SOFT and IRQ_ENABLE bit 5 clear, and
+                                        ``irq`` falls
+SOFT_IRQ write in the first cycle       handled as at any other time
+after a cfg reset ends
+IRQ_ENABLE write in the cycle in which  ``irq`` follows both registers one
+SOFT is set                             core_clk cycle later
+Read of IRQ_STATUS in the cycle of a    returns the value from before the
+SOFT_IRQ write                          write, as for any read beside a write
 ======================================  =====================================
