@@ -1,0 +1,114 @@
+# ------------------------------------------------------------------
+# rse_eco2.toml  Sign-off of engineering change 2 (release 1.5)
+# ------------------------------------------------------------------
+
+include = "signoff/rse_eco2.limits.toml"
+name    = "rse_eco2"
+
+# The patched copy that make eco2-src writes: RTL, bench and model
+design  = "build/eco2/src/design.json"
+
+# cfg_clk is core_clk divided by two outside the block, edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# files.synth is the patched RTL through the release's synthesis script,
+# the reference for equivalence with the changed layout
+[files]
+synth = "build/eco2/synth/rse.v"
+def   = "build/eco2/flow/final.def"
+gds   = "build/eco2/flow/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------
+# Bench with gate checkers
+# ------------------------------------------------------------------
+
+# The patched testbench runs again with checkers bound to every clock
+# gate cell and SRAM macro, to the four flops of the saturation status,
+# and to the resets' clear of the saturation flag, which the ports
+# cannot show. It also asserts that scan_en stays low, which the
+# layout's multicycle paths from scan_en rest on.
+[[extra_bench]]
+top      = "rse_gate_tb"
+files    = ["build/eco2/src/tb/rse_tb.sv", "build/eco2/src/tb/rse_gate_checks.sv",
+            "build/eco2/src/tb/rse_saturation_checks.sv", "build/eco2/src/tb/rse_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1",
+            "+test=model +cases=build/eco2/src/tests/cases/model_jobs.hex",
+            "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
+
+# A core reset on the edge of a drain's last transfer aborts the drain,
+# and one on the next edge lets it complete (interface specification,
+# sections 3 and 6)
+[[extra_bench]]
+top      = "rse_drain_reset_tb"
+files    = ["build/eco2/src/tb/rse_drain_reset_tb.sv"]
+plusargs = ["+case=all"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the eight chains stitched by the layout flow; the change's two flops join them in metal"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to cfg_clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rresp", "s_axil_bresp[0]"]
+reason = "reads always answer OKAY, and writes answer OKAY or SLVERR, so these bits stay low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register has a field above bit 24"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Release targets
+# ------------------------------------------------------------------
+
+# Release 1.4's standard-cell area target, spares included
+[[goal]]
+figure = "cell_area_um2"
+max    = 5700
