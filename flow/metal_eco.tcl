@@ -19,10 +19,8 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-source $patch_file
-if {![info exists metal_moves] || ![llength $metal_moves] || [llength $metal_moves] % 3} {
-    fail "$patch_file gives no moves as cell, spare and pin map"
-}
+set mode [env_or METAL_MODE move]
+if {$mode ni {move function}} { fail "unknown METAL_MODE $mode" }
 
 # ------------------------------------------------------------------
 # Queries
@@ -103,8 +101,24 @@ proc destroy_wires {nets} {
 }
 
 # ------------------------------------------------------------------
+# Change of function
+# ------------------------------------------------------------------
+
+# Pins on nets found by query, outputs cut and freed inputs tied; the
+# route and the checks follow in metal_route.tcl and metal_final.tcl
+if {$mode eq "function"} {
+    source [file join [file dirname [info script]] metal_function.tcl]
+    exit 0
+}
+
+# ------------------------------------------------------------------
 # Moves
 # ------------------------------------------------------------------
+
+source $patch_file
+if {![info exists metal_moves] || ![llength $metal_moves] || [llength $metal_moves] % 3} {
+    fail "$patch_file gives no moves as cell, spare and pin map"
+}
 
 # A spare is taken only as it was placed: outputs open, inputs on its
 # group's tie net and a flop's clock on a clock net

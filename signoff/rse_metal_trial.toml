@@ -20,12 +20,13 @@ gds   = "build/metal_trial/final.gds"
 # ------------------------------------------------------------------
 
 # The base layers are those of release 1.4: the same cells in the same
-# places, fill and spares included, and the supply straps of M8 and M9
+# places, fill and spares included. The held-wire route changes M1 to
+# M5 and V1 to V4 alone, so every layer from V5 up is kept.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["M8", "V8", "M9"]
-reason = "the trial moves three functions onto spare cells in the metal and via layers below M8 alone"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the trial moves three functions onto spare cells in the masks of M1 to M5 and V1 to V4 alone"
 
 # ------------------------------------------------------------------
 # Modes
