@@ -71,3 +71,110 @@ $(ECO2_BUILD)/registers.rpt: $(SYNTH_NETLIST) scripts/register_diff.py eco2-synt
 
 eco2-registers: $(ECO2_BUILD)/registers.rpt
 	@cat $<
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the 1.4 routed database
+# ----------------------------------------------------------------------------
+
+ECO2_LAYOUT  := $(ECO2_BUILD)/flow
+ECO2_PATCH   := eco/soft_irq_patch.tcl
+ECO2_START   := $(LAYOUT_BUILD)/final.odb
+
+$(eval $(call metal_change,$(ECO2_LAYOUT),$(ECO2_PATCH),$(ECO2_START),function))
+
+.PHONY: eco2-edit eco2-layout eco2-routed eco2-clock-report eco2-allowance eco2-chains
+
+# The edit alone, without the route: the nets that the change touches,
+# from which the sign-off goal on rerouted nets is set
+$(ECO2_BUILD)/edit/metal_nets.txt: $(ECO2_PATCH) $(METAL_COMMON) $(ECO2_START)
+	@mkdir -p $(ECO2_BUILD)/edit/logs $(ECO2_BUILD)/edit/reports
+	@cp $(ECO2_START) $(ECO2_BUILD)/edit/start.odb
+	env BUILD_DIR=$(ECO2_BUILD)/edit $(METAL_ENV) METAL_INPUT=$(ECO2_BUILD)/edit/start.odb METAL_PATCH=$(ECO2_PATCH) \
+	  METAL_MODE=function $(PNR) $(PNR_FLAGS) $(LAYOUT_DIR)/metal_eco.tcl > $(ECO2_BUILD)/edit/logs/metal_eco.log 2>&1 \
+	  || { tail -n 25 $(ECO2_BUILD)/edit/logs/metal_eco.log; exit 1; }
+
+eco2-edit: $(ECO2_BUILD)/edit/metal_nets.txt
+
+eco2-allowance: $(ECO2_BUILD)/edit/metal_nets.txt scripts/metal_allowance.py
+	$(PYTHON) scripts/metal_allowance.py --plan $(ECO2_BUILD)/edit/metal_nets.txt \
+	  --changes $(ECO2_BUILD)/edit/metal_changes.txt --report $(ECO2_BUILD)/allowance.rpt
+	@cat $(ECO2_BUILD)/allowance.rpt
+
+eco2-layout: $(ECO2_LAYOUT)/final.odb
+
+# The chain listing of the changed layout, traced from its netlist
+$(ECO2_LAYOUT)/scan_chains.txt: $(ECO2_LAYOUT)/final.v scripts/chain_listing.py
+	$(PYTHON) scripts/chain_listing.py --netlist $(ECO2_LAYOUT)/final.v --reference $(LAYOUT_BUILD)/11_scan_chains.txt \
+	  -o $@
+
+eco2-chains: $(ECO2_LAYOUT)/scan_chains.txt
+
+# Insertion delay and skew of the changed layout, as the release's report
+eco2-clock-report: $(ECO2_LAYOUT)/final.odb
+	@rm -f $(ECO2_LAYOUT)/reports/clock_latency.rpt
+	@env BUILD_DIR=$(ECO2_LAYOUT) $(METAL_ENV) $(PNR) $(PNR_FLAGS) $(LAYOUT_DIR)/clock_report.tcl \
+	    > $(ECO2_LAYOUT)/logs/clock_report.log 2>&1; status=$$?; \
+	cat $(ECO2_LAYOUT)/reports/clock_latency.rpt 2>/dev/null || tail -n 25 $(ECO2_LAYOUT)/logs/clock_report.log; \
+	exit $$status
+
+eco2-routed: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/scan_chains.txt eco2-clock-report
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.5
+# ----------------------------------------------------------------------------
+
+# The release's view rules on the changed layout, in a folder of its own
+ECO2_HANDOFF      := $(ECO2_BUILD)/handoff
+ECO2_OWN_VARS      = OWN_BUILD=$(ECO2_BUILD)/own OWN_BENCH=$(ECO2_SRC)/tb/rse_tb.sv
+ECO2_HANDOFF_VARS  = HANDOFF=$(ECO2_HANDOFF) HANDOFF_ODB=$(ECO2_LAYOUT)/final.odb HANDOFF_DEF=$(ECO2_LAYOUT)/final.def \
+                     HANDOFF_NETLIST=$(ECO2_LAYOUT)/final.v HANDOFF_SPEF=$(ECO2_LAYOUT)/final.spef \
+                     HANDOFF_GDS=$(ECO2_LAYOUT)/final.gds $(ECO2_OWN_VARS)
+ECO2_VIEWS        := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib) rse_spares.csv
+
+.PHONY: eco2-handoff eco2-handoff-views eco2-views eco2-own eco2-signoff-command eco2-signoff eco2-equivalence-final
+
+eco2-handoff: eco2-src eco2-routed
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_VARS)
+
+eco2-handoff-views: eco2-routed
+	$(MAKE) --no-print-directory handoff-views $(ECO2_HANDOFF_VARS)
+
+# views/ keeps the 1.5 timing views and spare list under names of their
+# own beside 1.4's; the abstract is 1.4's and must come out equal
+eco2-views: eco2-handoff-views
+	@for file in $(ECO2_VIEWS); do \
+	  committed=views/$${file/rse_/rse_eco2_}; \
+	  if cmp -s $(ECO2_HANDOFF)/$$file $$committed; then echo "$$committed unchanged"; \
+	  else cp $(ECO2_HANDOFF)/$$file $$committed; echo "$$committed updated"; fi; \
+	done
+	@cmp -s $(ECO2_HANDOFF)/rse.lef views/rse.lef && echo "views/rse.lef equals the 1.5 abstract" \
+	  || { echo "eco2: the 1.5 abstract differs from views/rse.lef"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off of the change
+# ----------------------------------------------------------------------------
+
+eco2-signoff-command: eco2-src eco2-synth eco2-routed eco2-handoff-views
+	signoff run signoff/rse_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+eco2-own: eco2-src eco2-routed
+	$(MAKE) --no-print-directory own-checks $(ECO2_OWN_VARS) OWN_LAYOUT=$(ECO2_LAYOUT) OWN_DEF=$(ECO2_LAYOUT)/final.def \
+	  OWN_SPEF=$(ECO2_LAYOUT)/final.spef OWN_CHAINS=$(ECO2_LAYOUT)/scan_chains.txt
+
+eco2-signoff:
+	@status=0; \
+	$(MAKE) eco2-signoff-command || status=1; \
+	$(MAKE) eco2-own || status=1; \
+	exit $$status
+
+# The changed layout's netlist against the patched RTL
+eco2-equivalence-final: eco2-synth $(ECO2_LAYOUT)/final.v
+	@mkdir -p $(ECO2_BUILD)/checked
+	@cp $(ECO2_LAYOUT)/final.v $(ECO2_BUILD)/checked/final.v
+	$(ECO2_SUBMAKE) eqcheck EQ_NETLIST=$(ECO2_BUILD)/checked/final.v EQ_STAGES=$(ECO2_BUILD)/synth/stages \
+	  EQ_DIR=$(ECO2_BUILD)/eqcheck_final
+
+# make handoff builds the 1.5 views beside the release's
+ifeq ($(HANDOFF),build/handoff)
+handoff: eco2-handoff
+endif
