@@ -18,7 +18,10 @@ slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
-This is revision 1.4 of the specification. Its function is that of
+This is revision 1.5 of the specification. It adds a software-set
+interrupt and raises the ID version to 0x03 (interface specification,
+sections 5 and 6), made as a metal-only change on the spare cells of
+release 1.4 (section 8). Revision 1.4 has the function of
 revision 1.1, which added the saturation status (sections 2.4, 4.2 and
 4.3, and the interface specification's sections 5 and 6). Revision 1.3
 closes the block at the 1.2 GHz speed grade (section 6.1) with the same
@@ -399,6 +402,10 @@ it to two core_clk cycles, runs free on core_clk. IRQ_STATUS[4] runs free on
 cfg_clk like bits 3:0, and IRQ_ENABLE[4] sits behind the IRQ_ENABLE
 register's gate.
 
+Revision 1.5 adds two more flops in the same way. IRQ_STATUS[5] (SOFT)
+runs free on cfg_clk, and IRQ_ENABLE[5] sits behind the IRQ_ENABLE
+register's gate, so that its write and the registered cfg reset reach it.
+
 4.3 Resets
 ----------
 
@@ -420,6 +427,8 @@ cfg_rst_n   resets the registers and IRQ state, holds   2 cfg_clk cycles
             every AXI ready and valid low and drives
             ``irq`` low. A waiting or running job and
             drain finish, and ``done`` still rises.
+            SOFT and IRQ_ENABLE[5] are cleared; a core
+            reset leaves them as they are.
 both        power-up state                              2 cfg_clk cycles
 ==========  ==========================================  ==================
 
@@ -726,3 +735,86 @@ follows. The gated-flop share counts the spare flops as flops that no gate
 serves, and gives the share without them beside it. The SLVT share and the
 area count every spare, the hold-cell count leaves them out, and the
 synthesized cell count does not change, since the spares join in layout.
+
+8 Engineering change 2
+======================
+
+8.1 Change
+----------
+
+Release 1.5 adds a software-set interrupt, so that driver bring-up and the
+SoC's interrupt controller can raise ``irq`` without running a job. CONTROL
+bit 1 sets IRQ_STATUS bit 5, IRQ_ENABLE bit 5 enables it, and ID[15:8]
+reads 0x03 (interface specification, revision 1.5). Nothing else changes
+in function, cycle behaviour, timing budgets, outline, pins or base layers.
+
+The change is made in metal alone on the routed database of release 1.4,
+using spare cells only. The RTL, model and testbench changes are patches
+applied to a copy, and the 1.4 sources and scripts still rebuild the 1.4
+database and views exactly. The patched RTL, synthesized by the release's
+script, is the reference for equivalence.
+
+8.2 Logic
+---------
+
+The register file gains the terms below. Every register is read through its
+scan flop's QN, so each term is built on complemented values, and a new flop
+holds the RTL value on D and gives its complement on QN.
+
+==========================  ================================================
+Term                        Function
+==========================  ================================================
+SOFT set                    write pending to CONTROL, WSTRB[0] and WDATA[1]
+SOFT clear                  write pending to IRQ_STATUS, WSTRB[0] and WDATA[5]
+IRQ_STATUS[5] next          not cfg reset, and set, or held and not cleared
+IRQ_ENABLE[5] next          not cfg reset, and WDATA[5] with WSTRB[0], or
+                            held without it
+``irq`` pending             the 1.4 term, or IRQ_STATUS[5] and IRQ_ENABLE[5]
+Read data bit 5             the 1.4 term, or bit 5 of the addressed register
+                            for IRQ_STATUS and IRQ_ENABLE
+Read data bit 8             the 1.4 term, or the ID address
+==========================  ================================================
+
+The write data and strobe are taken from the nets after their existing hold
+cells, since the pool has no delay cell. Both new flops join a cfg_clk
+section of a scan chain in metal, between two cfg_clk flops, so no lockup
+latch is needed. A gate whose output the change replaces has its output
+cut and its inputs moved to the nearest tie net, so that no dead input
+loads a live net.
+
+8.3 Masks
+---------
+
+The change may re-spin the masks of M1 to M5 and V1 to V4 alone. Every net
+that the change does not touch keeps its wiring exactly, and the touched
+nets are routed on M2 to M5. A touched net whose 1.4 wiring reaches V5 or
+above keeps that wiring. A pin that it loses is cut from it below M5,
+together with the wire that led only there, and where that wire rose to M5
+or above, the part from M5 up stays in place as a dead end. A pin that it
+gains is reached by a branch on M2 to M5 from the nearest pin already on
+the net. Fill, cells and their places do not change.
+
+8.4 Targets
+-----------
+
+The targets of release 1.5 were set before the first routed run of the
+change. They are those of release 1.4 on the changed layout.
+
+==============================  ==========================================
+Figure                          Release 1.5 target
+==============================  ==========================================
+Sign-off                        SIGNOFF PASS at 833 ps, both modes, SS and
+                                FF
+Layers kept from release 1.4    V5, M6, V6, M7, V7, M8, V8 and M9
+Rerouted nets                   the touched nets of the patch and a margin
+                                of 10% for mends, counted before the route
+Full-load power                 at most 16.4 mW at 1.2 GHz (TT, estimate)
+Standard-cell area              at most 5,700 um2
+Hold buffers and delay cells    at most 1,240
+Insertion delay                 at most 350 ps (core_clk), 420 ps (cfg_clk)
+Idle, two lanes, lane share     at most 12%, at most 50%, at least 66.7%
+Gated flops, SLVT, IR drop      at least 92%, at most 25%, at most 3%
+Own checks                      scan shift through all eight chains with
+                                their new lengths, four-state reset,
+                                spare pool, floorplan
+==============================  ==========================================
