@@ -9,6 +9,7 @@ OWN_LAYOUT    ?= build/flow
 OWN_DEF       ?= $(OWN_LAYOUT)/9_place.def
 OWN_NETLIST   ?= $(OWN_BUILD)/layout/rse.v
 OWN_CHAINS    ?= $(OWN_LAYOUT)/8_scan_chains.txt
+OWN_START     ?= $(OWN_LAYOUT)/1_floorplan.def
 OWN_SPEF      ?=
 OWN_SDC       ?= constraints/func.sdc
 OWN_BENCH     ?= tb/rse_tb.sv
@@ -64,7 +65,7 @@ OWN_SHIFT_EXTRA       := 300
 # ----------------------------------------------------------------------------
 
 .PHONY: own-checks own-selftest own-power own-hold own-gated own-slvt own-outline own-spares own-reset-x own-scan own-force \
-        own-sim4-tool
+        own-sim4-tool own-chain-listing own-selftest-spares own-selftest-scan
 
 # The layout's files are read, never made, here: their stamps change
 # with their content alone, so no layout stage reruns for these checks
@@ -293,6 +294,22 @@ own-reset-x: $(OWN_RESULTS)/reset_x.txt
 own-scan: $(OWN_RESULTS)/scan_shift.txt
 
 # ----------------------------------------------------------------------------
+# 7 Chain listing of the netlist
+# ----------------------------------------------------------------------------
+# Traced from scan_in to scan_out in the format of the layout flow's
+# listing. After a metal change the scan shift run takes this listing as
+# OWN_CHAINS, since the flow's listing still names the moved flops.
+
+OWN_LISTING := $(OWN_BUILD)/chains/scan_chains.txt
+
+$(OWN_LISTING): $(OWN_NETLIST_DEP) scripts/chain_listing.py scripts/netlist.py scripts/check_floorplan.py flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(OWN_PYTHON) scripts/chain_listing.py $(OWN_NETLIST) --lef $(OWN_LEF) --settings flow/settings.tcl \
+	    --out $@ --report $(@D)/scan_chains.rpt
+
+own-chain-listing: $(OWN_LISTING)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 # Every check runs even when another misses. A check that leaves no
@@ -330,9 +347,11 @@ own-checks:
 # workload and idle swapped, every cell of the full-load run raised by 5%
 # against a target 4% over its figure, every run's clock period read as
 # 1.0 ns, every flop clocked from the port, every cell made SLVT, the die
-# twice as wide, the first spare group taken out, both resets one cycle
-# short, one flop taken out of the listing of chain 3, and two of its
-# flops swapped.
+# twice as wide, the first spare group taken out, an input of one of its
+# gates moved onto scan_en with the output left open, its flop's data
+# pin taken off the tie with the flop on no chain, chain 3 cut from its
+# scan_out port, both resets one cycle short, one flop taken out of the
+# listing of chain 3, and two of its flops swapped.
 
 OWN_SELFTEST := $(OWN_BUILD)/selftest
 
@@ -344,7 +363,7 @@ define own_expect_miss
 endef
 
 own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json) $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) \
-              $(OWN_SIM4)/reset_x_tb.f $(OWN_SIM4)/scan_shift.log | own-sim4-tool
+              $(OWN_SIM4)/reset_x_tb.f own-selftest-spares own-selftest-scan | own-sim4-tool
 	@mkdir -p $(OWN_SELFTEST)
 	$(call own_expect_miss,power,$(OWN_PYTHON) scripts/power_summary.py \
 	    $(subst --run workload $(OWN_POWER)/workload --run idle $(OWN_POWER)/idle,\
@@ -371,10 +390,6 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	    --result $(OWN_SELFTEST)/power_period.txt --report $(OWN_SELFTEST)/power_period.rpt)
 	@grep -q '^FAIL rse_power_period ' $(OWN_SELFTEST)/power_period.log \
 	    || { echo "selftest power_period: the period check passed"; exit 1; }
-	@sed -E 's/\.CLK\([^)]*\)/.CLK(core_clk)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/ungated.v
-	$(call own_expect_miss,gated_flops,$(OWN_PYTHON) scripts/gated_flops.py $(OWN_SELFTEST)/ungated.v \
-	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) \
-	    --result $(OWN_SELFTEST)/gated_flops.txt --report $(OWN_SELFTEST)/gated_flops.rpt)
 	@sed -E 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(OWN_NETLIST) > $(OWN_SELFTEST)/slvt.v
 	$(call own_expect_miss,slvt_share,$(OWN_PYTHON) scripts/slvt_share.py $(OWN_SELFTEST)/slvt.v \
 	    --lef $(OWN_LEF) --max-pct $(OWN_SLVT_MAX_PCT) \
@@ -382,15 +397,52 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	@awk '$$1 == "DIEAREA" { $$7 = 2 * $$7 } 1' $(OWN_DEF) > $(OWN_SELFTEST)/wide.def
 	$(call own_expect_miss,outline,$(OWN_PYTHON) scripts/outline.py $(OWN_SELFTEST)/wide.def $(OWN_OUTLINE_ARGS) \
 	    --result $(OWN_SELFTEST)/outline.txt --report $(OWN_SELFTEST)/outline.rpt)
+	@$(call GATE_SIM4_RUN,$(OWN_SIM4)/reset_x_tb.f,reset_x_tb,1) +core_reset_cycles=1 +cfg_reset_cycles=1 \
+	    > $(OWN_SELFTEST)/reset_x.sim.log 2>&1 || true
+	$(call own_expect_miss,reset_x,$(OWN_PYTHON) scripts/sim_result.py $(OWN_SELFTEST)/reset_x.sim.log \
+	    --key rse_reset_x --result $(OWN_SELFTEST)/reset_x.txt)
+
+# Checks that tell used spare cells from unused ones
+OWN_FLOORPLAN = $(OWN_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --platform $(OWN_PLATFORM) \
+                --start $(OWN_START)
+
+own-selftest-spares: $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) $(OWN_START)
+	@mkdir -p $(OWN_SELFTEST)
 	@awk '$$1 == "-" && $$2 ~ /^spare_g001_/ { skip = 1 } !skip { print } skip && /;[[:space:]]*$$/ { skip = 0 }' \
 	    $(OWN_DEF) > $(OWN_SELFTEST)/one_group_less.def
 	@! cmp -s $(OWN_DEF) $(OWN_SELFTEST)/one_group_less.def || { echo "selftest spares: no group was removed"; exit 1; }
 	$(call own_expect_miss,spares,$(OWN_PYTHON) scripts/spare_check.py $(OWN_SELFTEST)/one_group_less.def \
 	    $(OWN_SPARE_ARGS) --result $(OWN_SELFTEST)/spares.txt --report $(OWN_SELFTEST)/spares.rpt)
-	@$(call GATE_SIM4_RUN,$(OWN_SIM4)/reset_x_tb.f,reset_x_tb,1) +core_reset_cycles=1 +cfg_reset_cycles=1 \
-	    > $(OWN_SELFTEST)/reset_x.sim.log 2>&1 || true
-	$(call own_expect_miss,reset_x,$(OWN_PYTHON) scripts/sim_result.py $(OWN_SELFTEST)/reset_x.sim.log \
-	    --key rse_reset_x --result $(OWN_SELFTEST)/reset_x.txt)
+	@sed -e 's/ ( spare_g001_nand2_1 A )//' -e 's/( PIN scan_en )/& ( spare_g001_nand2_1 A )/' \
+	    $(OWN_DEF) > $(OWN_SELFTEST)/half_used.def
+	@grep -q '( PIN scan_en ) ( spare_g001_nand2_1 A )' $(OWN_SELFTEST)/half_used.def \
+	    || { echo "selftest spares: no input was moved"; exit 1; }
+	$(call own_expect_miss,spares_half_used,$(OWN_PYTHON) scripts/spare_check.py $(OWN_SELFTEST)/half_used.def \
+	    $(OWN_SPARE_ARGS) --result $(OWN_SELFTEST)/spares_half_used.txt --report $(OWN_SELFTEST)/spares_half_used.rpt)
+	@grep -q 'spare_g001_nand2_1 is half used' $(OWN_SELFTEST)/spares_half_used.log \
+	    || { echo "selftest spares_half_used: the half used gate passed"; exit 1; }
+	@sed -E 's/\.CLK\([^)]*\)/.CLK(core_clk)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/ungated.v
+	$(call own_expect_miss,gated_flops,$(OWN_PYTHON) scripts/gated_flops.py $(OWN_SELFTEST)/ungated.v \
+	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) \
+	    --result $(OWN_SELFTEST)/gated_flops.txt --report $(OWN_SELFTEST)/gated_flops.rpt)
+	@sed 's/ ( spare_g001_flop D )//' $(OWN_DEF) > $(OWN_SELFTEST)/flop_off_tie.def
+	@! cmp -s $(OWN_DEF) $(OWN_SELFTEST)/flop_off_tie.def || { echo "selftest scan_flops: no pin was moved"; exit 1; }
+	@if $(OWN_FLOORPLAN) $(OWN_SELFTEST)/flop_off_tie.def > $(OWN_SELFTEST)/scan_flops.log 2>&1; then \
+	    echo "selftest scan_flops: a bad input passed"; exit 1; fi
+	@grep -q '^FAIL scan_coverage' $(OWN_SELFTEST)/scan_flops.log \
+	    || { echo "selftest scan_flops: no miss reported"; tail -n 3 $(OWN_SELFTEST)/scan_flops.log; exit 1; }
+	@echo "selftest scan_flops: $$(grep '^FAIL scan_coverage' $(OWN_SELFTEST)/scan_flops.log | cut -c1-160)"
+	@sed 's/(scan_out\[3\])/(scan_out_cut)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/cut.v
+	@! cmp -s $(OWN_NETLIST) $(OWN_SELFTEST)/cut.v || { echo "selftest chain_listing: no chain was cut"; exit 1; }
+	@if $(OWN_PYTHON) scripts/chain_listing.py $(OWN_SELFTEST)/cut.v --lef $(OWN_LEF) --settings flow/settings.tcl \
+	    --out $(OWN_SELFTEST)/cut_chains.txt --report $(OWN_SELFTEST)/cut_chains.rpt > $(OWN_SELFTEST)/chain_listing.log 2>&1; \
+	  then echo "selftest chain_listing: a cut chain was listed"; exit 1; fi
+	@grep -q 'chain 3 stops' $(OWN_SELFTEST)/chain_listing.log \
+	    || { echo "selftest chain_listing: no miss reported"; tail -n 3 $(OWN_SELFTEST)/chain_listing.log; exit 1; }
+	@echo "selftest chain_listing: $$(head -n 1 $(OWN_SELFTEST)/chain_listing.log | cut -c1-160)"
+
+own-selftest-scan: $(OWN_SIM4)/scan_shift.log $(OWN_NETLIST_DEP) $(OWN_CHAINS_DEP)
+	@mkdir -p $(OWN_SELFTEST)
 	@awk '$$1 == 3 && $$2 != "lockup" && !dropped { dropped = 1; next } 1' $(OWN_CHAINS) > $(OWN_SELFTEST)/chains.txt
 	$(call own_expect_miss,scan_shift,$(OWN_PYTHON) scripts/scan_check.py $(OWN_SIM4)/scan_shift.log \
 	    $(subst --chains $(OWN_CHAINS),--chains $(OWN_SELFTEST)/chains.txt,$(OWN_SCAN_ARGS)) \

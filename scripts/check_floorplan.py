@@ -424,11 +424,27 @@ class Checker:
         passthrough = tcl_list(self.settings["scan_passthrough"])
         clocks = tcl_list(self.settings["scan_clocks"])
         count = int(self.settings["scan_chains"])
-        # Spare flops stay out of the chains
-        flops = {name for name, c in design.components.items()
-                 if c["master"].startswith(scan) and not name.startswith("spare_")}
+
+        def drives(inst):
+            return len(design.nets.get(design.pin_net.get((inst, "QN")), [])) > 1
+
+        # A spare flop joins the chains once a metal change takes it off
+        # its group's tie
+        def spare_used(name):
+            tie = design.pin_net.get((name.rsplit("_", 1)[0] + "_tielo", "L"))
+            return drives(name) or any(design.pin_net.get((name, pin)) != tie for pin in ("D", "SI", "SE"))
+
+        # A flop left behind by a metal move keeps its inputs but drives
+        # nothing, so it is no link of a chain
+        scan_cells = {name for name, c in design.components.items() if c["master"].startswith(scan)}
+        spares = {name for name in scan_cells if name.startswith("spare_")}
+        used = {name for name in spares if spare_used(name)}
+        left = {name for name in scan_cells - spares if not drives(name)}
+        flops = (scan_cells - spares - left) | used
         plain_left = [name for name, c in design.components.items() if c["master"].startswith(plain)]
-        self.result("scan_flops", flops and not plain_left, f"{len(flops)} scan flops, {len(plain_left)} plain ones left")
+        self.result("scan_flops", flops and not plain_left,
+                    f"{len(flops)} scan flops ({len(used)} of them used spares), {len(plain_left)} plain ones left"
+                    + (f", {len(left)} driving nothing left out {sorted(left)[:2]}" if left else ""))
 
         def loads(net):
             found, seen, todo = [], set(), [net]
@@ -441,7 +457,7 @@ class Checker:
                     if inst == "PIN":
                         continue
                     master = design.components[inst]["master"]
-                    if master.startswith(scan) and pin == "SI":
+                    if master.startswith(scan) and pin == "SI" and inst not in left:
                         found.append((inst, "QN"))
                     elif master == lockup and pin == "D":
                         found.append((inst, "Q"))

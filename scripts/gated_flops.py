@@ -57,7 +57,17 @@ def main():
             results.cannot_run(args.key, f"{master} has no pin {full}")
         return found["direction"].lower()
 
-    drivers, _ = design.connectivity(direction)
+    drivers, loads = design.connectivity(direction)
+
+    # A spare flop is used once its inputs leave its group's tie or its
+    # output drives a net
+    def spare_used(instance):
+        tie = design.instances.get(instance.name.rsplit("_", 1)[0] + "_tielo")
+        tie_net = design.resolve(tie.pins.get("L")) if tie else None
+        output = instance.pins.get("QN") or instance.pins.get("Q")
+        if output and loads.get(design.resolve(output)):
+            return True
+        return any(design.resolve(instance.pins.get(pin)) != tie_net for pin in ("D", "SI", "SE"))
 
     # Every flop by its clock source
     sources = collections.Counter()
@@ -65,6 +75,7 @@ def main():
     flops = 0
     spares = 0
     spares_gated = 0
+    used = collections.Counter()
     for instance in design.instances.values():
         kind = kinds.get(instance.master)
         if kind is None:
@@ -79,8 +90,11 @@ def main():
         flops += 1
         source, name = clock_source(design, kinds, drivers, instance.pins.get(kind["clocks"][0]))
         sources[source] += 1
-        # Spare flops count as flops that no gate serves
-        if instance.name.startswith("spare_"):
+        # Unused spare flops count as flops that no gate serves, used
+        # ones by their clock like every functional flop
+        if instance.name.startswith("spare_") and spare_used(instance):
+            used[source] += 1
+        elif instance.name.startswith("spare_"):
             spares += 1
             if source == "gate":
                 spares_gated += 1
@@ -94,15 +108,18 @@ def main():
     own_share = 100.0 * (sources["gate"] - spares_gated) / own if own else 0.0
     with open(args.report, "w") as report:
         report.write(f"netlist  {args.netlist}\n")
-        report.write(f"flops    {flops}, {spares} of them spares\n")
+        report.write(f"flops    {flops}, {spares} of them unused spares, {sum(used.values())} used spares\n")
         for source, count in sources.most_common():
             report.write(f"  clocked from {source:10s} {count:6d}\n")
+        for source, count in used.most_common():
+            report.write(f"  used spares from {source:10s} {count:2d}\n")
         report.write("\nflops not behind a gate, by unit\n")
         for unit, names in sorted(ungated.items(), key=lambda item: -len(item[1])):
             report.write(f"  {unit:20s} {len(names):6d}   e.g. {names[0]}\n")
     results.judge(args.key, share >= args.min_pct,
                   f"{share:.1f}% of {flops} flops behind clock gates ({own_share:.1f}% of {own} without the "
-                  f"{spares} spare flops); limit at least {args.min_pct:g}%")
+                  f"{spares} unused spare flops, {used['gate']} of {sum(used.values())} used ones gated); "
+                  f"limit at least {args.min_pct:g}%")
     results.close()
 
 

@@ -49,9 +49,18 @@ def connectivity(design, views):
 
 
 SPARE_UNIT = "spare cells"
+SINK = {"kind": "block", "clocks": [], "outputs": []}
 
 
-def clock_network(design, kinds, loads, clocks):
+def is_clock_cell(kind, pin):
+    return kind["kind"] in ("gate", "buffer", "inverter") and (kind["kind"] != "gate" or pin in kind["clocks"])
+
+
+def unit_label(units):
+    return next(iter(units)) if len(units) == 1 else "clock, shared"
+
+
+def clock_sinks(design, kinds, loads, clocks):
     """Clock cells (gates, buffers, inverters reached from the clock
     ports) with the set of units of the registers and macros they clock."""
     served = {}
@@ -64,8 +73,8 @@ def clock_network(design, kinds, loads, clocks):
             if name == "port":
                 continue
             instance = design.instances[name]
-            kind = kinds.get(instance.master, {"kind": "block", "clocks": [], "outputs": []})
-            if kind["kind"] in ("gate", "buffer", "inverter") and (kind["kind"] != "gate" or pin in kind["clocks"]):
+            kind = kinds.get(instance.master, SINK)
+            if is_clock_cell(kind, pin):
                 if name not in served:
                     served[name] = set()
                     for output in kind["outputs"]:
@@ -79,14 +88,67 @@ def clock_network(design, kinds, loads, clocks):
         if clock not in design.ports:
             raise nl.ReadError(f"no clock port {clock}")
         sinks_of(clock)
-
-    # A spare flop on a unit's leaf leaves the leaf that unit's own: the
-    # leaf's gate stops the spare with the unit, and the spare's own
-    # power is counted with the spare cells
-    for name, units in served.items():
-        if len(units) > 1 and SPARE_UNIT in units:
-            served[name] = units - {SPARE_UNIT}
     return served
+
+
+def without_spares(shared):
+    """A spare flop on a unit's leaf leaves the leaf that unit's own: the
+    leaf's gate stops the spare with the unit, and the spare's own power
+    is counted with the spare cells."""
+    return {name: units - {SPARE_UNIT} if len(units) > 1 and SPARE_UNIT in units else units
+            for name, units in shared.items()}
+
+
+def clock_network(design, kinds, loads, clocks):
+    return without_spares(clock_sinks(design, kinds, loads, clocks))
+
+
+def spare_reassigned(design, kinds, drivers, loads, shared, served):
+    """Clock cells whose unit the spare rule changes, those of them that
+    clock a register or macro directly, and each spare flop below them
+    that no clock gate of that unit stops."""
+    def gates_above(name):
+        found = []
+        for _ in range(128):
+            instance = design.instances[name]
+            kind = kinds[instance.master]
+            if kind["kind"] == "gate":
+                found.append(name)
+            pin = kind["clocks"][0] if kind["kind"] == "gate" else kind["inputs"][0]
+            driver, _ = drivers.get(design.resolve(instance.pins.get(pin)), (None, None))
+            if driver is None or driver == "port":
+                return found
+            name = driver
+        raise nl.ReadError(f"clock path above {name} runs through more than 128 cells")
+
+    def below(name, gates, found):
+        instance = design.instances[name]
+        direct = False
+        for output in kinds[instance.master]["outputs"]:
+            for load, pin in loads.get(design.resolve(instance.pins.get(output)), []):
+                if load == "port":
+                    continue
+                kind = kinds.get(design.instances[load].master, SINK)
+                if is_clock_cell(kind, pin):
+                    below(load, gates + [load] if kind["kind"] == "gate" else gates, found)
+                    continue
+                direct = True
+                if nl.unit_of(load) == SPARE_UNIT:
+                    found.append((load, gates))
+        return direct
+
+    moved = sorted(name for name in served if unit_label(served[name]) != unit_label(shared[name]))
+    leaves = 0
+    loose = []
+    for name in moved:
+        unit = unit_label(served[name])
+        spares = []
+        leaves += below(name, [], spares)
+        above = gates_above(name)
+        for spare, gates in spares:
+            if not any(nl.unit_of(gate) == unit for gate in above + gates):
+                loose.append((name, unit, spare))
+    return moved, leaves, loose
 
 
 def load_units(design, kinds, loads, unit):
@@ -162,8 +224,10 @@ def main():
         design = nl.Netlist(args.netlist)
         views = nl.read_lef(args.lef)
         kinds = nl.read_liberty_kinds(args.liberty)
-        _, loads = connectivity(design, views)
-        served = clock_network(design, kinds, loads, args.clocks)
+        drivers, loads = connectivity(design, views)
+        shared = clock_sinks(design, kinds, loads, args.clocks)
+        served = without_spares(shared)
+        moved, leaves, loose = spare_reassigned(design, kinds, drivers, loads, shared, served)
         runs = {name: (read_instances(prefix + ".instances.json"), read_ports(prefix + ".ports.tsv"),
                        read_window(prefix + ".window.txt")) for name, prefix in args.run}
     except (OSError, ValueError, KeyError, nl.ReadError) as error:
@@ -184,9 +248,7 @@ def main():
 
     # Each instance's unit; a clock cell takes the unit it alone serves
     def unit(name):
-        if name in served:
-            return next(iter(served[name])) if len(served[name]) == 1 else "clock, shared"
-        return nl.unit_of(name)
+        return unit_label(served[name]) if name in served else nl.unit_of(name)
 
     # Cells that synthesis or repair named outside every unit, mostly
     # buffers, go with the unit they drive
@@ -230,6 +292,11 @@ def main():
         report.write("Cells named outside every unit count with the unit they drive, clock cells with the unit\n"
                      "they alone clock. Nets driven by input ports are priced from their load and activity.\n"
                      f"The lane share is the row '{args.lane_unit}' over the total.\n")
+        report.write(f"With the spare flops left out, {len(moved)} clock cells ({leaves} of them leaves) take a unit "
+                     f"instead of 'clock, shared'.\nNo gate of that unit stops the spare flops below "
+                     f"{len({name for name, _, _ in loose})} of them.\n")
+        for name, owner, spare in loose:
+            report.write(f"  {spare} below {name} ({owner})\n")
         report.write(f"netlist {args.netlist}\n\n")
         for name in columns:
             window = table[name]["window"]
@@ -262,6 +329,13 @@ def main():
                   f"{lanes:.1f}% of full-load power in the lanes and their own clock branches, "
                   f"{1e3 * full['units'][args.lane_unit]:.2f} mW ({ESTIMATE}); "
                   f"limit at least {args.min_lane_share_pct:.1f}%")
+    # The rule's reason holds where a gate of the unit stops the spare; a
+    # free-running leaf of the unit's own flops runs with or without it
+    results.note("rse_power_spare_leaves",
+                  f"{len(moved)} clock cells ({leaves} leaves) named by a unit with the spare flops left out, "
+                  + ("every spare below them behind a gate of that unit" if not loose else
+                     f"{len({name for name, _, _ in loose})} of them with a spare that no gate of that unit stops: "
+                     + ", ".join(f"{spare} below {name} ({owner})" for name, owner, spare in loose[:4])))
     if args.max_full_mw is not None:
         results.judge("rse_power_at_grade", 1e3 * full["total"] <= args.max_full_mw,
                       f"{1e3 * full['total']:.2f} mW at full load ({ESTIMATE}); target at most {args.max_full_mw:g} mW")

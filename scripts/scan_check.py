@@ -57,17 +57,26 @@ def traced_order(design, chain, lockup_prefix="DLL"):
     """Instances from scan_in[chain] to scan_out[chain] in the netlist,
     through the buffers, delay cells and inverter pairs on the links."""
     loads = collections.defaultdict(list)
+    pins_on = collections.Counter(design.resolve(bit) for port in design.ports for bit in design._bits(port))
     for instance in design.instances.values():
         for pin, net in instance.pins.items():
+            if net:
+                pins_on[design.resolve(net)] += 1
             if pin in ("A", "SI", "D") and net:
                 loads[design.resolve(net)].append((instance, pin))
+
+    # A flop left behind by a metal move keeps its scan input but its QN
+    # drives nothing, so it is no link of the chain
+    def drives(instance):
+        net = instance.pins.get("QN")
+        return bool(net) and pins_on[design.resolve(net)] > 1
 
     def follow(net, depth=0):
         if depth > 32:
             raise nl.ReadError(f"chain {chain}: a link passes more than 32 cells")
         found = []
         for instance, pin in loads.get(net, []):
-            if pin == "SI" or (pin == "D" and instance.master.startswith(lockup_prefix)):
+            if (pin == "SI" and drives(instance)) or (pin == "D" and instance.master.startswith(lockup_prefix)):
                 found.append(instance)
             elif pin == "A" and instance.master.startswith(("BUF", "HB", "INV")) and "Y" in instance.pins:
                 found += follow(design.resolve(instance.pins["Y"]), depth + 1)

@@ -60,6 +60,7 @@ def main():
         clock_pins[net] = sum(1 for instance, pin in members if pin == "CLK" and not SPARE_NAME.match(instance))
 
     centres, boxes, spans, area, count = {}, {}, {}, 0.0, 0
+    used = collections.defaultdict(list)
     for number, members in sorted(groups.items()):
         kinds = set(members)
         if kinds != expected:
@@ -88,22 +89,46 @@ def main():
             if overlaps(boxes[number], keep[1:]):
                 faults.append(f"group {number} overlaps {keep[0]}")
 
-        # Inputs on the group's tie, the flop's clock on a leaf of the tree
+        # Unused cells: inputs on the group's tie and outputs open. Used
+        # cells: an input off the tie and an output that drives a net. The
+        # flop's clock is on a leaf of the tree either way.
         tie = members.get("tielo", (None,))[0]
         tie_net = nets_of.get(tie, {}).get("L")
         if tie_net is None:
             faults.append(f"group {number} has no tie net")
             continue
         for kind, (name, component) in members.items():
+            if kind == "tielo":
+                continue
+            inputs, outputs = {}, {}
             for pin, view in views[component["master"]]["pins"].items():
-                if view["use"] in ("POWER", "GROUND") or kind == "tielo":
+                if view["use"] in ("POWER", "GROUND"):
                     continue
                 net = nets_of.get(name, {}).get(pin)
                 if kind == "flop" and pin == "CLK":
                     if net is None or net == tie_net or not clock_pins[net]:
                         faults.append(f"{name}/CLK is on no leaf that clocks a flop of the design")
-                elif view["direction"] == "INPUT" and net != tie_net:
-                    faults.append(f"{name}/{pin} is on {net}, not on the group's tie")
+                elif view["direction"] == "INPUT":
+                    inputs[pin] = net
+                else:
+                    outputs[pin] = net
+            off = sorted(pin for pin, net in inputs.items() if net != tie_net)
+            driving = sorted(pin for pin, net in outputs.items() if net is not None and len(design.nets[net]) > 1)
+            if not off and not driving:
+                continue
+            used[kind].append(number)
+            if not driving:
+                faults.append(f"{name} is half used: {'/'.join(off)} off the tie, its output drives nothing")
+            elif not off:
+                faults.append(f"{name} drives {outputs[driving[0]]} with every input on the tie")
+            # A used gate may keep an input on the tie as a constant 0,
+            # but a used flop takes its data, scan input and enable
+            held = [pin for pin in ("D", "SI", "SE") if kind == "flop" and pin not in off]
+            if driving and held:
+                faults.append(f"{name} is used with {'/'.join(held)} on the tie")
+            for pin in off:
+                if inputs[pin] is None:
+                    faults.append(f"{name}/{pin} is on no net")
 
     # Reach from every flop of the design
     names, flops, units = functional_flops(design)
@@ -132,6 +157,30 @@ def main():
         unit_of_group[number] = POOL_UNITS[int(counts.argmax())]
         per_unit[unit_of_group[number]] += 1
 
+    # Pool left: cells still on their ties, by unit, and the reach of
+    # each kind from the groups that still hold it unused
+    taken = {(number, kind) for kind, numbers in used.items() for number in numbers}
+    left = {unit: collections.Counter() for unit in POOL_UNITS}
+    for number, members in groups.items():
+        unit = unit_of_group[number]
+        left[unit]["groups"] += 1
+        left[unit]["whole"] += not any((number, kind) in taken for kind in members)
+        for kind in members:
+            if kind != "tielo" and (number, kind) not in taken:
+                left[unit]["cells"] += 1
+                left[unit]["flops"] += kind == "flop"
+    lanes = numpy.array([unit == "lanes" for unit in units])
+    reach_left = {}
+    for kind in sorted(expected - {"tielo"}):
+        holding = [centres[number] for number in numbers if kind in groups[number] and (number, kind) not in taken]
+        if not holding:
+            reach_left[kind] = (float("inf"), float("inf"))
+            continue
+        points_left = numpy.array(holding)
+        nearest = numpy.min(numpy.abs(flops[:, None, 0] - points_left[None, :, 0])
+                            + numpy.abs(flops[:, None, 1] - points_left[None, :, 1]), axis=1)
+        reach_left[kind] = (float(nearest[lanes].max(initial=0.0)), float(nearest[~lanes].max(initial=0.0)))
+
     with open(args.report, "w") as report:
         report.write(f"layout {args.def_file}, plan {args.plan}\n\n")
         report.write(f"groups {len(groups)} of {len(planned)} planned, {count} cells, {area:.1f} um2\n")
@@ -142,6 +191,16 @@ def main():
         report.write("groups by unit\n")
         for unit in POOL_UNITS:
             report.write(f"  {unit:28s} {per_unit[unit]:4d}\n")
+        report.write(f"\nused cells {len(taken)}\n")
+        for kind, numbers_used in sorted(used.items()):
+            report.write(f"  {kind:8s} {len(numbers_used):3d}   groups {' '.join(str(n) for n in sorted(numbers_used))}\n")
+        report.write(f"\n{'pool left by unit':30s} {'groups':>6s} {'whole':>6s} {'cells':>6s} {'flops':>6s}\n")
+        for unit in POOL_UNITS:
+            counts = left[unit]
+            report.write(f"  {unit:28s} {counts['groups']:6d} {counts['whole']:6d} {counts['cells']:6d} {counts['flops']:6d}\n")
+        report.write(f"\n{'reach of the unused cells, um':30s} {'lanes':>6s} {'other':>6s}\n")
+        for kind, (lane_reach, other_reach) in reach_left.items():
+            report.write(f"  {kind:28s} {lane_reach:6.2f} {other_reach:6.2f}\n")
         report.write("\ngroup  centre_x  centre_y  rows  unit\n")
         for number in numbers:
             x, y = centres[number]
@@ -164,6 +223,17 @@ def main():
     if faults:
         text += f"; {len(faults)} faults, first: {faults[0]}"
     results.judge(args.key, not faults, text)
+    worst_lanes = max(reach_left.items(), key=lambda item: item[1][0])
+    worst_other = max(reach_left.items(), key=lambda item: item[1][1])
+    results.note(f"{args.key}_left",
+                 f"{len(taken)} cells used"
+                 + (f" ({', '.join(f'{kind} {len(numbers_used)}' for kind, numbers_used in sorted(used.items()))})"
+                    if taken else "")
+                 + f"; {sum(counts['cells'] for counts in left.values())} cells and "
+                 f"{sum(counts['flops'] for counts in left.values())} flops left, "
+                 f"at least {min(left[unit]['whole'] for unit in POOL_UNITS)} whole groups a unit; farthest flop to "
+                 f"an unused cell of its kind {worst_lanes[1][0]:.2f} um in the lanes ({worst_lanes[0]}), "
+                 f"{worst_other[1][1]:.2f} um elsewhere ({worst_other[0]})")
     results.close()
 
 
