@@ -102,10 +102,11 @@ eco2-allowance: $(ECO2_BUILD)/edit/metal_nets.txt scripts/metal_allowance.py
 
 eco2-layout: $(ECO2_LAYOUT)/final.odb
 
-# The chain listing of the changed layout, traced from its netlist
-$(ECO2_LAYOUT)/scan_chains.txt: $(ECO2_LAYOUT)/final.v scripts/chain_listing.py
-	$(PYTHON) scripts/chain_listing.py --netlist $(ECO2_LAYOUT)/final.v --reference $(LAYOUT_BUILD)/11_scan_chains.txt \
-	  -o $@
+# The chain listing of the changed layout, order and clock of each flop,
+# traced from its routed netlist for the floorplan and scan shift checks
+$(ECO2_LAYOUT)/scan_chains.txt: $(ECO2_LAYOUT)/final.v scripts/chain_listing.py scripts/netlist.py
+	$(PYTHON) scripts/chain_listing.py $(ECO2_LAYOUT)/final.v --lef $(OWN_LEF) --settings flow/settings.tcl \
+	  --out $@ --report $(ECO2_LAYOUT)/reports/scan_chains.rpt
 
 eco2-chains: $(ECO2_LAYOUT)/scan_chains.txt
 
@@ -128,7 +129,7 @@ ECO2_HANDOFF      := $(ECO2_BUILD)/handoff
 ECO2_OWN_VARS      = OWN_BUILD=$(ECO2_BUILD)/own OWN_BENCH=$(ECO2_SRC)/tb/rse_tb.sv
 ECO2_HANDOFF_VARS  = HANDOFF=$(ECO2_HANDOFF) HANDOFF_ODB=$(ECO2_LAYOUT)/final.odb HANDOFF_DEF=$(ECO2_LAYOUT)/final.def \
                      HANDOFF_NETLIST=$(ECO2_LAYOUT)/final.v HANDOFF_SPEF=$(ECO2_LAYOUT)/final.spef \
-                     HANDOFF_GDS=$(ECO2_LAYOUT)/final.gds $(ECO2_OWN_VARS)
+                     HANDOFF_GDS=$(ECO2_LAYOUT)/final.gds HANDOFF_SPARE_FLAGS=--mark-used $(ECO2_OWN_VARS)
 ECO2_VIEWS        := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib) rse_spares.csv
 
 .PHONY: eco2-handoff eco2-handoff-views eco2-views eco2-own eco2-signoff-command eco2-signoff eco2-equivalence-final
@@ -158,7 +159,8 @@ eco2-signoff-command: eco2-src eco2-synth eco2-routed eco2-handoff-views
 	signoff run signoff/rse_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 eco2-own: eco2-src eco2-routed
-	$(MAKE) --no-print-directory own-checks $(ECO2_OWN_VARS) OWN_LAYOUT=$(ECO2_LAYOUT) OWN_DEF=$(ECO2_LAYOUT)/final.def \
+	$(MAKE) --no-print-directory own-checks $(ECO2_OWN_VARS) OWN_LAYOUT=$(ECO2_LAYOUT) OWN_START=$(LAYOUT_BUILD)/1_floorplan.def \
+	  OWN_DEF=$(ECO2_LAYOUT)/final.def \
 	  OWN_SPEF=$(ECO2_LAYOUT)/final.spef OWN_CHAINS=$(ECO2_LAYOUT)/scan_chains.txt
 
 eco2-signoff:

@@ -17,6 +17,7 @@ HANDOFF_SPEF     := $(LAYOUT_BUILD)/final.spef
 HANDOFF_GDS      := $(LAYOUT_BUILD)/final.gds
 HANDOFF_MODES    := func shift
 HANDOFF_SDC_HELP := /opt/signoff/sdc.tcl
+HANDOFF_SPARE_FLAGS ?=
 
 HANDOFF_ENV       = BUILD_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
                     HANDOFF_SPEF=$(HANDOFF_SPEF)
@@ -93,7 +94,7 @@ $(eval $(call handoff_stamp,spares,$(HANDOFF_DEF) scripts/spare_list.py scripts/
 
 $(HANDOFF)/rse_spares.csv: $(HANDOFF)/stamps/spares.sha256
 	@mkdir -p $(HANDOFF_LOGS)
-	@$(PYTHON) scripts/spare_list.py $(HANDOFF_DEF) --lef $(GDS_LEFS) --header "$(HANDOFF_HEADER) with scripts/spare_list.py" \
+	@$(PYTHON) scripts/spare_list.py $(HANDOFF_DEF) --lef $(GDS_LEFS) --header "$(HANDOFF_HEADER) with scripts/spare_list.py" $(HANDOFF_SPARE_FLAGS) \
 	    -o $@.part > $(HANDOFF_LOGS)/spares.log 2>&1 || { cat $(HANDOFF_LOGS)/spares.log; exit 1; }
 	@mv $@.part $@
 	@echo "[handoff] spare cells: $$(tail -n 1 $(HANDOFF_LOGS)/spares.log)"

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--header", required=True, help="first comment line of the list")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--mark-used", action="store_true",
+                        help="add a column that tells spares in use from those left on their ties")
     args = parser.parse_args()
 
     design, masters = load_layout(args.def_file, args.lef)
@@ -34,7 +36,18 @@ def main():
         if match[2] == "flop" and not clock:
             sys.exit(f"spare_list: {name} has no clock net")
         x, y = component["at"]
-        rows.append((int(match[1]), name, component["master"], match[2], x, y, component["orient"], clock))
+        use = ""
+        if args.mark_used:
+            tie = f"spare_g{match[1]}_tie"
+            pins = {pin: net for (instance, pin), net in pin_net.items() if instance == name}
+            if match[2] == "tielo":
+                use = "tie"
+            else:
+                # A flop's clock pin is on a leaf either way
+                off_tie = [pin for pin, net in pins.items() if net != tie and pin not in ("CLK", "QN", "Y")]
+                driving = [pin for pin in ("QN", "Y") if pins.get(pin)]
+                use = "used" if off_tie or driving else "unused"
+        rows.append((int(match[1]), name, component["master"], match[2], x, y, component["orient"], clock, use))
     if not rows:
         sys.exit(f"spare_list: no spare cells in {args.def_file}")
 
@@ -42,10 +55,17 @@ def main():
     with open(args.output, "w") as out:
         out.write(f"# {args.header}\n")
         out.write("# Locations are the cell origins in um; the clock leaf is the net on a spare flop's clock pin.\n")
-        out.write("instance,master,group,kind,x_um,y_um,orient,clock_leaf\n")
-        for group, name, master, kind, x, y, orient, clock in rows:
-            out.write(f"{name},{master},{group},{kind},{x:.3f},{y:.3f},{orient},{clock}\n")
-    print(f"spare_list: {len(rows)} cells in {len({row[0] for row in rows})} groups")
+        if args.mark_used:
+            out.write("# A spare is used where a pin other than its clock is off its group's tie, or its output drives a net.\n")
+            out.write("instance,master,group,kind,x_um,y_um,orient,clock_leaf,use\n")
+        else:
+            out.write("instance,master,group,kind,x_um,y_um,orient,clock_leaf\n")
+        for group, name, master, kind, x, y, orient, clock, use in rows:
+            line = f"{name},{master},{group},{kind},{x:.3f},{y:.3f},{orient},{clock}"
+            out.write(line + (f",{use}" if args.mark_used else "") + "\n")
+    used = sum(1 for row in rows if row[-1] == "used")
+    print(f"spare_list: {len(rows)} cells in {len({row[0] for row in rows})} groups"
+          + (f", {used} used" if args.mark_used else ""))
 
 
 if __name__ == "__main__":

@@ -19,6 +19,19 @@ def   = "build/eco2/flow/final.def"
 gds   = "build/eco2/flow/final.gds"
 
 # ------------------------------------------------------------------
+# Change against the 1.4 routed layout
+# ------------------------------------------------------------------
+
+# The base layers of release 1.4 stay: the same cells in the same
+# places, fill and spares included. The held-wire route changes M1 to M5
+# and V1 to V4 alone, so every layer from V5 up is kept.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.5 is a metal-only change on spare cells of release 1.4, in the masks of M1 to M5 and V1 to V4"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
@@ -112,3 +125,30 @@ workload = "test=workload"
 [[goal]]
 figure = "cell_area_um2"
 max    = 5700
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The pins and outline are those of release 1.4, so its LEF stands. The
+# timing views and the spare list of 1.5 have names of their own, so
+# that release 1.4's stay as they are.
+[[rebuilt]]
+committed = "views/rse.lef"
+built     = "build/eco2/handoff/rse.lef"
+
+[[rebuilt]]
+committed = "views/rse_eco2_SS.lib"
+built     = "build/eco2/handoff/rse_SS.lib"
+
+[[rebuilt]]
+committed = "views/rse_eco2_TT.lib"
+built     = "build/eco2/handoff/rse_TT.lib"
+
+[[rebuilt]]
+committed = "views/rse_eco2_FF.lib"
+built     = "build/eco2/handoff/rse_FF.lib"
+
+[[rebuilt]]
+committed = "views/rse_eco2_spares.csv"
+built     = "build/eco2/handoff/rse_spares.csv"
