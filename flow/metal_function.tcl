@@ -135,6 +135,7 @@ if {[info exists metal_moves]} {
         }
         retire $old_name
         use_spare $spare_name $moved
+        if {[$spare findITerm CLK] ne "NULL"} { lappend metal_registers $spare_name $old_name }
     }
 }
 if {![llength $edits]} { fail "$patch_file makes no edit" }
@@ -372,6 +373,13 @@ puts "touched nets: $routed routed anew, $held keep their wiring"
 # Places of every instance, for the base-layer check after the route
 set channel [open $build_dir/metal_places.txt w]
 dict for {name place} [instance_places] { puts $channel [list $name {*}$place] }
+close $channel
+
+# Registers that now stand on spare flops, for equivalence by name
+set channel [open $build_dir/metal_registers.txt w]
+if {[info exists metal_registers]} {
+    foreach {spare_name register} $metal_registers { puts $channel "$spare_name $register" }
+}
 close $channel
 
 set channel [open $build_dir/metal_changes.txt w]

@@ -173,8 +173,9 @@ eco2-signoff:
 eco2-equivalence-final: eco2-synth $(ECO2_LAYOUT)/final.v
 	@mkdir -p $(ECO2_BUILD)/checked
 	@cp $(ECO2_LAYOUT)/final.v $(ECO2_BUILD)/checked/final.v
+	@cp $(ECO2_LAYOUT)/metal_registers.txt $(ECO2_BUILD)/checked/registers.txt
 	$(ECO2_SUBMAKE) eqcheck EQ_NETLIST=$(ECO2_BUILD)/checked/final.v EQ_STAGES=$(ECO2_BUILD)/synth/stages \
-	  EQ_DIR=$(ECO2_BUILD)/eqcheck_final
+	  EQ_DIR=$(ECO2_BUILD)/eqcheck_final EQ_PAIRS=$(ECO2_BUILD)/checked/registers.txt
 
 # make handoff builds the 1.5 views beside the release's
 ifeq ($(HANDOFF),build/handoff)
