@@ -63,6 +63,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES  ?= $(SYNTH_STAGES)
 EQ_DIR     := build/eqcheck
+# Spare flops that took a register's function, paired with it by name
+EQ_PAIRS   ?=
 EQ_WALL_S  ?= 3600
 EQ_THREADS ?= 4
 
@@ -70,7 +72,8 @@ EQ_THREADS ?= 4
 eqcheck: $(EQ_DIR)/verdict.txt
 equivalence: eqcheck
 
-$(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/tools.mk scripts/remove_ports.py
+$(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/tools.mk scripts/remove_ports.py \
+                      scripts/pair_registers.py $(EQ_PAIRS)
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@echo "[eqcheck] reference from the RTL, scan_out removed"
@@ -79,6 +82,10 @@ $(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/to
 	  $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail $(EQ_DIR)/ref.log; exit 1; }
 	@echo "[eqcheck] $(EQ_NETLIST) against the reference"
 	@python3 scripts/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(DESIGN_TOP) --port scan_out
+	@if [ -n "$(EQ_PAIRS)" ]; then \
+	  python3 scripts/pair_registers.py $(EQ_DIR)/in/net.v $(EQ_DIR)/in/paired.v --pairs $(EQ_PAIRS) \
+	    && mv $(EQ_DIR)/in/paired.v $(EQ_DIR)/in/net.v || exit 1; \
+	fi
 	@cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	@sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,\]|]|" \
 	    -e "s|@TOP@|$(DESIGN_TOP)|g; s|@WALL_S@|$(EQ_WALL_S)|; s|@THREADS@|$(EQ_THREADS)|" \
