@@ -431,3 +431,77 @@ findings are listed below.
      - Spares are FIRM from their placement on; the check measures each
        group's row span.
      - the spare check's row spans (at most two rows, R021)
+
+7 Findings on release 1.5
+=========================
+
+Release 1.5 makes a software-set interrupt as a metal-only change on the
+spare cells of release 1.4, and its plan was reviewed with the register
+file and control RTL, the interface specification's registers and
+meeting rules, the metal-only stage and its trial, the spare list and
+the project's spare, scan and gated-flop checks. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The metal-only stage of 1.4 destroys every wire of a touched net
+       and routes it on M2 to M7, and the router moves neighbours too, so
+       a frozen list of V5 to M9 fails. Only M8, V8 and M9 were shown
+       unchanged by the 1.4 trial.
+     - high
+     - Held-wire route: every untouched net is made special from the DEF
+       with its own shapes, the touched nets route on M2 to M5, and their
+       wiring is spliced into the edited DEF. A touched net with wiring
+       at V5 or above keeps it, loses a removed pin below M5 and gains an
+       added pin by a branch from its nearest pin.
+     - sign-off's frozen check with V5 to M9 on the readiness patch
+       (R024) and on the change (R025)
+   * - RV-2
+     - The stage moves only like-for-like functions with a full pin map
+       and leaves the old cell's inputs connected, so new terms,
+       spare-to-spare nets, cut outputs and tied inputs cannot be made.
+     - medium
+     - A function mode: pins to nets found by query, outputs cut, freed
+       inputs to the nearest tie, spare flops' clock and scan pins
+       reconnected, with every check of the 1.4 stage kept. The 1.4
+       readiness patch runs through it first.
+     - the readiness patch in the function mode, signed off (R024), and
+       the change's stage log (R025)
+   * - RV-3
+     - The own checks reject every used spare: the spare check flags any
+       spare input off its tie, the floorplan check skips spare flops in
+       chains, the scan shift check reads 1.4's chain listing, and the
+       gated-flop count takes IRQ_ENABLE[5] for a spare.
+     - medium
+     - Used spares count as functional cells. The spare check holds only
+       unused spares to their ties, used spare flops count by their
+       clock, and the chain listing is traced from the routed netlist.
+     - the spare, floorplan, gated-flop and scan shift checks on the
+       change's layout, each seen to fail on a bad input (R024, R025)
+   * - RV-4
+     - rse.toml compares the 1.4 timing views and spare list with 1.4's
+       build, so 1.5's views under the same names fail one configuration
+       or the other at the release commit.
+     - medium
+     - The 1.5 views have names of their own (``rse_eco2_``), compared by
+       the change's configuration; 1.4's views stay.
+     - the rebuilt items of both configurations in the release run
+       (R026)
+   * - RV-5
+     - IRQ_ENABLE[5]'s data taken straight from the write data and strobe
+       flops would skip the register file's hold cells, and the pool has
+       no delay cell.
+     - low
+     - The write data and strobe are taken after the existing hold cells,
+       traced from IRQ_ENABLE[4]'s D, and the new paths were timed at SS
+       and FF on the 1.4 database before the patch was committed.
+     - the pre-patch timing (R024) and sign-off's hold at FF in both
+       modes (R025)
