@@ -85,18 +85,20 @@ proc cut {inst_name pin} {
     lappend ::edits [list cut $inst_name $pin {}]
 }
 
-# A replaced cell keeps no load on a live net: its outputs are cut and
-# its inputs go to a tie, except a flop's clock, which stays on its leaf
-# so that the register is still clocked
+# A replaced gate keeps no load on a live net: its outputs are cut and
+# its inputs go to a tie. A replaced flop only loses its outputs, since
+# equivalence pairs registers by name and the old flop must keep its
+# next state, so that the spare that takes its loads is read as its copy.
 proc retire {inst_name} {
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} { fail "no cell $inst_name" }
+    set flop [expr {[$inst findITerm CLK] ne "NULL"}]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
         if {[$iterm isOutputSignal]} {
             cut $inst_name $pin
-        } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK" && $pin ne "CLK"} {
+        } elseif {!$flop} {
             tie $inst_name $pin
         }
     }
