@@ -56,7 +56,8 @@ test: ci
 # ----------------------------------------------------------------------------
 
 # make signoff rebuilds the block to GDS from the RTL, then runs the
-# sign-off command and the project's own checks on the routed layout.
+# sign-off command and the project's own checks on the routed layout,
+# then the same for engineering change 2 on that layout.
 # The own checks run even when the command fails. Each half builds the
 # layout through layout-locked, so the two may also run side by side.
 
@@ -72,10 +73,13 @@ signoff-own: layout-locked
 	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \
 	  OWN_CHAINS=$(LAYOUT_BUILD)/11_scan_chains.txt
 
+# Release 1.5's change follows on the 1.4 layout, with its own sign-off
+# configuration and own checks (mk/eco2.mk)
 signoff:
 	@status=0; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

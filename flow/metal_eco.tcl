@@ -64,8 +64,12 @@ proc through_slacks {inst} {
     foreach pin [output_pins $inst] {
         set through [sta_pin $inst $pin]
         foreach delay {max min} scene [list [lindex $::session_corners 0] [lindex $::session_corners end]] {
-            set paths [find_timing_paths -through $through -path_delay $delay -scenes $scene -group_path_count 1]
-            set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+            # One path comes back for each path group: the worst is the least
+            set slack none
+            foreach path [find_timing_paths -through $through -path_delay $delay -scenes $scene -group_path_count 1] {
+                set value [format %.1f [get_property $path slack]]
+                if {$slack eq "none" || $value < $slack} { set slack $value }
+            }
             lappend found "$pin $scene [expr {$delay eq "max" ? "setup" : "hold"}] $slack"
         }
     }

@@ -118,9 +118,14 @@ foreach name [lsort $used] {
         set pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
         set line $name
         foreach delay {max min} scene [list [lindex $session_corners 0] [lindex $session_corners end]] {
-            set found [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1]
+            # One path comes back for each path group: the worst is the least
+            set worst ""
+            foreach path [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
             append line [format "  %s %s %s" $scene [expr {$delay eq "max" ? "setup" : "hold"}] \
-                [expr {[llength $found] ? [format %.1f [get_property [lindex $found 0] slack]] : "none"}]]
+                [expr {$worst ne "" ? [format %.1f $worst] : "none"}]]
         }
         lappend spare_lines $line
         report_checks -path_delay max -scenes [lindex $session_corners 0] -through $pin \

@@ -126,6 +126,14 @@ workload = "test=workload"
 figure = "cell_area_um2"
 max    = 5700
 
+# Bound set before the change's route from the edit stage's plan (make
+# eco2-allowance, run R024): 56 touched nets, of them 5 tie nets, 4 clock
+# leaves and 3 scan nets, none with wiring at V5 or above, and 6 (10%)
+# for nets that a mend in metal may add
+[[goal]]
+figure = "nets_rerouted"
+max    = 62
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
