@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include mk/metal.mk
 include mk/eco2.mk
+include mk/eco2_bench.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/handoff.mk

@@ -118,7 +118,11 @@ eco2-clock-report: $(ECO2_LAYOUT)/final.odb
 	cat $(ECO2_LAYOUT)/reports/clock_latency.rpt 2>/dev/null || tail -n 25 $(ECO2_LAYOUT)/logs/clock_report.log; \
 	exit $$status
 
-eco2-routed: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/scan_chains.txt eco2-clock-report
+# The views and own checks read these files alone, so that runs of them
+# side by side never make the clock report twice at once
+ECO2_ROUTED := $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/scan_chains.txt
+
+eco2-routed: $(ECO2_ROUTED) eco2-clock-report
 
 # ----------------------------------------------------------------------------
 # Hand-off views of release 1.5
@@ -130,14 +134,14 @@ ECO2_OWN_VARS      = OWN_BUILD=$(ECO2_BUILD)/own OWN_BENCH=$(ECO2_SRC)/tb/rse_tb
 ECO2_HANDOFF_VARS  = HANDOFF=$(ECO2_HANDOFF) HANDOFF_ODB=$(ECO2_LAYOUT)/final.odb HANDOFF_DEF=$(ECO2_LAYOUT)/final.def \
                      HANDOFF_NETLIST=$(ECO2_LAYOUT)/final.v HANDOFF_SPEF=$(ECO2_LAYOUT)/final.spef \
                      HANDOFF_GDS=$(ECO2_LAYOUT)/final.gds HANDOFF_SPARE_FLAGS=--mark-used $(ECO2_OWN_VARS)
-ECO2_VIEWS        := $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib) rse_spares.csv
+ECO2_VIEWS         = $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib) rse_spares.csv
 
 .PHONY: eco2-handoff eco2-handoff-views eco2-views eco2-own eco2-signoff-command eco2-signoff eco2-equivalence-final
 
-eco2-handoff: eco2-src eco2-routed
+eco2-handoff: eco2-src $(ECO2_ROUTED)
 	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_VARS)
 
-eco2-handoff-views: eco2-routed
+eco2-handoff-views: $(ECO2_ROUTED)
 	$(MAKE) --no-print-directory handoff-views $(ECO2_HANDOFF_VARS)
 
 # views/ keeps the 1.5 timing views and spare list under names of their
@@ -158,7 +162,7 @@ eco2-views: eco2-handoff-views
 eco2-signoff-command: eco2-src eco2-synth eco2-routed eco2-handoff-views
 	signoff run signoff/rse_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-eco2-own: eco2-src eco2-routed
+eco2-own: eco2-src $(ECO2_ROUTED)
 	$(MAKE) --no-print-directory own-checks $(ECO2_OWN_VARS) OWN_LAYOUT=$(ECO2_LAYOUT) OWN_START=$(LAYOUT_BUILD)/1_floorplan.def \
 	  OWN_DEF=$(ECO2_LAYOUT)/final.def \
 	  OWN_SPEF=$(ECO2_LAYOUT)/final.spef OWN_CHAINS=$(ECO2_LAYOUT)/scan_chains.txt

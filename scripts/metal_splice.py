@@ -241,7 +241,31 @@ def command_splice(args):
     print(f"spliced {len(routed_names)} routed nets and {len(branch_of)} branches into {args.out}")
 
 
+def supply_pins_last(lines):
+    """The PINS section with the supply pins moved behind the signal pins,
+    in the order in which the layout flow created them, so that a design
+    read from this DEF lists its ports as the routed database did."""
+    try:
+        start = next(i for i, line in enumerate(lines) if re.match(r"^PINS \d+ ;", line))
+        end = next(i for i, line in enumerate(lines) if line.startswith("END PINS"))
+    except StopIteration:
+        raise SpliceError("no PINS section")
+    pins, current = [], None
+    for line in lines[start + 1:end]:
+        if line.startswith("    - "):
+            current = [line]
+            pins.append(current)
+        elif current is None:
+            raise SpliceError(f"unread line in PINS: {line.strip()[:60]}")
+        else:
+            current.append(line)
+    supply = [pin for pin in pins if "+ SPECIAL" in pin[0]]
+    signal = [pin for pin in pins if "+ SPECIAL" not in pin[0]]
+    return lines[:start + 1] + [line for pin in signal + supply for line in pin] + lines[end:]
+
+
 def write_def(path, before, entries, order, after):
+    before = supply_pins_last(before)
     with open(path, "w") as out:
         out.writelines(before)
         for name in order:
