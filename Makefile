@@ -38,17 +38,21 @@ bench: tb-all tb-gates
 # ----------------------------------------------------------------------------
 # The README's test command. Each step fails the whole run.
 
-.PHONY: test ci ci-signoff ci-early ci-layout
+.PHONY: test ci ci-signoff ci-eco2 ci-early ci-layout
 
 ci-signoff:
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# Engineering change 2: the patched copy, its model tests and its bench
+ci-eco2: eco2-src eco2-model-test
+	signoff run signoff/rse_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
 
 ci-layout: layout-place layout-check layout-check-selftest
 
 ci-early: $(LAYOUT_BUILD)/9_place.def
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --early $(LAYOUT_BUILD)/9_place.def --out build/signoff/early
 
-ci: model-test ci-signoff synth equivalence ci-layout ci-early
+ci: model-test ci-signoff ci-eco2 synth equivalence ci-layout ci-early
 
 test: ci
 
