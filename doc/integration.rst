@@ -447,7 +447,73 @@ trial (R022), because the old cell's input stays a load on its net and the
 spare is slower. A lane path with less margin than that needs the old
 cell's inputs cut and tied as well, which is also metal.
 
-11 What sign-off did not check
+11 Release 1.5
+==============
+
+Release 1.5 adds a software-set interrupt to release 1.4 as a metal-only
+change on its spare cells (specification, section 8). The cells, their
+places, the fill, the pins, the outline and the masks from V5 up are
+those of release 1.4.
+
+For software it changes the items below (interface specification,
+revision 1.5).
+
+======================  =====================================================
+Item                    Change in release 1.5
+======================  =====================================================
+ID                      version 0x03 (reads 0x5253_0306)
+CONTROL                 bit 1 SOFT_IRQ: a write of 1 with WSTRB[0] sets SOFT
+IRQ_STATUS              bit 5 SOFT, W1C with WSTRB[0], cleared by cfg reset
+                        and kept through a core reset
+IRQ_ENABLE              bit 5 enables SOFT onto ``irq``
+======================  =====================================================
+
+A driver tells release 1.5 from 1.3 and 1.4 by the ID version. On those
+releases CONTROL bit 1 is ignored and bit 5 of both registers reads as
+zero.
+
+For the SoC it changes the items below.
+
+======================  =====================================================
+Item                    Change in release 1.5
+======================  =====================================================
+Masks                   M1 to M5 and V1 to V4 are made again; V5 to M9, the
+                        cells and the fill stay as in release 1.4
+Spare cells used        22 of 1,651: 2 flops and 20 gates of five groups in
+                        the register file, marked in
+                        ``views/rse_eco2_spares.csv``; 1,502 cells (125 of
+                        them flops) are left besides the tie cells, 122
+                        groups whole
+Abstract                ``views/rse.lef``, unchanged
+Timing views            ``views/rse_eco2_SS.lib``, ``views/rse_eco2_TT.lib``
+                        and ``views/rse_eco2_FF.lib``; 1.4's views stay
+                        under their own names
+Scan chains             chain 7 holds 1,157 flops (two more, no lockup
+                        latch added); every flop after a new one sees its
+                        scan data inverted once more, so the patterns are
+                        made again for the listing that the stage writes
+Clocks, power           insertion 324.3 and 316.1 ps at SS; 15.95 mW at
+                        full load at 1.2 GHz (estimate), as in 1.4
+======================  =====================================================
+
+``make handoff`` builds the views of release 1.5 in ``build/eco2/handoff``
+beside those of 1.4, under the file names of section 2. ``make
+eco2-views`` renews the committed 1.5 views and checks that the abstract
+equals ``views/rse.lef``.
+
+The change was made with the function mode of the metal-only stage
+(``make eco2-layout``). A patch file (``eco/soft_irq_patch.tcl``) names
+each spare and its pins on nets found by query on the 1.4 netlist. The
+stage applies it to a copy of the routed database, routes the touched
+nets on M2 to M5 while every other wire is held, and splices their wiring
+into the 1.4 DEF. It is judged by ``signoff/rse_eco2.toml``, whose frozen
+check keeps the base layers and V5 to M9, and by the own checks on the
+changed layout. The next change of this kind has the pool listed above.
+The register file has five whole groups left of its ten, so a register
+there now finds an unused AO22 up to 25.9 um away, where 1.4 had every
+kind within 11.3 um (run R025).
+
+12 What sign-off did not check
 ==============================
 
 The sign-off command's verdict on the release layout is given in R021

@@ -21,3 +21,25 @@ rse,setup_slack_ns,0.013245
 rse,synth_cells,24064
 rse,timed_endpoints,38930
 rse,wire_length_um,316205
+rse_eco2,bench_cycles,4113
+rse_eco2,bench_idle_end_ns,3582.9
+rse_eco2,bench_idle_start_ns,1080.9
+rse_eco2,bench_lone_cycles_per_result,8.156
+rse_eco2,bench_macs_per_cycle,7.967
+rse_eco2,bench_macs_per_cycle_end_ns,4896.8
+rse_eco2,bench_macs_per_cycle_start_ns,1466.6
+rse_eco2,bench_two_lane_macs_per_cycle,7.967
+rse_eco2,bench_two_lane_macs_per_cycle_end_ns,4905.2
+rse_eco2,bench_two_lane_macs_per_cycle_start_ns,1474.9
+rse_eco2,cell_area_um2,5682.34
+rse_eco2,core_area_um2,21363.1
+rse_eco2,die_area_um2,22937.7
+rse_eco2,excepted_endpoints,0
+rse_eco2,exceptions,2
+rse_eco2,hold_slack_ns,0.00743
+rse_eco2,period_ns,0.833
+rse_eco2,power_mw,42.4067
+rse_eco2,setup_slack_ns,0.011704
+rse_eco2,synth_cells,23991
+rse_eco2,timed_endpoints,38938
+rse_eco2,wire_length_um,318080
