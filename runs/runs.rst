@@ -41,6 +41,8 @@ R021.B  db84ca1   sign-off, record    +12.7     0        +7.4 FF   0         0  
 R022.A  aa5d1c4   trial, 11 failed    -1.0      -1.0     +7.3 FF   0         0      5,657.0 flow
 R022    aa5d1c4   trial, record       +12.7     0        +7.4 FF   0         0      5,682.3
 R023    c36f068   release PASS        +12.7     0        +7.4 FF   0         0      5,682.3
+R024    016cfeb   trial, frozen PASS  n/a       n/a      n/a       0         0      5,682.3
+R025    ed19a6d   ECO sign-off PASS   +11.7     0        +7.4 FF   0         0      5,682.3
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -75,3 +77,7 @@ R022.A and R022 are the metal-only readiness trials on layouts A and B of
 R021, with sign-off's slacks; R022.A ran on a base whose tie nets shared
 their cells' names, which stopped its netlist checks. R023 is the release
 of 1.4 from a clean checkout.
+R024 prepares engineering change 2 and proves the held-wire route on the
+readiness patch with sign-off's frozen check alone (V5 to M9 kept); its
+row gives that run. R025 is the change on the 1.4 layout with sign-off's
+slacks, the layout of release 1.5.
