@@ -181,8 +181,9 @@ eco2-equivalence-final: eco2-synth $(ECO2_LAYOUT)/final.v
 	$(ECO2_SUBMAKE) eqcheck EQ_NETLIST=$(ECO2_BUILD)/checked/final.v EQ_STAGES=$(ECO2_BUILD)/synth/stages \
 	  EQ_DIR=$(ECO2_BUILD)/eqcheck_final EQ_PAIRS=$(ECO2_BUILD)/checked/registers.txt
 
-# make handoff builds the 1.5 views beside the release's
-ifeq ($(HANDOFF),build/handoff)
+# make handoff builds the 1.5 views beside the release's. HANDOFF is set
+# later, in mk/handoff.mk, so here it is empty unless a sub-make gives it.
+ifeq ($(filter-out build/handoff,$(HANDOFF)),)
 handoff: eco2-handoff
 endif
 
