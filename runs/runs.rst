@@ -43,6 +43,7 @@ R022    aa5d1c4   trial, record       +12.7     0        +7.4 FF   0         0  
 R023    c36f068   release PASS        +12.7     0        +7.4 FF   0         0      5,682.3
 R024    016cfeb   trial, frozen PASS  n/a       n/a      n/a       0         0      5,682.3
 R025    ed19a6d   ECO sign-off PASS   +11.7     0        +7.4 FF   0         0      5,682.3
+R026    c95ba2b   release PASS, both  +11.7     0        +7.4 FF   0         0      5,682.3
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -81,3 +82,5 @@ R024 prepares engineering change 2 and proves the held-wire route on the
 readiness patch with sign-off's frozen check alone (V5 to M9 kept); its
 row gives that run. R025 is the change on the 1.4 layout with sign-off's
 slacks, the layout of release 1.5.
+R026 is the release of 1.5 from a clean checkout; its row gives the ECO
+layout, and 1.4's rebuilt layout read as in R023.
