@@ -8,7 +8,7 @@
 
 set options [dict create -top rse -out build/synth/rse.v -sdc constraints/func.sdc \
                  -reports build/synth -stages "" -threads 4 -leak_price 0.04]
-set lists [dict create -include {} -parameter {}]
+set lists [dict create -include {} -parameter {} -macro {}]
 set sources {}
 while {[llength $argv]} {
   set argv [lassign $argv word]
@@ -43,13 +43,21 @@ foreach vt {RVT LVT SLVT} {
     read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+set macros [dict get $lists -macro]
+if {![llength $macros]} {
+  error "synth.tcl: no macros given (-macro NAME)"
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
          $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-         $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-         $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
+         $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
 
 # Cells barred as the platform bars them (the x1p and xp sizes and scan flops),
 # plus flops without a scan twin: DFFHQx4 and DFFLQx4 have a Q pin where every
