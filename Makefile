@@ -14,6 +14,7 @@ include flow/flow.mk
 include mk/metal.mk
 include mk/eco2.mk
 include mk/eco2_bench.mk
+include mk/rf.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/handoff.mk

@@ -20,6 +20,7 @@ UNITS = [
     ("adder tree", r"u_datapath[./]u_tree"),
     ("accumulator", r"u_datapath[./]u_accum"),
     ("queues", r"u_datapath[./]g_queue"),
+    ("queue store", r"u_datapath[./]u_queues"),
     ("result path", r"u_datapath[./]u_result"),
     ("datapath, other", r"u_datapath[./]"),
     ("registers", r"u_regs[./]"),
@@ -59,7 +60,7 @@ def unit_of(name):
 
 
 def kind_of(master):
-    if master.startswith("fakeram"):
+    if master.startswith(("fakeram", "fakeregfile")):
         return "macro"
     if master.startswith("ICG"):
         return "clock gate"
