@@ -44,12 +44,13 @@ set_max_fanout 90 [current_design]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAM macros have a typical view only, so they get twice the derate.
-# is_memory is tested first, so that synthesis reads no ref_name of a
-# register it has not mapped yet.
-set sram_macros [get_cells -hierarchical -filter "is_memory == 1 && ref_name =~ fakeram_*"]
-set_timing_derate -early 0.90 -cell_delay $sram_macros
-set_timing_derate -late  1.10 -cell_delay $sram_macros
+# Every macro of the kit here, the SRAMs and the queue register file, has
+# a typical view only, so each gets twice the derate. is_memory is tested
+# first, so that synthesis reads no ref_name of a register it has not
+# mapped yet.
+set typical_macros [get_cells -hierarchical -filter "is_memory == 1 && ref_name =~ fake*"]
+set_timing_derate -early 0.90 -cell_delay $typical_macros
+set_timing_derate -late  1.10 -cell_delay $typical_macros
 
 # ----------------------------------------------------------------------------
 # Port budgets
