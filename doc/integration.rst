@@ -29,6 +29,12 @@ abstract. Sections 9 and 10 list what each changed for integration.
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 routed layout, and lists them with their checksums in ``manifest.sha256``.
+Each release on the layout is a level of the hand-off with its own folder
+and list of files, and ``make handoff`` fails unless every file of every
+level is present, not empty and as its manifest lists it. ``make
+handoff-check`` runs this check alone, and ``make handoff-check-selftest``
+shows it failing on a copy of a level with one file taken out and one
+emptied.
 ``make views`` copies the abstract, the three timing views and the list
 of spare cells into ``views/``, where they are committed, and sign-off
 checks the committed copies equal to the build.
@@ -52,6 +58,9 @@ Physical netlist        ``rse_physical.v``    final netlist with every physical-
 Parasitics              ``rse_SS.spef``,      the final extraction, one file for each
                         ``rse_TT.spef``,      corner. The kit has one set of extraction
                         ``rse_FF.spef``       rules, so the three files are equal.
+                                              Every net of the DEF has a ``*D_NET``;
+                                              nets with neither wire nor load get
+                                              zero parasitics.
 Constraints             ``rse_func_SS.sdc``   the functional and scan shift modes at
                         to                    each corner, six files
                         ``rse_shift_FF.sdc``
@@ -62,6 +71,16 @@ Spare cells             ``rse_spares.csv``    every spare cell with its master, 
                                               kind, origin, orientation and, for a
                                               flop, its clock leaf (section 10)
 ======================  ====================  ===========================================
+
+The extraction leaves out nets that have neither wire nor load. In
+release 1.4 there are 17: the outputs of two clock buffers that the clock
+tree stage left without loads (``clkbuf_3_2__f_core_clk`` and
+``clkbuf_3_3__f_core_clk``, whose leaves it removed when it gave two SRAM
+clock pins buffers of their own) and 15 unused carry outputs of full
+adders. The hand-off SPEF adds them with zero capacitance, so that a
+parent finds every net annotated, and the hand-off fails where a routed
+or loaded net has no parasitics. ``make handoff-spef-selftest`` shows that
+failure on a copy of the extraction with one net taken out.
 
 The timing views are written without an input drive, because the model
 would otherwise count the driving cell of the clock port into every arc.
@@ -497,7 +516,11 @@ Clocks, power           insertion 324.3 and 316.1 ps at SS; 15.95 mW at
 ======================  =====================================================
 
 ``make handoff`` builds the views of release 1.5 in ``build/eco2/handoff``
-beside those of 1.4, under the file names of section 2. ``make
+beside those of 1.4, under the file names of section 2, and checks them
+as a level of their own. The power report counts each of the 22 used
+spares with the unit whose function it took, that of the cells it
+drives: 19 with the register file (both flops among them) and 3 with
+control. ``make
 eco2-views`` renews the committed 1.5 views and checks that the abstract
 equals ``views/rse.lef``.
 

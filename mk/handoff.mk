@@ -31,7 +31,7 @@ HANDOFF_FILES    := rse.gds rse.lef $(HANDOFF_LIBS) rse.v rse_physical.v rse_spa
                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rse_$(mode)_$(corner).sdc)) \
                     rse_power_TT.rpt
 
-.PHONY: handoff handoff-views views handoff-parent handoff-force
+.PHONY: handoff handoff-level handoff-views views handoff-parent handoff-force
 
 handoff-force:
 
@@ -143,13 +143,41 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(corner))))
 # The ASAP7 kit has one set of extraction rules, so the final stage's
 # one extraction stands for every corner. Each corner still gets a file
 # of its own, as integration reads one a corner.
-$(eval $(call handoff_stamp,spef,$(HANDOFF_SPEF)))
+#
+# The extraction writes no net that has neither wire nor load: at 1.4
+# these are two clock buffers left without loads by the clock tree stage
+# and fifteen unused adder outputs. They are added with zero parasitics,
+# so that a reader finds every net of the layout annotated. A routed or
+# loaded net without parasitics fails the hand-off.
+HANDOFF_SPEF_NETS = $(PYTHON) scripts/spef_nets.py $(HANDOFF_DEF) $(1) --lef $(GDS_LEFS)
+
+$(eval $(call handoff_stamp,spef,$(HANDOFF_SPEF) $(HANDOFF_DEF) scripts/spef_nets.py scripts/netlist.py))
 
 $(addprefix $(HANDOFF)/,$(HANDOFF_SPEFS)) &: $(HANDOFF)/stamps/spef.sha256
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	@$(call HANDOFF_SPEF_NETS,$(HANDOFF_SPEF)) -o $(HANDOFF_WORK)/rse.spef > $(HANDOFF_LOGS)/spef.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/spef.log; exit 1; }
+	@$(call HANDOFF_SPEF_NETS,$(HANDOFF_WORK)/rse.spef) >> $(HANDOFF_LOGS)/spef.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/spef.log; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_SPEF) $(HANDOFF)/rse_$$corner.spef.part && mv $(HANDOFF)/rse_$$corner.spef.part $(HANDOFF)/rse_$$corner.spef; \
+	  cp $(HANDOFF_WORK)/rse.spef $(HANDOFF)/rse_$$corner.spef.part && mv $(HANDOFF)/rse_$$corner.spef.part $(HANDOFF)/rse_$$corner.spef; \
 	done
-	@echo "[handoff] parasitics"
+	@echo "[handoff] parasitics, $$(sed -n '2s/^spef_nets: \([^:]*\).*/\1/p' $(HANDOFF_LOGS)/spef.log)"
+
+# The writer must fail the final extraction with its first net taken out
+.PHONY: handoff-spef-selftest
+
+handoff-spef-selftest: $(HANDOFF)/stamps/spef.sha256
+	@mkdir -p $(HANDOFF_WORK)/selftest
+	@awk '/^\*D_NET/ && !done { cut = 1 } cut && /^\*END/ { cut = 0; done = 1; next } !cut' $(HANDOFF_SPEF) \
+	    > $(HANDOFF_WORK)/selftest/cut.spef
+	@! cmp -s $(HANDOFF_SPEF) $(HANDOFF_WORK)/selftest/cut.spef
+	@if $(call HANDOFF_SPEF_NETS,$(HANDOFF_WORK)/selftest/cut.spef) -o $(HANDOFF_WORK)/selftest/out.spef \
+	    > $(HANDOFF_WORK)/selftest/cut.log 2>&1; then \
+	    echo "spef_nets.py passed a SPEF without the parasitics of a routed net"; exit 1; \
+	fi
+	@grep '^FAIL' $(HANDOFF_WORK)/selftest/cut.log
+	@echo "spef_nets.py fails the SPEF without that net, as it must"
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -262,9 +290,78 @@ $(HANDOFF)/rse_power_TT.rpt: handoff-force
 # All views
 # ----------------------------------------------------------------------------
 
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+# One level's files, in the folder that HANDOFF names
+handoff-level: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > manifest.sha256
 	@echo "[handoff] $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.sha256"
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# Each level of the hand-off names its folder and its list of files, and
+# its make include makes handoff depend on the rule that builds it. Later
+# levels add themselves in the same way (rse_rf in build/rf/handoff).
+HANDOFF_LEVELS    := rse $(HANDOFF_LEVELS)
+HANDOFF_FOLDER_rse = $(HANDOFF)
+HANDOFF_LIST_rse   = $(HANDOFF_FILES)
+
+# Level $(1) with folder $(2) and list $(3): every file is there, is not
+# empty, and is as the level's manifest gives it
+handoff_level_check = \
+	test -n "$(strip $(2))" -a -n "$(strip $(3))" || { echo "handoff: level $(1) has no folder or no list of files"; exit 1; }; \
+	faults=0; \
+	for file in $(3); do \
+	  if [ ! -e $(2)/$$file ]; then echo "handoff: $(1) lacks $(2)/$$file"; faults=$$((faults + 1)); \
+	  elif [ ! -s $(2)/$$file ]; then echo "handoff: $(1) has an empty $(2)/$$file"; faults=$$((faults + 1)); fi; \
+	done; \
+	[ $$faults = 0 ] || { echo "handoff: $(1) has $$faults of its $(words $(3)) files missing or empty"; exit 1; }; \
+	[ "$$(awk '{ print $$2 }' $(2)/manifest.sha256 2>/dev/null | sort)" = "$$(printf '%s\n' $(3) | sort)" ] \
+	  || { echo "handoff: $(2)/manifest.sha256 does not list the files of $(1)"; exit 1; }; \
+	(cd $(2) && sha256sum --quiet -c manifest.sha256) \
+	  || { echo "handoff: $(1) differs from $(2)/manifest.sha256"; exit 1; }; \
+	echo "[handoff] $(1): $(words $(3)) files in $(2)"
+
+handoff_levels_check = \
+	status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  ( $(call handoff_level_check,$(level),$(HANDOFF_FOLDER_$(level)),$(HANDOFF_LIST_$(level))) ) || status=1;) \
+	exit $$status
+
+.PHONY: handoff-check handoff-check-selftest
+
+handoff: handoff-level
+	@$(handoff_levels_check)
+
+handoff-check:
+	@$(handoff_levels_check)
+
+# The check must fail a copy of a level with one file taken out, and one
+# with a file emptied
+HANDOFF_CHECK_LEVEL ?= rse
+HANDOFF_CHECK_BAD   := build/handoff_selftest
+handoff_check_copy   = $(call handoff_level_check,$(HANDOFF_CHECK_LEVEL),$(HANDOFF_CHECK_BAD)/$(1),$(HANDOFF_LIST_$(HANDOFF_CHECK_LEVEL)))
+
+handoff-check-selftest:
+	@rm -rf $(HANDOFF_CHECK_BAD)
+	@mkdir -p $(HANDOFF_CHECK_BAD)/whole
+	@cp $(addprefix $(HANDOFF_FOLDER_$(HANDOFF_CHECK_LEVEL))/,manifest.sha256 $(HANDOFF_LIST_$(HANDOFF_CHECK_LEVEL))) \
+	    $(HANDOFF_CHECK_BAD)/whole/
+	@( $(call handoff_check_copy,whole) ) || { echo "the copy of $(HANDOFF_CHECK_LEVEL) fails before any change"; exit 1; }
+	@cp -r $(HANDOFF_CHECK_BAD)/whole $(HANDOFF_CHECK_BAD)/missing
+	@rm $(HANDOFF_CHECK_BAD)/missing/$(lastword $(HANDOFF_LIST_$(HANDOFF_CHECK_LEVEL)))
+	@if ( $(call handoff_check_copy,missing) ) > $(HANDOFF_CHECK_BAD)/missing.log 2>&1; then \
+	    echo "the hand-off check passed a level without $(lastword $(HANDOFF_LIST_$(HANDOFF_CHECK_LEVEL)))"; exit 1; \
+	fi
+	@grep 'handoff:' $(HANDOFF_CHECK_BAD)/missing.log
+	@echo "the hand-off check fails the level with a file taken out, as it must"
+	@cp -r $(HANDOFF_CHECK_BAD)/whole $(HANDOFF_CHECK_BAD)/empty
+	@: > $(HANDOFF_CHECK_BAD)/empty/$(firstword $(HANDOFF_LIST_$(HANDOFF_CHECK_LEVEL)))
+	@if ( $(call handoff_check_copy,empty) ) > $(HANDOFF_CHECK_BAD)/empty.log 2>&1; then \
+	    echo "the hand-off check passed a level with an empty $(firstword $(HANDOFF_LIST_$(HANDOFF_CHECK_LEVEL)))"; exit 1; \
+	fi
+	@grep 'handoff:' $(HANDOFF_CHECK_BAD)/empty.log
+	@echo "the hand-off check fails the level with an empty file, as it must"
 
 # The views that sign-off compares with the committed ones
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))

@@ -104,7 +104,8 @@ def main():
         views = nl.read_lef(args.lef)
         kinds = nl.read_liberty_kinds(args.liberty)
         drivers, loads = summary.connectivity(design, views)
-        served = summary.clock_network(design, kinds, loads, args.clocks)
+        own_unit = summary.cell_unit(design, kinds, loads)
+        served = summary.clock_network(design, kinds, loads, args.clocks, own_unit)
         roots = clock_roots(design, kinds, drivers, served)
         runs = {name: (summary.read_instances(prefix + ".instances.json"), summary.read_ports(prefix + ".ports.tsv"),
                        summary.read_window(prefix + ".window.txt")) for name, prefix in args.run}
@@ -115,7 +116,7 @@ def main():
     def unit(name):
         if name in served:
             return next(iter(served[name])) if len(served[name]) == 1 else "clock, shared"
-        return nl.unit_of(name)
+        return own_unit(name)
 
     driven_unit = summary.load_units(design, kinds, loads, unit)
     cells = {}

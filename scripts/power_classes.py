@@ -191,7 +191,8 @@ def main():
             if instance.master not in views:
                 raise nl.ReadError(f"cannot classify {name}: no LEF view of {instance.master}")
         _, loads = summary.connectivity(design, views)
-        served = summary.clock_network(design, kinds, loads, args.clocks)
+        own_unit = summary.cell_unit(design, kinds, loads)
+        served = summary.clock_network(design, kinds, loads, args.clocks, own_unit)
         runs = {name: {"instances": read_instances(prefix + ".instances.json"),
                        "ports": read_ports(prefix + ".ports.tsv"),
                        "report": read_report(prefix + ".report.txt"),
@@ -201,7 +202,7 @@ def main():
         def unit(name):
             if name in served:
                 return next(iter(served[name])) if len(served[name]) == 1 else "clock, shared"
-            return nl.unit_of(name)
+            return own_unit(name)
 
         summary_unit = summary.load_units(design, kinds, loads, unit)
         classes = classify(design, views, kinds, served, summary_unit)

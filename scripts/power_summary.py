@@ -60,7 +60,7 @@ def unit_label(units):
     return next(iter(units)) if len(units) == 1 else "clock, shared"
 
 
-def clock_sinks(design, kinds, loads, clocks):
+def clock_sinks(design, kinds, loads, clocks, unit_of=nl.unit_of):
     """Clock cells (gates, buffers, inverters reached from the clock
     ports) with the set of units of the registers and macros they clock."""
     served = {}
@@ -81,7 +81,7 @@ def clock_sinks(design, kinds, loads, clocks):
                         served[name] |= sinks_of(instance.pins.get(output), depth + 1)
                 units |= served[name]
             else:
-                units.add(nl.unit_of(name))
+                units.add(unit_of(name))
         return units
 
     for clock in clocks:
@@ -92,18 +92,18 @@ def clock_sinks(design, kinds, loads, clocks):
 
 
 def without_spares(shared):
-    """A spare flop on a unit's leaf leaves the leaf that unit's own: the
-    leaf's gate stops the spare with the unit, and the spare's own power
-    is counted with the spare cells."""
+    """An unused spare flop on a unit's leaf leaves the leaf that unit's
+    own: the leaf's gate stops the spare with the unit, and the spare's
+    own power is counted with the spare cells."""
     return {name: units - {SPARE_UNIT} if len(units) > 1 and SPARE_UNIT in units else units
             for name, units in shared.items()}
 
 
-def clock_network(design, kinds, loads, clocks):
-    return without_spares(clock_sinks(design, kinds, loads, clocks))
+def clock_network(design, kinds, loads, clocks, unit_of=nl.unit_of):
+    return without_spares(clock_sinks(design, kinds, loads, clocks, unit_of))
 
 
-def spare_reassigned(design, kinds, drivers, loads, shared, served):
+def spare_reassigned(design, kinds, drivers, loads, shared, served, unit_of=nl.unit_of):
     """Clock cells whose unit the spare rule changes, those of them that
     clock a register or macro directly, and each spare flop below them
     that no clock gate of that unit stops."""
@@ -133,7 +133,7 @@ def spare_reassigned(design, kinds, drivers, loads, shared, served):
                     below(load, gates + [load] if kind["kind"] == "gate" else gates, found)
                     continue
                 direct = True
-                if nl.unit_of(load) == SPARE_UNIT:
+                if unit_of(load) == SPARE_UNIT:
                     found.append((load, gates))
         return direct
 
@@ -149,6 +149,59 @@ def spare_reassigned(design, kinds, drivers, loads, shared, served):
             if not any(nl.unit_of(gate) == unit for gate in above + gates):
                 loose.append((name, unit, spare))
     return moved, leaves, loose
+
+
+def used_spares(design, kinds, loads):
+    """Spare cells that took a function: those whose outputs reach a
+    cell outside the pool or a port, directly or through other used
+    spares. The pool's tie cells reach unused spares alone."""
+    spares = {name for name in design.instances if nl.unit_of(name) == SPARE_UNIT}
+    reached = {}
+    for name in spares:
+        instance = design.instances[name]
+        reached[name] = {load for output in kinds.get(instance.master, SINK)["outputs"]
+                         for load, _ in loads.get(design.resolve(instance.pins.get(output)), [])}
+    used = set()
+    while True:
+        more = {name for name in spares - used
+                if any(load == "port" or load not in spares or load in used for load in reached[name])}
+        if not more:
+            return used
+        used |= more
+
+
+def spare_units(design, kinds, loads):
+    """Used spares by the unit whose function each took: that of most
+    cells it drives, as for a cell named outside every unit. Used spares
+    drive each other in loops, so the votes are repeated until they
+    settle, in name order."""
+    used = sorted(used_spares(design, kinds, loads))
+    outside = load_units(design, kinds, loads, nl.unit_of)
+    took = {}
+    for _ in range(len(used) + 1):
+        changed = False
+        for name in used:
+            votes = collections.Counter()
+            instance = design.instances[name]
+            for output in kinds.get(instance.master, SINK)["outputs"]:
+                for load, _ in loads.get(design.resolve(instance.pins.get(output)), []):
+                    if load != "port":
+                        votes[took.get(load) if load in took or load in used else outside(load)] += 1
+            for other in ("top", SPARE_UNIT, None):
+                votes.pop(other, None)
+            best = min(votes, key=lambda key: (-votes[key], key)) if votes else None
+            if best is not None and took.get(name) != best:
+                took[name] = best
+                changed = True
+        if not changed:
+            break
+    return {name: took.get(name, "top") for name in used}
+
+
+def cell_unit(design, kinds, loads):
+    """Unit of a cell by its name, and of a used spare by its function"""
+    took = spare_units(design, kinds, loads)
+    return lambda name: took.get(name) or nl.unit_of(name)
 
 
 def load_units(design, kinds, loads, unit):
@@ -225,9 +278,11 @@ def main():
         views = nl.read_lef(args.lef)
         kinds = nl.read_liberty_kinds(args.liberty)
         drivers, loads = connectivity(design, views)
-        shared = clock_sinks(design, kinds, loads, args.clocks)
+        took = spare_units(design, kinds, loads)
+        own_unit = lambda name: took.get(name) or nl.unit_of(name)
+        shared = clock_sinks(design, kinds, loads, args.clocks, own_unit)
         served = without_spares(shared)
-        moved, leaves, loose = spare_reassigned(design, kinds, drivers, loads, shared, served)
+        moved, leaves, loose = spare_reassigned(design, kinds, drivers, loads, shared, served, own_unit)
         runs = {name: (read_instances(prefix + ".instances.json"), read_ports(prefix + ".ports.tsv"),
                        read_window(prefix + ".window.txt")) for name, prefix in args.run}
     except (OSError, ValueError, KeyError, nl.ReadError) as error:
@@ -248,7 +303,7 @@ def main():
 
     # Each instance's unit; a clock cell takes the unit it alone serves
     def unit(name):
-        return unit_label(served[name]) if name in served else nl.unit_of(name)
+        return unit_label(served[name]) if name in served else own_unit(name)
 
     # Cells that synthesis or repair named outside every unit, mostly
     # buffers, go with the unit they drive
@@ -297,6 +352,12 @@ def main():
                      f"{len({name for name, _, _ in loose})} of them.\n")
         for name, owner, spare in loose:
             report.write(f"  {spare} below {name} ({owner})\n")
+        if took:
+            counts = collections.Counter(took.values())
+            report.write(f"{len(took)} used spare cells count with the unit whose function they took, that of the cells\n"
+                         "they drive: " + ", ".join(f"{unit_name} {count}" for unit_name, count
+                                                    in sorted(counts.items(), key=lambda item: (-item[1], item[0])))
+                         + ".\n")
         report.write(f"netlist {args.netlist}\n\n")
         for name in columns:
             window = table[name]["window"]
