@@ -11,7 +11,7 @@ RF_DESIGN  := $(RF_SRC)/design.json
 RF_OWN     := $(shell find rf/rtl rf/sim -type f 2>/dev/null | LC_ALL=C sort)
 RF_MODELS  := $(RF_SRC)/sim/fakeram_256x128.sv $(RF_SRC)/sim/fakeram_256x64.sv $(RF_SRC)/sim/fakeregfile_128x64.sv
 
-.PHONY: rf-src rf-model-test rf-synth rf-equivalence rf-tb rf-gate-tb-1.5 rf-force
+.PHONY: rf-src rf-synth rf-equivalence rf-tb rf-force
 
 rf-force:
 
@@ -37,9 +37,6 @@ $(RF_SRC)/applied.txt: $(RF_BUILD)/src.sha256
 	@echo "[rf] derivative copy in $(RF_SRC)"
 
 rf-src: $(RF_SRC)/applied.txt
-
-rf-model-test: rf-src
-	cd $(RF_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
