@@ -11,10 +11,12 @@ SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
+include mk/rf_flow.mk
 include mk/metal.mk
 include mk/eco2.mk
 include mk/eco2_bench.mk
 include mk/rf.mk
+include mk/rf_bench.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/handoff.mk
@@ -37,23 +39,44 @@ bench: tb-all tb-gates
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The README's test command. Each step fails the whole run.
+# The README's test command. The three levels run side by side, three
+# recipes at a time, and each step fails the whole run.
 
-.PHONY: test ci ci-signoff ci-eco2 ci-early ci-layout
+CI_SIGNOFF_CORES ?= 5
+
+.PHONY: test ci ci-rse ci-signoff ci-eco2 ci-early ci-layout ci-rf ci-rf-signoff ci-rf-layout ci-rf-early
 
 ci-signoff:
-	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-
-# Engineering change 2: the patched copy, its model tests and its bench
-ci-eco2: eco2-src eco2-model-test
-	signoff run signoff/rse_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
+	signoff run signoff/rse.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-layout: layout-place layout-check layout-check-selftest
 
 ci-early: $(LAYOUT_BUILD)/9_place.def
-	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --early $(LAYOUT_BUILD)/9_place.def --out build/signoff/early
+	signoff run signoff/rse.toml -j $(CI_SIGNOFF_CORES) --early $(LAYOUT_BUILD)/9_place.def --out build/signoff/early
 
-ci: model-test ci-signoff ci-eco2 synth equivalence ci-layout ci-early
+ci-rse: model-test ci-signoff synth equivalence ci-layout ci-early
+
+# Engineering change 2: the patched copy, its model tests and its bench
+ci-eco2: eco2-src eco2-model-test
+	signoff run signoff/rse_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
+
+# The derivative rse_rf. Its layout rules run sub-makes on one folder, so
+# they run one after the other in one recipe.
+ci-rf-layout: rf-synth
+	$(MAKE) --no-print-directory rf-layout-place
+	$(MAKE) --no-print-directory rf-layout-check
+	$(MAKE) --no-print-directory rf-layout-check-selftest
+
+ci-rf-early: ci-rf-layout
+	signoff run signoff/rse_rf.toml -j $(CI_SIGNOFF_CORES) --early $(RF_BUILD)/flow/9_place.def --out build/signoff/early_rf
+
+ci-rf-signoff: rf-src
+	signoff run signoff/rse_rf.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rf
+
+ci-rf: ci-rf-signoff rf-equivalence ci-rf-layout ci-rf-early
+
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-rse ci-eco2 ci-rf
 
 test: ci
 

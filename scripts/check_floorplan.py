@@ -559,7 +559,7 @@ def main():
     masters = {}
     for path in sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef"))):
         name = os.path.basename(path)
-        if name.startswith("asap7sc7p5t_28_") or name.startswith("fakeram") or name == settings["tech_lef"]:
+        if name.startswith("asap7sc7p5t_28_") or name.startswith(("fakeram", "fakeregfile")) or name == settings["tech_lef"]:
             read_lef(path, masters)
     if not masters:
         raise ValueError(f"no LEF read from {args.platform}")

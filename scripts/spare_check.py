@@ -144,7 +144,7 @@ def main():
         side = "lanes" if units[index] == "lanes" else "other"
         if nearest > worst[side][0]:
             worst[side] = (nearest, name)
-        if nearest > settings.reach_of(units[index]):
+        if nearest > settings.reach_of_flop(name):
             over[side] += 1
 
     # Groups of each unit: the unit of most flops within the lanes' reach

@@ -51,9 +51,19 @@ class PoolSettings:
         self.port_depth = float(values["spare_port_depth"])
         self.macro_halo = float(values["macro_halo"])
         self.max_rows = int(values["spare_group_rows"])
+        # Least space between the boxes of two planned groups; without it
+        # groups may be planned overlapping and legalisation spreads them
+        self.group_gap = float(values["spare_group_gap"]) if "spare_group_gap" in values else None
 
     def reach_of(self, unit):
         return self.reach["lanes"] if unit == "lanes" else self.reach["other"]
+
+    def reach_of_flop(self, name):
+        """Reach of a flop: its finer unit's where the settings give one, else its pool unit's."""
+        finer = unit_of(name)
+        if finer in self.reach and finer != "other":
+            return self.reach[finer]
+        return self.reach_of(pool_unit(name))
 
 
 # ----------------------------------------------------------------------------
