@@ -505,3 +505,73 @@ below.
        and FF on the 1.4 database before the patch was committed.
      - the pre-patch timing (R024) and sign-off's hold at FF in both
        modes (R025)
+
+8 Findings on the derivative rse_rf
+===================================
+
+The derivative rse_rf holds release 1.5's recurrence queues in one
+two-port register file macro, in a new layout. Its plan was reviewed with
+the queue, accumulator, datapath and issue RTL, the specification, the
+floorplan, macro, pin and grid scripts, the constraints, the trial
+synthesis and power breakdown of the earlier releases and the kit's views
+of the register file. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - In rse the pass-0 zero comes from an all-zero head select. With one
+       head register and no select, a job that ends on a read leaves its
+       last head there, and the next job's first pass-0 step adds it to
+       dot(0).
+     - high
+     - The head register loads zero for a pass-0 step in T2
+       (specification, section 9.2).
+     - the testbench's runs of several jobs in a row (``test=random``,
+       ``test=model``) on the derivative, and the port-trace comparison
+       with release 1.5 (R027)
+   * - RF-2
+     - The flow keeps a 2 um halo round every macro, at least 18 um of
+       rows in front of every pin edge and no row piece under 14 um. A
+       portrait core with three channels needs 120.9 um of a 112 um
+       width, and a landscape one 174 to 182 um of 167 um.
+     - high
+     - One portrait arrangement that fits: the operand row with A1 and B0
+       back to back and A0 and B1 flush with the core edges (106.9 um),
+       the logic above it and the result pair side by side at the
+       north-west. The row is checked against the derived core before
+       the outline is frozen.
+     - the floorplan record with both arrangements placed and globally
+       routed (R028), and the floorplan check on the kept one
+   * - RF-3
+     - The requirements ask for flop-based queues and six SRAM macros, so
+       the derivative fails them as written.
+     - high
+     - The specification (section 9.1) and the README state that the
+       derivative departs in these two items, which define it, and that
+       every other item holds. No target is eased.
+     - the specification's section 9 and the README's table for rse_rf
+   * - RF-4
+     - The constraints gave the 10% derate only to macros named
+       ``fakeram_*``, so the register file, with a typical view only,
+       got 5%. The kit's Verilog model of the register file is
+       single-port, ORs writes and does not match its pins.
+     - medium
+     - The 10% derate on every macro of the kit, with release 1.4's
+       layout rebuilt byte for byte from the changed constraints. The
+       project's own two-port model, named in the configuration.
+     - sign-off's sdc and macros items on rse_rf, and the 1.4 rebuild's
+       DEF hash (R027)
+   * - RF-5
+     - The outline rule fixes height to width at 1.5:1 within 1%, so a
+       landscape core reads 0.67 and fails.
+     - medium
+     - The landscape arrangement is dropped, and the outline stays
+       portrait by the rule of the specification's section 5.
+     - the outline check on the derivative's layout (R028)

@@ -18,7 +18,9 @@ slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
-This is revision 1.5 of the specification. It adds a software-set
+This is revision 1.6 of the specification. It adds the derivative
+``rse_rf``, which holds the recurrence queues in a register file macro
+(section 9). Revision 1.5 adds a software-set
 interrupt and raises the ID version to 0x03 (interface specification,
 sections 5 and 6), made as a metal-only change on the spare cells of
 release 1.4 (section 8). Revision 1.4 has the function of
@@ -817,4 +819,174 @@ Gated flops, SLVT, IR drop      at least 92%, at most 25%, at most 3%
 Own checks                      scan shift through all eight chains with
                                 their new lengths, four-state reset,
                                 spare pool, floorplan
+==============================  ==========================================
+
+9 Derivative rse_rf
+===================
+
+9.1 Part
+--------
+
+The derivative ``rse_rf`` has the function of revision 1.5 with the
+recurrence queues held in one two-port register file macro
+(``fakeregfile_128x64``) in place of flops. In release 1.5 the six queues
+took 7,971 of the 23,991 synthesized cells and 4,980 of the 9,240 flops.
+The derivative keeps the module name ``rse``, every port, the registers,
+ID 0x52530306, the loop latency L = 8 and the cycle behaviour at every
+port, so software and the SoC's integration see release 1.5 (interface
+specification, revision 1.6). It is a new layout with all masks new, at the
+1.2 GHz grade, in its own outline derived by the rule of section 5.
+Releases 1.4 and 1.5 do not change.
+
+The derivative departs from the requirements in two items, and these
+define it. The queues are held in a register file macro instead of flops,
+and the block has seven macros instead of six. Every other item of the
+requirements holds for it unchanged, among them the outline rule, the
+grade's clocks and port budgets, the power ratios, the drop limit and the
+throughput.
+
+9.2 Queue store
+---------------
+
+Queue q, entry e is word 16q + e of the macro. Words 96 to 127 are unused
+and bits 63:48 are written as zero. Each queue keeps a write pointer and a
+read pointer of four bits in flops. The flop queues' counts are not kept,
+because no logic of the derivative reads them: the comparator of section
+3.2 alone orders pushes and pops.
+
+A push writes the partial register at the end of W to word {q, write
+pointer} and advances the write pointer. A pop is read one stage ahead.
+The address {q, read pointer} is formed in T1 from the tag of the step
+there, the macro is read on the edge that ends T1, and its data is
+captured in one 48-bit head register on the edge that ends T2. The read
+pointer advances at the read. Every step after pass 0 pops its queue, and
+pass-0 steps read nothing. For a pass-0 step in T2 the head register loads
+zero instead, since it would otherwise hold the last head read, from this
+job or the one before. Stage A adds the head register to the dot product,
+so its path starts at a flop, and the macro's clock-to-output of 218 ps
+(240 ps with the typical-view derate) has T2 to itself.
+
+9.3 Read after write
+--------------------
+
+The comparator holds a step in C while any tag from I to T2 equals its
+slot, so a dependent step is issued no earlier than the cycle in which its
+producer is in A. With the producer issued in cycle c, it is in A in cycle
+c+8 and writes on the edge that ends W, cycle c+9. The dependent step is
+issued in cycle c+8 at the earliest and is in T1 in cycle c+14, so its read
+edge ends cycle c+14. Every read of a word follows its write by at least
+five cycles, and the macro's behaviour on a read of a word written in the
+same cycle is never used. A word is read once per write, because the read
+pointer passes each entry once per push.
+
+9.4 Clocks, gating and resets
+-----------------------------
+
+The read and write clock pins are sinks of core_clk behind two gates. Each
+gate's enable is a flop loaded a cycle ahead: by a valid step after pass 0
+in M3 for the read, and by a valid pushing step in A for the write. An idle
+block clocks neither port. The gates below replace the queue and
+accumulator select rows of the table in section 4.2.
+
+======================  ======================================================
+Gate                    Passes an edge in a cycle where
+======================  ======================================================
+Queue read port         a valid step after pass 0 is in T1
+Queue write port        a valid pushing step is in W
+Queue pointers          a read or a write as above, or a core reset
+Head register (T2)      a valid step is in T2
+Accumulator A           a valid step enters A
+======================  ======================================================
+
+A core reset clears the pointers, the two port enables and the head
+register. The macro's contents are kept, like the SRAMs'. The two port
+gates are the exception to the rule of section 4.2: a reset clears their
+enables instead of opening them, since it has nothing to clear in the
+macro.
+
+The macro is a black box to scan, like the SRAMs. Its read data is captured
+by the head register's scan flops. The pointer selects that drive its
+address pins end at the black box, so scan capture does not observe them.
+That gap is listed with the SRAM wrappers' own.
+
+9.5 Size and outline
+--------------------
+
+The derivative's synthesis gave 15,653 cells, 4,354 flops and 2,517.6 um2
+of standard cells, against the plan's estimate of about 16,400 cells,
+4,400 flops and 2,550 um2 (R027). The outline was fixed at the derivative's
+RTL freeze from that netlist by the rule of section 5, and the die area
+ceiling holds it there. Its cell ceiling is the specification's 33,000.
+
+=========================  ================================================
+Item                       rse_rf
+=========================  ================================================
+Standard cells             15,653 after synthesis at NUM_QUEUES = 6
+Macros                     7, 7,303.3 um2 by their LEF boxes
+Starting utilization       54.1%
+Height to width            1.5:1
+Core                       110.70 x 166.05 um
+Die to core margin         2.16 um east and west, 3.24 um north and south
+Die                        115.02 x 172.53 um (19,844.4 um2)
+Die area, ceiling          19,845 um2
+=========================  ================================================
+
+9.6 Floorplan
+-------------
+
+The core is narrower than two operand macros with their halos, so the
+columns of section 5 do not carry over. The four operand macros stand in
+one row across the south edge. From the west, A0 faces east and A1 west
+into the stream A channel, A1 and B0 stand back to back, and B0 faces east
+and B1 west into the stream B channel. A0 and B1 are flush with the west
+and east core edges, whose sides then carry no pins. The row needs
+106.88 um (four macros of 16.72 um, two channels of 18 um and 4 um of
+halos between A1 and B0) of the 110.70 um core, and each channel takes half
+of the rest.
+
+The lanes lie above A1 and B0 and take the selected words from the north
+ends of the two channels. The tree and accumulator lie east of them, with
+the queue macro at the east edge facing the accumulator. The result pair
+stands side by side at the north-west corner, flush north and back to
+back: the west macro faces a drain channel along the west edge beside the
+drain pins, and the east one faces the logic. The registers, iterators
+and control lie in the north-east under the AXI pins.
+
+Pins keep the sides of section 5, fill and drain on the west edge,
+AXI4-Lite, ``done`` and ``irq`` on the north edge and scan on the south
+edge. Signals route on M1 to M7, and M8 and M9 carry power. The grid keeps
+the scheme of section 5, and its M5 straps reach the queue macro's supply
+pins. The static drop is analysed with 1.5 mW for the queue macro beside
+the requirements' figures for the SRAMs. The spare pool follows section 7,
+except that the register file's groups reach its flops within 8 um, like
+the lanes'.
+
+9.7 Targets
+-----------
+
+The targets of rse_rf were set before its first routed run. Every figure
+that rests on the macros' views is an estimate.
+
+==============================  ==========================================
+Figure                          rse_rf target
+==============================  ==========================================
+Sign-off                        SIGNOFF PASS at 833 ps, both modes, SS and
+                                FF
+Throughput                      at least 7.9 MACs per cycle, at most 10
+                                cycles per lone result, and both equal to
+                                release 1.5's
+Port behaviour                  every port equal to release 1.5's at every
+                                core_clk edge of every bench run
+Standard-cell area              at most 4,300 um2 with the spare pool
+Hold buffers and delay cells    at most 1,240
+Full-load power                 at most 15.95 mW at 1.2 GHz (TT, standard
+                                cells, release 1.5's figure), with the
+                                seven macros' estimates beside it
+Insertion delay                 at most 350 ps (core_clk), 420 ps (cfg_clk)
+Idle, two lanes, lane share     at most 12%, at most 50%, at least 66.7%
+Gated flops, SLVT, IR drop      at least 92%, at most 25%, at most 3%
+Die area                        at most 19,845 um2
+Own checks                      scan shift through all eight chains,
+                                four-state reset, spare pool, outline,
+                                floorplan
 ==============================  ==========================================
