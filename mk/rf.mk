@@ -11,7 +11,7 @@ RF_DESIGN  := $(RF_SRC)/design.json
 RF_OWN     := $(shell find rf/rtl rf/sim -type f 2>/dev/null | LC_ALL=C sort)
 RF_MODELS  := $(RF_SRC)/sim/fakeram_256x128.sv $(RF_SRC)/sim/fakeram_256x64.sv $(RF_SRC)/sim/fakeregfile_128x64.sv
 
-.PHONY: rf-src rf-synth rf-equivalence rf-tb rf-force
+.PHONY: rf-src rf-synth rf-equivalence rf-equivalence-final rf-tb rf-force
 
 rf-force:
 
@@ -52,6 +52,14 @@ rf-equivalence: rf-synth
 	@cp $(RF_BUILD)/synth/rse.v $(RF_BUILD)/checked/synth.v
 	$(RF_SUBMAKE) eqcheck EQ_NETLIST=$(RF_BUILD)/checked/synth.v EQ_STAGES=$(RF_BUILD)/synth/stages \
 	  EQ_DIR=$(RF_BUILD)/eqcheck
+
+# The routed netlist, spares and fill included, against the RTL
+rf-equivalence-final: rf-synth
+	@test -f $(RF_BUILD)/flow/final.v || { echo "no routed netlist $(RF_BUILD)/flow/final.v (make rf-layout-final)"; exit 1; }
+	@mkdir -p $(RF_BUILD)/checked
+	@cp $(RF_BUILD)/flow/final.v $(RF_BUILD)/checked/final.v
+	$(RF_SUBMAKE) eqcheck EQ_NETLIST=$(RF_BUILD)/checked/final.v EQ_STAGES=$(RF_BUILD)/synth/stages \
+	  EQ_DIR=$(RF_BUILD)/eqcheck_final
 
 # ----------------------------------------------------------------------------
 # Release 1.5's testbench on the derivative's RTL: every run must pass
