@@ -19,6 +19,7 @@ include mk/rf.mk
 include mk/rf_bench.mk
 include tb/tb.mk
 include mk/signoff.mk
+include mk/rf_own.mk
 include mk/handoff.mk
 
 # ----------------------------------------------------------------------------

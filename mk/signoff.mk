@@ -2,7 +2,9 @@
 # signoff.mk  Own checks beside the sign-off command
 # ============================================================================
 # Included from the project's Makefile after tools/tools.mk. Override
-# OWN_DEF and OWN_NETLIST (and OWN_SPEF) to judge the routed layout.
+# OWN_DEF and OWN_NETLIST (and OWN_SPEF) to judge the routed layout. A
+# level with other macros or layout settings gives its own OWN_MACROS,
+# OWN_MODELS, OWN_SETTINGS and OWN_SPARE_PLAN.
 
 OWN_BUILD     ?= build/own
 OWN_LAYOUT    ?= build/flow
@@ -17,12 +19,17 @@ OWN_PYTHON    ?= python3
 OWN_THREADS   ?= 4
 OWN_OPENROAD  ?= openroad -no_splash -exit -threads $(OWN_THREADS)
 
+# Layout settings of the level; the sessions take load.tcl beside them
+OWN_SETTINGS   ?= flow/settings.tcl
+OWN_SPARE_PLAN ?= flow/spare_plan.tcl
+OWN_SCRIPTS    := $(patsubst %/,%,$(dir $(OWN_SETTINGS)))
+
 OWN_RESULTS   := $(OWN_BUILD)/results
 OWN_LOGS      := $(OWN_BUILD)/logs
 OWN_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 OWN_KIT_CELLS := $(OWN_PLATFORM)/verilog/stdcell
-OWN_MACROS    := fakeram_256x128 fakeram_256x64
-OWN_MODELS    := sim/fakeram_256x128.sv sim/fakeram_256x64.sv
+OWN_MACROS    ?= fakeram_256x128 fakeram_256x64
+OWN_MODELS    ?= sim/fakeram_256x128.sv sim/fakeram_256x64.sv
 OWN_LEF       := $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach flavor,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                  $(foreach macro,$(OWN_MACROS),$(OWN_PLATFORM)/lef/$(macro).lef)
@@ -36,28 +43,28 @@ OWN_SEQ_LIBS  := $(filter %_SEQ_RVT_TT_nldm_220123.lib %_SEQ_LVT_TT_nldm_220123.
 # ----------------------------------------------------------------------------
 
 # The specification's power budget, section 6.3
-OWN_IDLE_MAX_PCT      := 12
-OWN_TWO_LANE_MAX_PCT  := 50
-OWN_LANE_MIN_PCT      := 66.67
-OWN_GATED_MIN_PCT     := 92
-OWN_SLVT_MAX_PCT      := 25
+OWN_IDLE_MAX_PCT      ?= 12
+OWN_TWO_LANE_MAX_PCT  ?= 50
+OWN_LANE_MIN_PCT      ?= 66.67
+OWN_GATED_MIN_PCT     ?= 92
+OWN_SLVT_MAX_PCT      ?= 25
 OWN_POWER_VOLTS       := 0.7
 
 # Targets of release 1.3 at 1.2 GHz, against release 1.2's 13.05 pJ a
 # cycle and 410 hold cells (specification, section 6.3)
 OWN_FULL_MAX_MW       ?= 16.4
-OWN_HOLD_MAX          := 1240
+OWN_HOLD_MAX          ?= 1240
 
 # The bench's clock for the power runs, which must equal the constraints'
 OWN_PERIOD_NS         ?= 0.833
 
 # Outline of the specification, section 5, and the layout settings'
 # 54% floorplan share with ten points of growth for scan and repair
-OWN_ASPECT            := 1.5
-OWN_ASPECT_TOL_PCT    := 1
-OWN_UTIL_MAX_PCT      := 64
+OWN_ASPECT            ?= 1.5
+OWN_ASPECT_TOL_PCT    ?= 1
+OWN_UTIL_MAX_PCT      ?= 64
 
-OWN_CHAIN_COUNT       := 8
+OWN_CHAIN_COUNT       ?= 8
 OWN_SHIFT_EXTRA       := 300
 
 # ----------------------------------------------------------------------------
@@ -65,7 +72,7 @@ OWN_SHIFT_EXTRA       := 300
 # ----------------------------------------------------------------------------
 
 .PHONY: own-checks own-selftest own-power own-hold own-gated own-slvt own-outline own-spares own-reset-x own-scan own-force \
-        own-sim4-tool own-chain-listing own-selftest-spares own-selftest-scan
+        own-sim4-tool own-chain-listing own-selftest-spares own-selftest-scan own-selftest-hold own-selftest-macros
 
 # The layout's files are read, never made, here: their stamps change
 # with their content alone, so no layout stage reruns for these checks
@@ -93,9 +100,10 @@ $(eval $(call own_stamp,netlist,$(OWN_NETLIST)))
 OWN_NETLIST_DEP := $(OWN_BUILD)/stamps/netlist.sha256
 endif
 
-$(OWN_BUILD)/layout/rse.v: $(OWN_DEF_DEP) scripts/write_netlist.tcl flow/load.tcl flow/settings.tcl
+$(OWN_BUILD)/layout/rse.v: $(OWN_DEF_DEP) scripts/write_netlist.tcl $(OWN_SCRIPTS)/load.tcl $(OWN_SETTINGS)
 	@mkdir -p $(@D) $(OWN_LOGS)
-	@DEF=$(OWN_DEF) NETLIST_OUT=$@ BUILD_DIR=$(OWN_BUILD)/layout $(OWN_OPENROAD) scripts/write_netlist.tcl \
+	@DEF=$(OWN_DEF) NETLIST_OUT=$@ BUILD_DIR=$(OWN_BUILD)/layout LAYOUT_SCRIPTS=$(OWN_SCRIPTS) \
+	  $(OWN_OPENROAD) scripts/write_netlist.tcl \
 	    > $(OWN_LOGS)/netlist.log 2>&1 || { tail -n 20 $(OWN_LOGS)/netlist.log; exit 1; }
 	@grep -E '^(WARNING: net|netlist )' $(OWN_LOGS)/netlist.log
 
@@ -141,7 +149,7 @@ $(OWN_POWER)/%.window.txt: $(OWN_POWER)/obj/Vrse_tb scripts/bench_window.py $(OW
 # Dump of the window, cut to the netlist's scope, then its power. The
 # dumps run to hundreds of megabytes, so they are removed.
 $(OWN_POWER)/%.instances.json: $(OWN_POWER)/%.window.txt $(OWN_DEF_DEP) $(OWN_SDC) $(OWN_SPEF_DEP) scripts/power.tcl \
-                               scripts/vcd_scope.py
+                               scripts/vcd_scope.py $(OWN_SCRIPTS)/load.tcl $(OWN_SETTINGS)
 	@rm -f $@
 	@from=$$(awk '$$1 == "from_ns" {print $$2}' $<); to=$$(awk '$$1 == "to_ns" {print $$2}' $<); \
 	  $(OWN_POWER)/obj/Vrse_tb +test=$* +period_ns=$(OWN_PERIOD_NS) +dump_from_ns=$$from +dump_to_ns=$$to \
@@ -153,7 +161,7 @@ $(OWN_POWER)/%.instances.json: $(OWN_POWER)/%.window.txt $(OWN_DEF_DEP) $(OWN_SD
 	@echo "[own] power of test=$*"
 	@DEF=$(OWN_DEF) VCD=$(OWN_POWER)/$*.vcd SCOPE=$(subst .,/,$(OWN_SCOPE)) SDC_FILE=$(OWN_SDC) \
 	  SPEF="$(OWN_SPEF)" POWER_OUT=$(OWN_POWER)/$* POWER_VOLTS=$(OWN_POWER_VOLTS) BUILD_DIR=$(OWN_POWER)/session \
-	  $(OWN_OPENROAD) scripts/power.tcl > $(OWN_LOGS)/power_$*.log 2>&1 \
+	  LAYOUT_SCRIPTS=$(OWN_SCRIPTS) $(OWN_OPENROAD) scripts/power.tcl > $(OWN_LOGS)/power_$*.log 2>&1 \
 	  || { tail -n 20 $(OWN_LOGS)/power_$*.log; exit 1; }
 	@grep '^activity' $(OWN_LOGS)/power_$*.log
 	@rm -f $(OWN_POWER)/$*.vcd
@@ -162,12 +170,20 @@ OWN_POWER_DATA = $(foreach run,$(OWN_POWER_RUNS),--run $(run) $(OWN_POWER)/$(run
                  --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --clocks core_clk cfg_clk
 OWN_POWER_ARGS = $(OWN_POWER_DATA) --sdc $(OWN_SDC) \
                  --max-ratio-pct idle $(OWN_IDLE_MAX_PCT) --max-ratio-pct two_lane $(OWN_TWO_LANE_MAX_PCT) \
-                 --min-lane-share-pct $(OWN_LANE_MIN_PCT) $(if $(OWN_FULL_MAX_MW),--max-full-mw $(OWN_FULL_MAX_MW))
+                 --min-lane-share-pct $(OWN_LANE_MIN_PCT) $(if $(OWN_FULL_MAX_MW),--max-full-mw $(OWN_FULL_MAX_MW)) \
+                 $(if $(OWN_MACRO_LIMITS),--macro-limits $(OWN_MACRO_LIMITS) $(OWN_MACRO_ARGS))
+
+# The macros beside the standard cells, for a level that gives the
+# specification's limits file with their figures, and in OWN_MACRO_ARGS
+# its name and a release to compare with (power_summary.py)
+OWN_MACRO_LIMITS ?=
+OWN_MACRO_ARGS   ?=
 
 # The breakdown by cell category is written after the verdict, even
 # when a limit is missed, and the rule ends with the verdict's status
 $(OWN_RESULTS)/power.txt: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json) \
-                          scripts/power_summary.py scripts/power_breakdown.py scripts/power_classes.py scripts/netlist.py
+                          scripts/power_summary.py scripts/power_breakdown.py scripts/power_classes.py scripts/netlist.py \
+                          $(OWN_MACRO_LIMITS) $(filter %.toml %.tcl,$(OWN_MACRO_ARGS))
 	@$(OWN_PYTHON) scripts/power_summary.py $(OWN_POWER_ARGS) --result $@ --report $(OWN_BUILD)/power.rpt; \
 	  verdict=$$?; \
 	  $(OWN_PYTHON) scripts/power_breakdown.py $(OWN_POWER_DATA) --report $(OWN_BUILD)/power_breakdown.rpt \
@@ -245,10 +261,10 @@ $(OWN_RESULTS)/hold_buffers.txt: $(OWN_NETLIST_DEP) scripts/hold_causes.py scrip
 	    --max-total $(OWN_HOLD_MAX) --result $@ --report $(OWN_BUILD)/hold_causes.rpt > $(OWN_LOGS)/hold_causes.log
 
 # Spare cell groups against their plan: reach, units, rows, keep-outs, ties
-OWN_SPARE_ARGS = --lef $(OWN_LEF) --settings flow/settings.tcl --plan flow/spare_plan.tcl
+OWN_SPARE_ARGS = --lef $(OWN_LEF) --settings $(OWN_SETTINGS) --plan $(OWN_SPARE_PLAN)
 
 $(OWN_RESULTS)/spares.txt: $(OWN_DEF_DEP) scripts/spare_check.py scripts/spares.py scripts/check_floorplan.py \
-                           scripts/netlist.py flow/settings.tcl flow/spare_plan.tcl
+                           scripts/netlist.py $(OWN_SETTINGS) $(OWN_SPARE_PLAN)
 	@$(OWN_PYTHON) scripts/spare_check.py $(OWN_DEF) $(OWN_SPARE_ARGS) --result $@ --report $(OWN_BUILD)/spares.rpt
 
 own-hold: $(OWN_RESULTS)/hold_buffers.txt
@@ -302,9 +318,9 @@ own-scan: $(OWN_RESULTS)/scan_shift.txt
 
 OWN_LISTING := $(OWN_BUILD)/chains/scan_chains.txt
 
-$(OWN_LISTING): $(OWN_NETLIST_DEP) scripts/chain_listing.py scripts/netlist.py scripts/check_floorplan.py flow/settings.tcl
+$(OWN_LISTING): $(OWN_NETLIST_DEP) scripts/chain_listing.py scripts/netlist.py scripts/check_floorplan.py $(OWN_SETTINGS)
 	@mkdir -p $(@D)
-	@$(OWN_PYTHON) scripts/chain_listing.py $(OWN_NETLIST) --lef $(OWN_LEF) --settings flow/settings.tcl \
+	@$(OWN_PYTHON) scripts/chain_listing.py $(OWN_NETLIST) --lef $(OWN_LEF) --settings $(OWN_SETTINGS) \
 	    --out $@ --report $(@D)/scan_chains.rpt
 
 own-chain-listing: $(OWN_LISTING)
@@ -346,12 +362,14 @@ own-checks:
 # Every check must miss here. The inputs are copies, spoilt on purpose:
 # workload and idle swapped, every cell of the full-load run raised by 5%
 # against a target 4% over its figure, every run's clock period read as
-# 1.0 ns, every flop clocked from the port, every cell made SLVT, the die
-# twice as wide, the first spare group taken out, an input of one of its
-# gates moved onto scan_en with the output left open, its flop's data
-# pin taken off the tie with the flop on no chain, chain 3 cut from its
-# scan_out port, both resets one cycle short, one flop taken out of the
-# listing of chain 3, and two of its flops swapped.
+# 1.0 ns, every flop clocked from the port, every cell made SLVT, every
+# delay cell repeated eight times, the die twice as wide, the first spare
+# group taken out, an input of one of its gates moved onto scan_en with
+# the output left open, its flop's data pin taken off the tie with the
+# flop on no chain, chain 3 cut from its scan_out port, both resets one
+# cycle short, one flop taken out of the listing of chain 3, and two of
+# its flops swapped. A level that prices its macros loses the figure of
+# one.
 
 OWN_SELFTEST := $(OWN_BUILD)/selftest
 
@@ -363,7 +381,8 @@ define own_expect_miss
 endef
 
 own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json) $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) \
-              $(OWN_SIM4)/reset_x_tb.f own-selftest-spares own-selftest-scan | own-sim4-tool
+              $(OWN_SIM4)/reset_x_tb.f own-selftest-spares own-selftest-scan own-selftest-hold \
+              $(if $(OWN_MACRO_LIMITS),own-selftest-macros) | own-sim4-tool
 	@mkdir -p $(OWN_SELFTEST)
 	$(call own_expect_miss,power,$(OWN_PYTHON) scripts/power_summary.py \
 	    $(subst --run workload $(OWN_POWER)/workload --run idle $(OWN_POWER)/idle,\
@@ -403,7 +422,7 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	    --key rse_reset_x --result $(OWN_SELFTEST)/reset_x.txt)
 
 # Checks that tell used spare cells from unused ones
-OWN_FLOORPLAN = $(OWN_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --platform $(OWN_PLATFORM) \
+OWN_FLOORPLAN = $(OWN_PYTHON) scripts/check_floorplan.py --settings $(OWN_SETTINGS) --platform $(OWN_PLATFORM) \
                 --start $(OWN_START)
 
 own-selftest-spares: $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) $(OWN_START)
@@ -425,6 +444,9 @@ own-selftest-spares: $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) $(OWN_START)
 	$(call own_expect_miss,gated_flops,$(OWN_PYTHON) scripts/gated_flops.py $(OWN_SELFTEST)/ungated.v \
 	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) \
 	    --result $(OWN_SELFTEST)/gated_flops.txt --report $(OWN_SELFTEST)/gated_flops.rpt)
+	@$(OWN_FLOORPLAN) $(OWN_DEF) > $(OWN_SELFTEST)/scan_flops_layout.log 2>&1; \
+	  grep -q '^PASS scan_coverage' $(OWN_SELFTEST)/scan_flops_layout.log \
+	    || { echo "selftest scan_flops: the layout itself misses scan coverage"; exit 1; }
 	@sed 's/ ( spare_g001_flop D )//' $(OWN_DEF) > $(OWN_SELFTEST)/flop_off_tie.def
 	@! cmp -s $(OWN_DEF) $(OWN_SELFTEST)/flop_off_tie.def || { echo "selftest scan_flops: no pin was moved"; exit 1; }
 	@if $(OWN_FLOORPLAN) $(OWN_SELFTEST)/flop_off_tie.def > $(OWN_SELFTEST)/scan_flops.log 2>&1; then \
@@ -434,12 +456,44 @@ own-selftest-spares: $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) $(OWN_START)
 	@echo "selftest scan_flops: $$(grep '^FAIL scan_coverage' $(OWN_SELFTEST)/scan_flops.log | cut -c1-160)"
 	@sed 's/(scan_out\[3\])/(scan_out_cut)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/cut.v
 	@! cmp -s $(OWN_NETLIST) $(OWN_SELFTEST)/cut.v || { echo "selftest chain_listing: no chain was cut"; exit 1; }
-	@if $(OWN_PYTHON) scripts/chain_listing.py $(OWN_SELFTEST)/cut.v --lef $(OWN_LEF) --settings flow/settings.tcl \
+	@if $(OWN_PYTHON) scripts/chain_listing.py $(OWN_SELFTEST)/cut.v --lef $(OWN_LEF) --settings $(OWN_SETTINGS) \
 	    --out $(OWN_SELFTEST)/cut_chains.txt --report $(OWN_SELFTEST)/cut_chains.rpt > $(OWN_SELFTEST)/chain_listing.log 2>&1; \
 	  then echo "selftest chain_listing: a cut chain was listed"; exit 1; fi
 	@grep -q 'chain 3 stops' $(OWN_SELFTEST)/chain_listing.log \
 	    || { echo "selftest chain_listing: no miss reported"; tail -n 3 $(OWN_SELFTEST)/chain_listing.log; exit 1; }
 	@echo "selftest chain_listing: $$(head -n 1 $(OWN_SELFTEST)/chain_listing.log | cut -c1-160)"
+
+# Each delay cell eight times over, the copies side by side on its nets.
+# The netlist writer puts a delay cell's A and Y pins on two lines.
+own-selftest-hold: $(OWN_NETLIST_DEP)
+	@mkdir -p $(OWN_SELFTEST)
+	@awk '/^ *HB[0-9]+xp67_ASAP7_75t_/ { first = $$0; getline second; \
+	      if (second !~ /^ *\.Y\(.*\);$$/) { print "selftest hold_buffers: unread cell " first; exit 1 } \
+	      for (copy = 1; copy <= 8; copy++) { line = first; sub(/ \(/, "_" copy " (", line); print line; print second } \
+	      next } 1' $(OWN_NETLIST) > $(OWN_SELFTEST)/delayed.v
+	@before=$$(grep -cE '^ *HB[0-9]+xp67_ASAP7_75t_' $(OWN_NETLIST)); \
+	  after=$$(grep -cE '^ *HB[0-9]+xp67_ASAP7_75t_' $(OWN_SELFTEST)/delayed.v); \
+	  test $$before -gt 0 -a $$after -eq $$(( 8 * before )) \
+	    || { echo "selftest hold_buffers: $$before delay cells, $$after after the copy"; exit 1; }
+	$(call own_expect_miss,hold_buffers,$(OWN_PYTHON) scripts/hold_causes.py $(OWN_SELFTEST)/delayed.v \
+	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --max-total $(OWN_HOLD_MAX) \
+	    --result $(OWN_SELFTEST)/hold_buffers.txt --report $(OWN_SELFTEST)/hold_causes.rpt)
+
+# The limits without the figure of their last macro: the power summary
+# must stop rather than leave that macro out
+own-selftest-macros: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json)
+	@mkdir -p $(OWN_SELFTEST)
+	@test -n "$(OWN_MACRO_LIMITS)" || { echo "selftest power_macros: OWN_MACRO_LIMITS is not set"; exit 1; }
+	@sed -E '/^macro_mw/s/, *[A-Za-z0-9_]+ *= *[0-9.]+ *\}/ }/' $(OWN_MACRO_LIMITS) > $(OWN_SELFTEST)/macro_limits.toml
+	@! cmp -s $(OWN_MACRO_LIMITS) $(OWN_SELFTEST)/macro_limits.toml \
+	    || { echo "selftest power_macros: no figure was removed"; exit 1; }
+	@if $(OWN_PYTHON) scripts/power_summary.py \
+	    $(subst --macro-limits $(OWN_MACRO_LIMITS),--macro-limits $(OWN_SELFTEST)/macro_limits.toml,$(OWN_POWER_ARGS)) \
+	    --result $(OWN_SELFTEST)/power_macros.txt --report $(OWN_SELFTEST)/power_macros.rpt \
+	    > $(OWN_SELFTEST)/power_macros.log 2>&1; then echo "selftest power_macros: a bad input passed"; exit 1; fi
+	@grep -q '^FAIL rse_power_macros did not run: .*no power figure for' $(OWN_SELFTEST)/power_macros.log \
+	    || { echo "selftest power_macros: no miss reported"; tail -n 3 $(OWN_SELFTEST)/power_macros.log; exit 1; }
+	@echo "selftest power_macros: $$(grep '^FAIL' $(OWN_SELFTEST)/power_macros.log | head -n 1 | cut -c1-160)"
 
 own-selftest-scan: $(OWN_SIM4)/scan_shift.log $(OWN_NETLIST_DEP) $(OWN_CHAINS_DEP)
 	@mkdir -p $(OWN_SELFTEST)

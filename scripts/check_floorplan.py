@@ -421,7 +421,9 @@ class Checker:
     def check_chains(self, design):
         plain, scan = tcl_list(self.settings["scan_flop_map"])
         lockup = self.settings["scan_lockup"]
-        passthrough = tcl_list(self.settings["scan_passthrough"])
+        # Setup repair puts inverter pairs on some links of a routed
+        # layout, so the trace passes inverters as well as the buffers
+        passthrough = tcl_list(self.settings["scan_passthrough"]) + ["INV*"]
         clocks = tcl_list(self.settings["scan_clocks"])
         count = int(self.settings["scan_chains"])
 

@@ -282,6 +282,7 @@ UNITS = [
     ("adder tree", r"u_datapath\.u_tree"),
     ("accumulator", r"u_datapath\.u_accum"),
     ("queues", r"u_datapath\.g_queue"),
+    ("queues", r"u_datapath\.u_queues\."),
     ("result path", r"u_datapath\.u_result"),
     ("datapath, other", r"u_datapath\."),
     ("registers", r"u_regs\."),

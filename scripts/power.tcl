@@ -2,7 +2,10 @@
 # power.tcl  Power of a layout from simulated switching activity
 # ------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. flow load.tcl]
+# Session set-up of the level's layout scripts, the block's by default
+set layout_scripts [file join [file dirname [info script]] .. flow]
+if {[info exists ::env(LAYOUT_SCRIPTS)] && $::env(LAYOUT_SCRIPTS) ne ""} { set layout_scripts $::env(LAYOUT_SCRIPTS) }
+source [file join $layout_scripts load.tcl]
 
 foreach name {DEF VCD SCOPE SDC_FILE POWER_OUT POWER_VOLTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }

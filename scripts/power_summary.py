@@ -8,11 +8,14 @@ import collections
 import csv
 import json
 import re
+import tomllib
 
 import netlist as nl
+from check_floorplan import read_settings, tcl_list
 from results import Results
 
 ESTIMATE = "estimate, resting on the SRAM views and models"
+MACRO_ESTIMATE = "the specification's estimates for the drop analysis, not simulated"
 
 
 def read_instances(path):
@@ -237,6 +240,63 @@ def sdc_period_ns(path, clock):
     raise ValueError(f"no create_clock of {clock} in {path}")
 
 
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+def macro_figures(path):
+    """Power of each macro master in mW, from a limits file's [power]."""
+    with open(path, "rb") as handle:
+        figures = tomllib.load(handle).get("power", {}).get("macro_mw")
+    if not figures:
+        raise ValueError(f"{path}: no [power] macro_mw")
+    return {master: float(value) for master, value in figures.items()}
+
+
+def settings_macros(path):
+    """Macro masters of a layout, one entry for each instance, from the
+    key, master and instance pattern triples of its settings."""
+    entries = tcl_list(read_settings(path).get("macros", ""))
+    if not entries or len(entries) % 3:
+        raise ValueError(f"{path}: no list of macros")
+    return collections.Counter(entries[1::3])
+
+
+def macro_power(counts, figures, source):
+    missing = sorted(set(counts) - set(figures))
+    if missing:
+        raise ValueError(f"{source}: no power figure for {', '.join(missing)}")
+    return {master: (count, figures[master]) for master, count in counts.items()}
+
+
+def macro_totals(macros):
+    return sum(count for count, _ in macros.values()), sum(count * mw for count, mw in macros.values())
+
+
+def macro_table(args, macros, reference, cells_mw):
+    columns = [(args.level, macros, cells_mw)]
+    if reference:
+        columns.append((args.reference, reference, args.reference_cells_mw))
+    masters = sorted(set().union(*(set(found) for _, found, _ in columns)))
+    width = max([len(master) for master in masters] + [24])
+    lines = [f"Macros at full load in mW ({MACRO_ESTIMATE}),",
+             "beside the standard cells" + (f" and {args.reference}'s figures" if reference else "") + ".", "",
+             f"{'':{width}s}" + "".join(f"{name:>26s}" for name, _, _ in columns),
+             f"{'':{width}s}" + f"{'count':>8s}{'each':>9s}{'total':>9s}" * len(columns)]
+    for master in masters:
+        row = f"{master:{width}s}"
+        for _, found, _ in columns:
+            count, mw = found.get(master, (0, None))
+            row += f"{count:8d}" + (f"{mw:9.2f}{count * mw:9.2f}" if count else f"{'-':>9s}{'-':>9s}")
+        lines.append(row)
+    lines.append(f"{'macros':{width}s}" + "".join(f"{macro_totals(found)[0]:8d}{'':9s}{macro_totals(found)[1]:9.2f}"
+                                                   for _, found, _ in columns))
+    lines.append(f"{'standard cells':{width}s}" + "".join(f"{'':17s}{cells:9.2f}" for _, _, cells in columns))
+    lines.append(f"{'together':{width}s}" + "".join(f"{'':17s}{cells + macro_totals(found)[1]:9.2f}"
+                                                     for _, found, cells in columns))
+    return lines
+
+
 def read_period(path):
     with open(path) as text:
         for line in text:
@@ -265,6 +325,12 @@ def main():
     parser.add_argument("--max-full-mw", type=float, help="release target of full-load power")
     parser.add_argument("--sdc", required=True, help="constraints that the power was computed with")
     parser.add_argument("--sdc-clock", default="core_clk", help="clock whose period the runs must share")
+    parser.add_argument("--macro-limits", help="limits file whose [power] macro_mw prices the layout's macros")
+    parser.add_argument("--level", default="layout", help="name of the layout in the macro table")
+    parser.add_argument("--reference", help="release whose macros stand beside the layout's")
+    parser.add_argument("--reference-limits", help="limits file of that release")
+    parser.add_argument("--reference-settings", help="layout settings that list that release's macros")
+    parser.add_argument("--reference-cells-mw", type=float, help="that release's standard cells at full load")
     parser.add_argument("--result", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -287,6 +353,26 @@ def main():
                        read_window(prefix + ".window.txt")) for name, prefix in args.run}
     except (OSError, ValueError, KeyError, nl.ReadError) as error:
         results.cannot_run("rse_power_full", str(error))
+
+    # The layout's macros, counted in its netlist, and the reference's
+    # from its layout settings, each priced by its own limits
+    macros = reference = None
+    try:
+        if args.macro_limits:
+            counts = collections.Counter(instance.master for instance in design.instances.values()
+                                         if instance.master in views and nl.is_block(views[instance.master]))
+            if not counts:
+                raise ValueError(f"no macros in {args.netlist}")
+            macros = macro_power(counts, macro_figures(args.macro_limits), args.macro_limits)
+        if args.reference:
+            if not (args.macro_limits and args.reference_limits and args.reference_settings
+                    and args.reference_cells_mw is not None):
+                raise ValueError(f"the reference {args.reference} needs the layout's and its own limits, "
+                                 "its settings and its standard-cell figure")
+            reference = macro_power(settings_macros(args.reference_settings),
+                                    macro_figures(args.reference_limits), args.reference_limits)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        results.cannot_run("rse_power_macros", str(error))
 
     # The activity densities hold only at the clock that the constraints give
     try:
@@ -371,6 +457,8 @@ def main():
             report.write(f"{label:24s}" + "".join(f"{1e3 * table[name][key]:12.3f}" for name in columns) + "\n")
         report.write(f"{'share of full load':24s}" + "".join(
             f"{100.0 * table[name]['total'] / full['total']:11.1f}%" for name in columns) + "\n")
+        if macros:
+            report.write("\n" + "\n".join(macro_table(args, macros, reference, 1e3 * full["total"])) + "\n")
 
     # Figures and limits
     window = full["window"]
@@ -397,6 +485,16 @@ def main():
                   + ("every spare below them behind a gate of that unit" if not loose else
                      f"{len({name for name, _, _ in loose})} of them with a spare that no gate of that unit stops: "
                      + ", ".join(f"{spare} below {name} ({owner})" for name, owner, spare in loose[:4])))
+    if macros:
+        count, total = macro_totals(macros)
+        cells = 1e3 * full["total"]
+        text = (f"{total:.2f} mW in {count} macros beside {cells:.2f} mW of standard cells at full load, "
+                f"{cells + total:.2f} mW together ({MACRO_ESTIMATE})")
+        if reference:
+            count, total = macro_totals(reference)
+            text += (f"; {args.reference} {total:.2f} mW in {count} macros beside {args.reference_cells_mw:.2f} mW, "
+                     f"{args.reference_cells_mw + total:.2f} mW together")
+        results.note("rse_power_macros", text)
     if args.max_full_mw is not None:
         results.judge("rse_power_at_grade", 1e3 * full["total"] <= args.max_full_mw,
                       f"{1e3 * full['total']:.2f} mW at full load ({ESTIMATE}); target at most {args.max_full_mw:g} mW")

@@ -2,7 +2,10 @@
 # write_netlist.tcl  Verilog netlist of a placed or routed DEF
 # ------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. flow load.tcl]
+# Session set-up of the level's layout scripts, the block's by default
+set layout_scripts [file join [file dirname [info script]] .. flow]
+if {[info exists ::env(LAYOUT_SCRIPTS)] && $::env(LAYOUT_SCRIPTS) ne ""} { set layout_scripts $::env(LAYOUT_SCRIPTS) }
+source [file join $layout_scripts load.tcl]
 
 set def $::env(DEF)
 set out $::env(NETLIST_OUT)
