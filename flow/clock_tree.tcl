@@ -223,10 +223,22 @@ foreach item $sram_pins {
             }
             set feed $upper
         }
-        # The leaf left without loads goes with its net
+        # The leaf left without loads goes with its net. With
+        # clock_tree_prune set, so do the buffers above it that are left
+        # driving nothing, which would otherwise switch every cycle.
         if {[llength [$leaf getITerms]] == 1} {
+            set above [[$leaf_driver findITerm A] getNet]
             odb::dbInst_destroy $leaf_driver
             odb::dbNet_destroy $leaf
+            while {[info exists clock_tree_prune] && $clock_tree_prune && [llength [$above getITerms]] == 1} {
+                set driver [net_driver $above]
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+                set next [[$driver findITerm A] getNet]
+                puts "clock buffer [$driver getName] left without loads, removed with [$above getName]"
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $above
+                set above $next
+            }
         }
     }
     # The builder can hang a pin on a leaf that leads the registers by more

@@ -260,6 +260,9 @@ set sram_clock_lead     35
 # to this many buffers of its own
 set sram_clock_room     10
 set sram_clock_late_buffers 4
+# Buffers that an SRAM pin's own buffer leaves driving nothing are removed
+# (release 1.4's layout keeps two such buffers, and is frozen)
+set clock_tree_prune    1
 set clock_wire_layer    M5
 set clock_trunk_layers  M5-M7
 #   rule       width  spacing  layers
