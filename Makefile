@@ -21,6 +21,7 @@ include tb/tb.mk
 include mk/signoff.mk
 include mk/rf_own.mk
 include mk/handoff.mk
+include mk/rf_signoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and testbench
@@ -104,12 +105,14 @@ signoff-own: layout-locked
 	  OWN_CHAINS=$(LAYOUT_BUILD)/11_scan_chains.txt
 
 # Release 1.5's change follows on the 1.4 layout, with its own sign-off
-# configuration and own checks (mk/eco2.mk)
+# configuration and own checks (mk/eco2.mk), then the derivative rse_rf
+# on its own layout (mk/rf_signoff.mk)
 signoff:
 	@status=0; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) rf-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -122,3 +122,28 @@ max    = 4300
 [[goal]]
 figure = "die_area_um2"
 max    = 19845
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# make rf-views copies them from the build of make rf-handoff
+[[rebuilt]]
+committed = "views/rse_rf.lef"
+built     = "build/rf/handoff/rse.lef"
+
+[[rebuilt]]
+committed = "views/rse_rf_SS.lib"
+built     = "build/rf/handoff/rse_SS.lib"
+
+[[rebuilt]]
+committed = "views/rse_rf_TT.lib"
+built     = "build/rf/handoff/rse_TT.lib"
+
+[[rebuilt]]
+committed = "views/rse_rf_FF.lib"
+built     = "build/rf/handoff/rse_FF.lib"
+
+[[rebuilt]]
+committed = "views/rse_rf_spares.csv"
+built     = "build/rf/handoff/rse_spares.csv"
