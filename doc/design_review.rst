@@ -567,11 +567,11 @@ of the register file. The findings are listed below.
        layout rebuilt byte for byte from the changed constraints. The
        project's own two-port model, named in the configuration.
      - sign-off's sdc and macros items on rse_rf, and the 1.4 rebuild's
-       DEF hash (R027)
+       DEF hash (R027, R029, R030)
    * - RF-5
      - The outline rule fixes height to width at 1.5:1 within 1%, so a
        landscape core reads 0.67 and fails.
      - medium
      - The landscape arrangement is dropped, and the outline stays
        portrait by the rule of the specification's section 5.
-     - the outline check on the derivative's layout (R028)
+     - the outline check on the derivative's layout (R029, R030)

@@ -23,6 +23,8 @@ Release 1.4 is release 1.3 with a pool of spare cells in its base layers
 for later metal-only changes; its layout is R021's layout B. Release 1.3
 closed the function of release 1.1 at the 1.2 GHz grade with the same
 abstract. Sections 9 and 10 list what each changed for integration.
+Section 12 gives the derivative ``rse_rf``, a block of its own with the
+ports and registers of release 1.5 and its queues in a register file.
 
 2 Hand-off views
 ================
@@ -536,7 +538,48 @@ The register file has five whole groups left of its ten, so a register
 there now finds an unused AO22 up to 25.9 um away, where 1.4 had every
 kind within 11.3 um (run R025).
 
-12 What sign-off did not check
+12 Derivative rse_rf
+====================
+
+The derivative ``rse_rf`` has the ports, registers, ID and cycle behaviour
+of release 1.5, so a driver and the SoC's interconnect see release 1.5
+(interface specification, revision 1.6). It holds the recurrence queues in
+one register file macro (specification, section 9) and is a block of its
+own, with a new outline, new pins and all masks new. Its views carry the
+module name ``rse`` under file names of their own.
+
+======================  =====================================================
+Item                    rse_rf
+======================  =====================================================
+Die                     115.02 x 172.53 um (19,844.4 um2); core 110.70 x
+                        166.05 um from (2.16, 3.24)
+Macros                  four fakeram_256x128 in a row across the south edge,
+                        two fakeram_256x64 side by side at the north-west
+                        corner, one fakeregfile_128x64 at the east edge; all
+                        upright, black boxes in the GDS
+Signal pins             west edge on M4: fill 93.2 to 107.2 um, drain 127.9
+                        to 137.9 um (y); north edge on M5: clocks and resets
+                        59.7 to 63.2 um, AXI4-Lite, ``done`` and ``irq`` 61.0
+                        to 109.4 um (x); south edge on M5: scan 91.7 to
+                        93.2 um (x); east edge none
+Supply pins             VDD and VSS on M8 and M9
+Abstract                ``views/rse_rf.lef``
+Timing views            ``views/rse_rf_SS.lib``, ``views/rse_rf_TT.lib`` and
+                        ``views/rse_rf_FF.lib``
+Spare cells             101 groups, 1,313 cells, ``views/rse_rf_spares.csv``
+Scan chains             eight, 544 or 545 flops each
+Insertion delay (SS)    244.3 ps core_clk, 258.1 ps cfg_clk (R030)
+Power (estimate)        14.67 mW of standard cells at full load (TT, 1.2
+                        GHz), with 11.90 mW for the seven macros beside it
+                        by the specification's figures (R030)
+Static drop             1.90% with 1.5 mW for the queue macro (R030)
+======================  =====================================================
+
+``make rf-handoff`` builds its hand-off files into ``build/rf/handoff``
+under the names of section 2, and ``make handoff`` checks them as a level
+of their own. ``make rf-views`` renews the committed views.
+
+13 What sign-off did not check
 ==============================
 
 The sign-off command's verdict on the release layout is given in R021
@@ -570,3 +613,9 @@ The project's own checks all pass on the release layout (R021); the lanes
 carry 67.2% of full-load power against a budget of two thirds
 (estimate). The readiness trial of a metal-only change (R022) is not
 part of the release.
+
+For rse_rf the same items apply (R030). The deck ran on 44 of its 216
+windows, and 27,080 stock markers in 13 rules were not judged. The queue
+macro is a black box with a typical view only, like the SRAMs, and its
+power is the specification's 1.5 mW. Scan capture does not observe the
+pointer selects that drive its address pins.

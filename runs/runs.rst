@@ -44,6 +44,11 @@ R023    c36f068   release PASS        +12.7     0        +7.4 FF   0         0  
 R024    016cfeb   trial, frozen PASS  n/a       n/a      n/a       0         0      5,682.3
 R025    ed19a6d   ECO sign-off PASS   +11.7     0        +7.4 FF   0         0      5,682.3
 R026    c95ba2b   release PASS, both  +11.7     0        +7.4 FF   0         0      5,682.3
+R027    aacea34   synthesis (rf)      -53 est.  n/a      n/a       n/a       n/a    2,517.6 rse_rf
+R028.1  43f7408   global route (rf)   +30.9     0        -8.8 id.  0         n/a    2,995.5 rse_rf
+R028.2  43f7408   global route (rf)   +37.3     0        -9.8 id.  0         n/a    2,994.2 rse_rf
+R029    22e1cdb   sign-off, record    +14.7     0        +8.0 FF   0         0      3,183.0 rse_rf
+R030    d48f5b4   sign-off PASS       +12.8     0        +8.6 FF   0         0      3,183.2 rse_rf
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -84,3 +89,10 @@ row gives that run. R025 is the change on the 1.4 layout with sign-off's
 slacks, the layout of release 1.5.
 R026 is the release of 1.5 from a clean checkout; its row gives the ECO
 layout, and 1.4's rebuilt layout read as in R023.
+R027 to R029 belong to the derivative rse_rf. R027 is its trial
+synthesis, with synthesis's estimate. R028.1 and R028.2 are its two
+arrangements placed without spares and globally routed before the clock
+tree, with placed slacks and the placement's cell area; R028.1 is kept.
+R029 is its first full pass with sign-off's slacks and area, which failed
+only the record item. R030 removes four clock buffers that drove nothing
+and passes sign-off with the record run.
