@@ -171,27 +171,18 @@ set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend srams $inst }
 }
-# A register file has a read and a write clock pin, each handled alone
-set sram_pins {}
 foreach inst $srams {
-    foreach iterm [$inst getITerms] {
-        set pin_name [[$iterm getMTerm] getName]
-        if {[regexp {^[rw]?clk$} $pin_name] && [$iterm getNet] ne "NULL"} { lappend sram_pins [list $inst $pin_name] }
-    }
-}
-foreach item $sram_pins {
-    lassign $item inst pin_name
-    set pin [$inst getName]/$pin_name
-    set iterm [$inst findITerm $pin_name]
+    set pin [$inst getName]/clk
+    set iterm [$inst findITerm clk]
     set leaf [$iterm getNet]
     set leaf_name [$leaf getName]
     set leaf_driver [net_driver $leaf]
     set fast_lead [expr {$fast_mean - [midway_arrival $pin $fast_corner]}]
     set slow_lead [expr {$slow_mean - [midway_arrival $pin $slow_corner]}]
     set fed [$leaf getName]
-    set name [$inst getName][expr {$pin_name eq "clk" ? "" : "_$pin_name"}]
-    regsub -all {[^A-Za-z0-9]} $name _ name
-    if {$fast_lead < $sram_clock_lead && $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    if {$fast_lead < $sram_clock_lead && $leaf_driver ne ""} {
+        set name [$inst getName]
+        regsub -all {[^A-Za-z0-9]} $name _ name
         set own [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
         set own_net [odb::dbNet_create $block clknet_sram_$name]
         $own_net setSigType CLOCK
@@ -223,22 +214,10 @@ foreach item $sram_pins {
             }
             set feed $upper
         }
-        # The leaf left without loads goes with its net. With
-        # clock_tree_prune set, so do the buffers above it that are left
-        # driving nothing, which would otherwise switch every cycle.
+        # The leaf left without loads goes with its net
         if {[llength [$leaf getITerms]] == 1} {
-            set above [[$leaf_driver findITerm A] getNet]
             odb::dbInst_destroy $leaf_driver
             odb::dbNet_destroy $leaf
-            while {[info exists clock_tree_prune] && $clock_tree_prune && [llength [$above getITerms]] == 1} {
-                set driver [net_driver $above]
-                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-                set next [[$driver findITerm A] getNet]
-                puts "clock buffer [$driver getName] left without loads, removed with [$above getName]"
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $above
-                set above $next
-            }
         }
     }
     # The builder can hang a pin on a leaf that leads the registers by more
@@ -246,6 +225,7 @@ foreach item $sram_pins {
     # back inside, with some room for the repairs that follow.
     set late 0
     set fed_base $fed
+    regsub -all {[^A-Za-z0-9]} [$inst getName] _ name
     while {$slow_lead > $sram_clock_offset - $sram_clock_room && $late < $sram_clock_late_buffers} {
         set pin_box [$iterm getBBox]
         insert_buffer -buffer_cell [$sram_buffer getName] -load_pins [get_pins $pin] \
@@ -258,8 +238,7 @@ foreach item $sram_pins {
         set slow_lead [expr {$slow_mean - [midway_arrival $pin $slow_corner]}]
         set fed "$fed_base +$late"
     }
-    puts $sram_report [format "%-18s %-28s %-28s %9.1f %9.1f" [expr {$pin_name eq "clk" ? [$inst getName] : $pin}] \
-        $leaf_name $fed $fast_lead $slow_lead]
+    puts $sram_report [format "%-18s %-28s %-28s %9.1f %9.1f" [$inst getName] $leaf_name $fed $fast_lead $slow_lead]
 }
 close $sram_report
 puts [exec cat $build_dir/reports/10_sram_clock.rpt]

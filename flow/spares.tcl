@@ -111,7 +111,6 @@ proc row_at {x y} {
 }
 
 set counts {}
-set clocks {}
 set created 0
 foreach {number x_um y_um unit} $spare_groups {
     set prefix [format spare_g%03d $number]
