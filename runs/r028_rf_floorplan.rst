@@ -111,10 +111,13 @@ first routed run on record is R029.
 4 Shared scripts
 ================
 
-The clock tree stage now gives each clock pin of a macro (``clk``,
-``rclk``, ``wclk``) its own treatment, and climbs from a leaf only where a
-buffer drives it, since the queue macro's clocks come straight from their
-gates. The spare scripts take a finer reach for the register file when
-the settings name one, and an optional gap between groups. Release 1.4
-rebuilt with these scripts gave the same final DEF (c7dae464), and its
-spare plan regenerated from them is the committed one.
+The derivative's clock tree stage gives each clock pin of a macro
+(``clk``, ``rclk``, ``wclk``) its own treatment, and climbs from a leaf
+only where a buffer drives it, since the queue macro's clocks come
+straight from their gates. It and the spare stage stand in ``rf/flow``,
+so release 1.4's layout scripts in ``flow/`` are unchanged (since commit
+6b49b5e; before it the same changes stood in ``flow/``, and release 1.4
+rebuilt with them gave the same final DEF, c7dae464). The spare scripts
+in ``scripts/`` take a finer reach for the register file when the
+settings name one, and an optional gap between groups; rse's spare plan
+regenerated with them is the committed one.

@@ -25,7 +25,10 @@ clock tree stage removed four buffers, one of them driving only another::
     clock buffer clkbuf_3_3__f_core_clk left without loads, removed with clknet_3_3__f_core_clk
 
 Release 1.4's settings leave it unset, and 1.4 rebuilt in an empty
-folder gave the same final DEF (c7dae464). The layout of this record was
+folder gave the same final DEF (c7dae464). Since commit 6b49b5e the
+derivative's clock tree stage stands in ``rf/flow`` and release 1.4's is
+as it was; the derivative's assembled scripts, and so its layout, did not
+change. The layout of this record was
 made at commit d48f5b4 and judged with ``signoff run signoff/rse_rf.toml
 --record``, whose rows were committed, and with ``make rf-own``. Sign-off
 gave::
