@@ -48,8 +48,10 @@ handoff: rf-handoff
 rf-signoff-command: rf-handoff-views
 	signoff run signoff/rse_rf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The port traces of every bench run against release 1.5's come with it
 rf-signoff:
 	@status=0; \
 	$(MAKE) rf-signoff-command || status=1; \
 	$(MAKE) rf-own || status=1; \
+	$(MAKE) rf-trace-compare || status=1; \
 	exit $$status
