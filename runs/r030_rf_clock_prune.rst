@@ -64,3 +64,19 @@ to 48) and 11 unused adder and iterator outputs. The committed views were
 renewed from this layout (``make rf-views``) and sign-off's rebuilt
 item compared them, 5 of 5 equal. The spare pool's farthest flop outside
 the lanes moved to 11.93 um, within its 12 um.
+
+Continuous integration
+======================
+
+CI now runs the three levels side by side, three recipes at a time with
+five cores for each sign-off run, and rse_rf's lock, design, bench,
+coverage and mutants, synthesis and equivalence, layout through detailed
+placement with the floorplan check and its selftest, and early check.
+``bash .ci/run`` on a clean clone of commit dad3734 with an empty home
+folder passed in 693 s, against 1,046 to 1,279 s for the two levels of
+release 1.5 run one after the other. The lock item was not applicable
+there, as in every clone outside the project's own folder.
+
+Release 1.5 on the same commit: the metal-only stage (``make
+eco2-routed``) on release 1.4's unchanged database gave the same final DEF
+as R025 and R026 (c8e3e67e).
