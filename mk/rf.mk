@@ -50,7 +50,7 @@ rf-synth: rf-src
 rf-equivalence: rf-synth
 	@mkdir -p $(RF_BUILD)/checked
 	@cp $(RF_BUILD)/synth/rse.v $(RF_BUILD)/checked/synth.v
-	$(RF_SUBMAKE) eqcheck EQ_NETLIST=$(RF_BUILD)/checked/synth.v EQ_STAGES=$(RF_BUILD)/synth/stages \
+	$(RF_SUBMAKE) equivalence EQ_NETLIST=$(RF_BUILD)/checked/synth.v EQ_STAGES=$(RF_BUILD)/synth/stages \
 	  EQ_DIR=$(RF_BUILD)/eqcheck
 
 # The routed netlist, spares and fill included, against the RTL
@@ -58,7 +58,7 @@ rf-equivalence-final: rf-synth
 	@test -f $(RF_BUILD)/flow/final.v || { echo "no routed netlist $(RF_BUILD)/flow/final.v (make rf-layout-final)"; exit 1; }
 	@mkdir -p $(RF_BUILD)/checked
 	@cp $(RF_BUILD)/flow/final.v $(RF_BUILD)/checked/final.v
-	$(RF_SUBMAKE) eqcheck EQ_NETLIST=$(RF_BUILD)/checked/final.v EQ_STAGES=$(RF_BUILD)/synth/stages \
+	$(RF_SUBMAKE) equivalence EQ_NETLIST=$(RF_BUILD)/checked/final.v EQ_STAGES=$(RF_BUILD)/synth/stages \
 	  EQ_DIR=$(RF_BUILD)/eqcheck_final
 
 # ----------------------------------------------------------------------------
