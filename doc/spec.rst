@@ -830,7 +830,8 @@ Own checks                      scan shift through all eight chains with
 The derivative ``rse_rf`` has the function of revision 1.5 with the
 recurrence queues held in one two-port register file macro
 (``fakeregfile_128x64``) in place of flops. In release 1.5 the six queues
-took 7,971 of the 23,991 synthesized cells and 4,980 of the 9,240 flops.
+took 8,563 of the 23,991 synthesized standard cells and 4,980 of the
+9,243 flops (R027).
 The derivative keeps the module name ``rse``, every port, the registers,
 ID 0x52530306, the loop latency L = 8 and the cycle behaviour at every
 port, so software and the SoC's integration see release 1.5 (interface
@@ -912,8 +913,8 @@ That gap is listed with the SRAM wrappers' own.
 9.5 Size and outline
 --------------------
 
-The derivative's synthesis gave 15,653 cells, 4,354 flops and 2,517.6 um2
-of standard cells, against the plan's estimate of about 16,400 cells,
+The derivative's synthesis gave 15,646 standard cells with 4,354 flops in
+2,517.6 um2, against the plan's estimate of about 16,400 cells,
 4,400 flops and 2,550 um2 (R027). The outline was fixed at the derivative's
 RTL freeze from that netlist by the rule of section 5, and the die area
 ceiling holds it there. Its cell ceiling is the specification's 33,000.
@@ -921,7 +922,7 @@ ceiling holds it there. Its cell ceiling is the specification's 33,000.
 =========================  ================================================
 Item                       rse_rf
 =========================  ================================================
-Standard cells             15,653 after synthesis at NUM_QUEUES = 6
+Standard cells             15,646 after synthesis at NUM_QUEUES = 6
 Macros                     7, 7,303.3 um2 by their LEF boxes
 Starting utilization       54.1%
 Height to width            1.5:1

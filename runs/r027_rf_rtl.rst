@@ -80,7 +80,7 @@ The derivative's RTL through the release's synthesis script
 ==========================  =========================  ====================
 Figure                      Estimate                   rse_rf
 ==========================  =========================  ====================
-Synthesized cells           about 16,400               15,653
+Synthesized cells           about 16,400               15,646 and 7 macros
 Flops                       about 4,400                4,354
 Clock gates                 ..                         109 (1.5: 214)
 Standard-cell area          about 2,550 um2            2,517.6 um2
@@ -88,6 +88,10 @@ Queue store                 about 350 cells            266 (50 flops,
                                                        3 gates, 1 macro)
 Estimated worst slack       ..                         -53.2 ps (1.5: -57.3)
 ==========================  =========================  ====================
+
+Release 1.5's synthesis counts 8,563 cells in its six queues, 4,980 of
+them flops and 108 clock gates, against 266 in the queue store, so the
+derivative has 8,297 cells fewer where the plan expected about 7,600.
 
 The worst estimated paths are release 1.5's: the registered core reset
 into the drain counters over a fanout of 77, which the layout's repair
