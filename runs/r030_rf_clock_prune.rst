@@ -80,3 +80,18 @@ there, as in every clone outside the project's own folder.
 Release 1.5 on the same commit: the metal-only stage (``make
 eco2-routed``) on release 1.4's unchanged database gave the same final DEF
 as R025 and R026 (c8e3e67e).
+
+Rebuild from a clean checkout
+=============================
+
+A clean clone of commit d4c0148, with an empty build folder, ran ``make
+rf-signoff`` in 3,004 s at six sign-off cores. It rebuilt release 1.5's
+copy, the derivative's sources, synthesis and layout from the RTL, and
+gave the same final DEF as this record (sha256 06d2773e). Sign-off gave::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS rse_rf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+with the committed rows and views. The lock item was not applicable in
+the clone. Every own check passed with the figures above, and the port
+traces of all 13 bench runs were equal to release 1.5's.
