@@ -73,8 +73,9 @@ five cores for each sign-off run, and rse_rf's lock, design, bench,
 coverage and mutants, synthesis and equivalence, layout through detailed
 placement with the floorplan check and its selftest, and early check.
 ``bash .ci/run`` on a clean clone of commit dad3734 with an empty home
-folder passed in 693 s, against 1,046 to 1,279 s for the two levels of
-release 1.5 run one after the other. The lock item was not applicable
+folder passed in 693 s, and on a clean clone of 9912b0a in 955 s, against
+1,046 to 1,279 s for the two levels of release 1.5 run one after the
+other. The lock item was not applicable
 there, as in every clone outside the project's own folder.
 
 Release 1.5 on the same commit: the metal-only stage (``make
