@@ -5,8 +5,8 @@
 # The derivative rse_rf has the function of release 1.5 with the
 # recurrence queues in one two-port register file macro. It keeps the
 # limits of rse at the 1.2 GHz grade, with its own cell ceiling and the
-# register file's power for the drop analysis. Its outline joins these
-# limits at its RTL freeze.
+# register file's power for the drop analysis, and the outline fixed at
+# its RTL freeze.
 
 kind = "block"
 kit  = "asap7"
@@ -147,3 +147,13 @@ min    = 7.9
 [[goal]]
 figure = "bench_lone_cycles_per_result"
 max    = 10
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Die fixed at the derivative's RTL freeze: 115.02 x 172.53 um, height to
+# width 1.5:1 at 54% starting utilization of its own synthesized netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 19845

@@ -115,14 +115,6 @@ workload = "test=workload"
 figure = "cell_area_um2"
 max    = 4300
 
-# Outline fixed at the derivative's RTL freeze by the specification's
-# rule: 54% starting utilization and height to width 1.5:1 from its own
-# synthesized netlist, core 110.70 x 166.05 um in a die of 115.02 x
-# 172.53 um
-[[goal]]
-figure = "die_area_um2"
-max    = 19845
-
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
