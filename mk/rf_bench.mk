@@ -135,8 +135,9 @@ rf-gate-tb: rf-src
 
 # Each case applies its patch to a copy of the derivative and runs one run
 # of the gate-check bench, which must report the text of the check that the
-# patch breaks.
-RF_BAD_CASES := late_read write_gate pointer_gate head_gate head_zero same_cycle stale_head
+# patch breaks. Where a case names the only check that may fail, every
+# printed report must be that check's and the bench's data checks must pass.
+RF_BAD_CASES := late_read write_gate pointer_gate head_gate head_zero same_cycle late_write stale_head
 
 # the queue read issued in T2 instead of T1
 RF_BAD_RUN_late_read     := workload
@@ -162,6 +163,13 @@ RF_BAD_TEXT_head_zero    := after the T2 edge of a pass-0 step, where zero is gi
 RF_BAD_RUN_same_cycle    := workload
 RF_BAD_TEXT_same_cycle   := read 0 cycles after its write
 
+# the macro's write port four cycles late, so that reads still find
+# their data one to four cycles after the write; the queue checker alone
+# may report it
+RF_BAD_RUN_late_write    := lone
+RF_BAD_TEXT_late_write   := cycles after its write, under the 5 of the specification
+RF_BAD_ONLY_late_write   := queue macro
+
 # the read pointer never advances
 RF_BAD_RUN_stale_head    := workload
 RF_BAD_TEXT_stale_head   := with no write since its last read (stale head)
@@ -169,6 +177,7 @@ RF_BAD_TEXT_stale_head   := with no write since its last read (stale head)
 rf-gate-selftest: rf-src
 	@failed=""; \
 	$(foreach case,$(RF_BAD_CASES),run_$(case)='$(RF_BAD_RUN_$(case))'; text_$(case)='$(RF_BAD_TEXT_$(case))'; \
+	  only_$(case)='$(RF_BAD_ONLY_$(case))'; \
 	  args_$(case)='$(call RF_ARGS,$(RF_BAD_RUN_$(case)),$(RF_BENCH_BUILD)/bad_$(case)/src)';) \
 	for case in $(RF_BAD_CASES); do \
 	  eval run=\"\$$run_$$case\"; eval text=\"\$$text_$$case\"; eval plusargs=\"\$$args_$$case\"; \
@@ -180,6 +189,14 @@ rf-gate-selftest: rf-src
 	  timeout $(RF_RUN_SECONDS) $(call TB_SIM4_RUN,$$copy/gates.f,$(RF_GATE_TOP),$(TB_SEED)) $$plusargs \
 	    +max_errors=100000 > $$log 2>&1; \
 	  found=$$(grep -m1 -F "$$text" $$log); \
+	  eval only=\"\$$only_$$case\"; \
+	  if test -n "$$found" && test -n "$$only"; then \
+	    verdict=$$(grep -v -E '^(- |FIGURE )' $$log | grep -v '^\s*$$' | tail -1); \
+	    others=$$(grep '^ERROR' $$log | grep -v -c -F "$$only"); \
+	    if test "$$verdict" != "BENCH PASS" || test "$$others" != 0; then \
+	      printf '%-13s the bench gave "%s" and %s reports of other checks; see %s\n' $$case "$$verdict" $$others $$log; \
+	      failed="$$failed $$case"; continue; fi; \
+	  fi; \
 	  if test -n "$$found"; then printf '%-13s fails as required: %s\n' $$case "$$found" | cut -c1-230; \
 	  else printf '%-13s no failure with "%s"; see %s\n' $$case "$$text" $$log; failed="$$failed $$case"; fi; \
 	done; \
