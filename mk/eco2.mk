@@ -130,13 +130,13 @@ eco2-routed: $(ECO2_ROUTED) eco2-clock-report
 
 # The release's view rules on the changed layout, in a folder of its own
 ECO2_HANDOFF      := $(ECO2_BUILD)/handoff
-ECO2_OWN_VARS      = OWN_BUILD=$(ECO2_BUILD)/own OWN_BENCH=$(ECO2_SRC)/tb/rse_tb.sv
+ECO2_OWN_VARS      = OWN_BUILD=$(ECO2_BUILD)/own OWN_BENCH=$(ECO2_SRC)/tb/rse_tb.sv OWN_KEY=rse_eco2
 ECO2_HANDOFF_VARS  = HANDOFF=$(ECO2_HANDOFF) HANDOFF_ODB=$(ECO2_LAYOUT)/final.odb HANDOFF_DEF=$(ECO2_LAYOUT)/final.def \
                      HANDOFF_NETLIST=$(ECO2_LAYOUT)/final.v HANDOFF_SPEF=$(ECO2_LAYOUT)/final.spef \
                      HANDOFF_GDS=$(ECO2_LAYOUT)/final.gds HANDOFF_SPARE_FLAGS=--mark-used $(ECO2_OWN_VARS)
 ECO2_VIEWS         = $(foreach corner,$(HANDOFF_CORNERS),rse_$(corner).lib) rse_spares.csv
 
-.PHONY: eco2-handoff eco2-handoff-views eco2-views eco2-own eco2-signoff-command eco2-signoff eco2-equivalence-final
+.PHONY: eco2-handoff eco2-handoff-views eco2-views eco2-own eco2-own-selftest eco2-signoff-command eco2-signoff eco2-equivalence-final
 
 eco2-handoff: eco2-src $(ECO2_ROUTED)
 	$(MAKE) --no-print-directory handoff-level $(ECO2_HANDOFF_VARS)
@@ -165,6 +165,12 @@ eco2-signoff-command: eco2-src eco2-synth eco2-routed eco2-handoff-views
 eco2-own: eco2-src $(ECO2_ROUTED)
 	$(MAKE) --no-print-directory own-checks $(ECO2_OWN_VARS) OWN_LAYOUT=$(ECO2_LAYOUT) OWN_START=$(LAYOUT_BUILD)/1_floorplan.def \
 	  OWN_DEF=$(ECO2_LAYOUT)/final.def \
+	  OWN_SPEF=$(ECO2_LAYOUT)/final.spef OWN_CHAINS=$(ECO2_LAYOUT)/scan_chains.txt
+
+# After eco2-own, whose power runs and results the power selftests take
+eco2-own-selftest: eco2-src $(ECO2_ROUTED)
+	$(MAKE) --no-print-directory own-selftest $(ECO2_OWN_VARS) OWN_LAYOUT=$(ECO2_LAYOUT) \
+	  OWN_START=$(LAYOUT_BUILD)/1_floorplan.def OWN_DEF=$(ECO2_LAYOUT)/final.def \
 	  OWN_SPEF=$(ECO2_LAYOUT)/final.spef OWN_CHAINS=$(ECO2_LAYOUT)/scan_chains.txt
 
 eco2-signoff:

@@ -16,12 +16,12 @@ RF_OWN_FULL_MAX_MW := 15.95
 RF_OWN_MACRO_ARGS = --level rse_rf --reference "release 1.5" --reference-limits signoff/rse_eco2.limits.toml \
                     --reference-settings flow/settings.tcl --reference-cells-mw $(RF_OWN_FULL_MAX_MW)
 
-RF_OWN_VARS = OWN_BUILD=$(RF_OWN_BUILD) OWN_LAYOUT=$(RF_LAYOUT_BUILD) OWN_DEF=$(RF_LAYOUT_BUILD)/final.def \
+RF_OWN_VARS = OWN_BUILD=$(RF_OWN_BUILD) OWN_KEY=rse_rf OWN_LAYOUT=$(RF_LAYOUT_BUILD) OWN_DEF=$(RF_LAYOUT_BUILD)/final.def \
               OWN_SPEF=$(RF_LAYOUT_BUILD)/final.spef OWN_CHAINS=$(RF_LAYOUT_BUILD)/11_scan_chains.txt \
               OWN_START=$(RF_LAYOUT_BUILD)/1_floorplan.def OWN_SDC=$(RF_SDC_FILE) OWN_BENCH=$(RF_SRC)/tb/rse_tb.sv \
               OWN_MACROS="$(RF_MACROS)" OWN_MODELS="$(RF_MODELS)" OWN_SETTINGS=$(RF_SCRIPTS)/settings.tcl \
               OWN_SPARE_PLAN=$(RF_SPARE_PLAN) OWN_FULL_MAX_MW=$(RF_OWN_FULL_MAX_MW) \
-              OWN_MACRO_LIMITS=signoff/rse_rf.limits.toml OWN_MACRO_ARGS='$(RF_OWN_MACRO_ARGS)'
+              OWN_SPARE_TIGHTEN=registers OWN_MACRO_LIMITS=signoff/rse_rf.limits.toml OWN_MACRO_ARGS='$(RF_OWN_MACRO_ARGS)'
 
 .PHONY: rf-own rf-own-selftest
 

@@ -4,9 +4,11 @@
 # Included from the project's Makefile after tools/tools.mk. Override
 # OWN_DEF and OWN_NETLIST (and OWN_SPEF) to judge the routed layout. A
 # level with other macros or layout settings gives its own OWN_MACROS,
-# OWN_MODELS, OWN_SETTINGS and OWN_SPARE_PLAN.
+# OWN_MODELS, OWN_SETTINGS and OWN_SPARE_PLAN, and its own OWN_KEY, the
+# prefix of its result keys.
 
 OWN_BUILD     ?= build/own
+OWN_KEY       ?= rse
 OWN_LAYOUT    ?= build/flow
 OWN_DEF       ?= $(OWN_LAYOUT)/9_place.def
 OWN_NETLIST   ?= $(OWN_BUILD)/layout/rse.v
@@ -168,7 +170,7 @@ $(OWN_POWER)/%.instances.json: $(OWN_POWER)/%.window.txt $(OWN_DEF_DEP) $(OWN_SD
 
 OWN_POWER_DATA = $(foreach run,$(OWN_POWER_RUNS),--run $(run) $(OWN_POWER)/$(run)) --full $(OWN_POWER_FULL) \
                  --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --clocks core_clk cfg_clk
-OWN_POWER_ARGS = $(OWN_POWER_DATA) --sdc $(OWN_SDC) \
+OWN_POWER_ARGS = $(OWN_POWER_DATA) --sdc $(OWN_SDC) --key-prefix $(OWN_KEY) \
                  --max-ratio-pct idle $(OWN_IDLE_MAX_PCT) --max-ratio-pct two_lane $(OWN_TWO_LANE_MAX_PCT) \
                  --min-lane-share-pct $(OWN_LANE_MIN_PCT) $(if $(OWN_FULL_MAX_MW),--max-full-mw $(OWN_FULL_MAX_MW)) \
                  $(if $(OWN_MACRO_LIMITS),--macro-limits $(OWN_MACRO_LIMITS) $(OWN_MACRO_ARGS))
@@ -244,24 +246,27 @@ timing-1g0:
 
 $(OWN_RESULTS)/gated_flops.txt: $(OWN_NETLIST_DEP) scripts/gated_flops.py scripts/netlist.py
 	@$(OWN_PYTHON) scripts/gated_flops.py $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) \
-	    --min-pct $(OWN_GATED_MIN_PCT) --result $@ --report $(OWN_BUILD)/gated_flops.rpt
+	    --min-pct $(OWN_GATED_MIN_PCT) --key $(OWN_KEY)_gated_flops --result $@ --report $(OWN_BUILD)/gated_flops.rpt
 
 $(OWN_RESULTS)/slvt_share.txt: $(OWN_NETLIST_DEP) scripts/slvt_share.py scripts/netlist.py
 	@$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST) --lef $(OWN_LEF) --max-pct $(OWN_SLVT_MAX_PCT) \
-	    --result $@ --report $(OWN_BUILD)/slvt_share.rpt
+	    --key $(OWN_KEY)_slvt_share --result $@ --report $(OWN_BUILD)/slvt_share.rpt
 
 OWN_OUTLINE_ARGS = --lef $(OWN_LEF) --aspect $(OWN_ASPECT) --aspect-tolerance-pct $(OWN_ASPECT_TOL_PCT) \
-                   --max-utilization-pct $(OWN_UTIL_MAX_PCT)
+                   --max-utilization-pct $(OWN_UTIL_MAX_PCT) --key $(OWN_KEY)_outline
 
 $(OWN_RESULTS)/outline.txt: $(OWN_DEF_DEP) scripts/outline.py scripts/netlist.py
 	@$(OWN_PYTHON) scripts/outline.py $(OWN_DEF) $(OWN_OUTLINE_ARGS) --result $@ --report $(OWN_BUILD)/outline.rpt
 
 $(OWN_RESULTS)/hold_buffers.txt: $(OWN_NETLIST_DEP) scripts/hold_causes.py scripts/netlist.py scripts/results.py
 	@$(OWN_PYTHON) scripts/hold_causes.py $(OWN_NETLIST) --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) \
-	    --max-total $(OWN_HOLD_MAX) --result $@ --report $(OWN_BUILD)/hold_causes.rpt > $(OWN_LOGS)/hold_causes.log
+	    --max-total $(OWN_HOLD_MAX) --key $(OWN_KEY)_hold_buffers --result $@ --report $(OWN_BUILD)/hold_causes.rpt > $(OWN_LOGS)/hold_causes.log
 
 # Spare cell groups against their plan: reach, units, rows, keep-outs, ties
-OWN_SPARE_ARGS = --lef $(OWN_LEF) --settings $(OWN_SETTINGS) --plan $(OWN_SPARE_PLAN)
+# A unit with a reach of its own, cut to 5 um in the selftest
+OWN_SPARE_TIGHTEN ?=
+
+OWN_SPARE_ARGS = --lef $(OWN_LEF) --settings $(OWN_SETTINGS) --plan $(OWN_SPARE_PLAN) --key $(OWN_KEY)_spare_pool
 
 $(OWN_RESULTS)/spares.txt: $(OWN_DEF_DEP) scripts/spare_check.py scripts/spares.py scripts/check_floorplan.py \
                            scripts/netlist.py $(OWN_SETTINGS) $(OWN_SPARE_PLAN)
@@ -293,7 +298,7 @@ $(OWN_SIM4)/reset_x.log: $(OWN_SIM4)/reset_x_tb.f | own-sim4-tool
 	@$(call GATE_SIM4_RUN,$<,reset_x_tb,1) > $@ 2>&1 || true
 
 $(OWN_RESULTS)/reset_x.txt: $(OWN_SIM4)/reset_x.log scripts/sim_result.py
-	@$(OWN_PYTHON) scripts/sim_result.py $< --key rse_reset_x --result $@
+	@$(OWN_PYTHON) scripts/sim_result.py $< --key $(OWN_KEY)_reset_x --result $@
 
 OWN_SHIFT_CYCLES = $$(( $$(awk '$$2 != "lockup" {n[$$1]++} END {for (c in n) if (n[c] > m) m = n[c]; print m + 0}' \
                    $(OWN_CHAINS)) + $(OWN_SHIFT_EXTRA) ))
@@ -301,7 +306,8 @@ OWN_SHIFT_CYCLES = $$(( $$(awk '$$2 != "lockup" {n[$$1]++} END {for (c in n) if 
 $(OWN_SIM4)/scan_shift.log: $(OWN_SIM4)/scan_shift_tb.f $(OWN_CHAINS_DEP) | own-sim4-tool
 	@$(call GATE_SIM4_RUN,$<,scan_shift_tb,1) +cycles=$(OWN_SHIFT_CYCLES) > $@ 2>&1 || true
 
-OWN_SCAN_ARGS = --chains $(OWN_CHAINS) --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --count $(OWN_CHAIN_COUNT)
+OWN_SCAN_ARGS = --chains $(OWN_CHAINS) --netlist $(OWN_NETLIST) --lef $(OWN_LEF) --count $(OWN_CHAIN_COUNT) \
+                --key $(OWN_KEY)_scan_shift
 
 $(OWN_RESULTS)/scan_shift.txt: $(OWN_SIM4)/scan_shift.log $(OWN_CHAINS_DEP) scripts/scan_check.py scripts/netlist.py
 	@$(OWN_PYTHON) scripts/scan_check.py $< $(OWN_SCAN_ARGS) --result $@ --report $(OWN_BUILD)/scan_shift.rpt
@@ -331,8 +337,8 @@ own-chain-listing: $(OWN_LISTING)
 # Every check runs even when another misses. A check that leaves no
 # result line is written down as one that did not run.
 
-OWN_CHECKS := power:rse_power_full hold_buffers:rse_hold_buffers gated_flops:rse_gated_flops slvt_share:rse_slvt_share \
-              outline:rse_outline spares:rse_spare_pool reset_x:rse_reset_x scan_shift:rse_scan_shift
+OWN_CHECKS := $(foreach check,power:power_full hold_buffers gated_flops slvt_share outline spares:spare_pool reset_x \
+                scan_shift,$(firstword $(subst :, ,$(check))):$(OWN_KEY)_$(lastword $(subst :, ,$(check))))
 
 own-checks:
 	@mkdir -p $(OWN_RESULTS) $(OWN_LOGS)
@@ -360,16 +366,17 @@ own-checks:
 # Each check on a bad input
 # ----------------------------------------------------------------------------
 # Every check must miss here. The inputs are copies, spoilt on purpose:
-# workload and idle swapped, every cell of the full-load run raised by 5%
-# against a target 4% over its figure, every run's clock period read as
-# 1.0 ns, every flop clocked from the port, every cell made SLVT, every
-# delay cell repeated eight times, the die twice as wide, the first spare
-# group taken out, an input of one of its gates moved onto scan_en with
-# the output left open, its flop's data pin taken off the tie with the
-# flop on no chain, chain 3 cut from its scan_out port, both resets one
-# cycle short, one flop taken out of the listing of chain 3, and two of
-# its flops swapped. A level that prices its macros loses the figure of
-# one.
+# workload and idle swapped, every cell of the full-load run raised by
+# 5% against a target 4% over its figure, every run's clock period read
+# as 1.0 ns, every flop clocked from the port, every cell made SLVT,
+# every delay cell repeated eight times, the die twice as wide, the
+# first spare group taken out, an input of one of its gates moved onto
+# scan_en with the output left open, its flop's data pin taken off the
+# tie with the flop on no chain, chain 3 cut from its scan_out port,
+# both resets one cycle short, one flop taken out of the listing of
+# chain 3, and two of its flops swapped. A unit with a reach of its own
+# (OWN_SPARE_TIGHTEN) has it cut to 5 um, and a level that prices its
+# macros loses the figure of one.
 
 OWN_SELFTEST := $(OWN_BUILD)/selftest
 
@@ -377,6 +384,8 @@ define own_expect_miss
 @if $(2) > $(OWN_SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): a bad input passed"; exit 1; fi; \
 	  grep '^FAIL' $(OWN_SELFTEST)/$(1).log | grep -qv 'did not run' \
 	    || { echo "selftest $(1): no miss reported"; tail -n 3 $(OWN_SELFTEST)/$(1).log; exit 1; }; \
+	  ! grep '^FAIL' $(OWN_SELFTEST)/$(1).log | grep -qv '^FAIL $(OWN_KEY)_[a-z]' \
+	    || { echo "selftest $(1): a miss without the level's key $(OWN_KEY)_"; exit 1; }; \
 	  echo "selftest $(1): $$(grep '^FAIL' $(OWN_SELFTEST)/$(1).log | head -n 1 | cut -c1-160)"
 endef
 
@@ -398,7 +407,7 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	$(call own_expect_miss,power_target,$(OWN_PYTHON) scripts/power_summary.py \
 	    $(subst --run workload $(OWN_POWER)/workload,--run workload $(OWN_SELFTEST)/raised,$(OWN_POWER_ARGS)) \
 	    --max-full-mw $$($(OWN_PYTHON) -c 'import sys; print(float(sys.argv[1]) * 1.04)' \
-	      $$(sed -n 's/^NOTE rse_power_full \([0-9.]*\) mW.*/\1/p' $(OWN_RESULTS)/power.txt)) \
+	      $$(sed -n 's/^NOTE $(OWN_KEY)_power_full \([0-9.]*\) mW.*/\1/p' $(OWN_RESULTS)/power.txt)) \
 	    --result $(OWN_SELFTEST)/power_target.txt --report $(OWN_SELFTEST)/power_target.rpt)
 	@for run in $(OWN_POWER_RUNS); do \
 	  cp $(OWN_POWER)/$$run.instances.json $(OWN_POWER)/$$run.ports.tsv $(OWN_POWER)/$$run.window.txt $(OWN_SELFTEST)/; \
@@ -407,11 +416,11 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	$(call own_expect_miss,power_period,$(OWN_PYTHON) scripts/power_summary.py \
 	    $(subst $(OWN_POWER)/,$(OWN_SELFTEST)/,$(OWN_POWER_ARGS)) \
 	    --result $(OWN_SELFTEST)/power_period.txt --report $(OWN_SELFTEST)/power_period.rpt)
-	@grep -q '^FAIL rse_power_period ' $(OWN_SELFTEST)/power_period.log \
+	@grep -q '^FAIL $(OWN_KEY)_power_period ' $(OWN_SELFTEST)/power_period.log \
 	    || { echo "selftest power_period: the period check passed"; exit 1; }
 	@sed -E 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(OWN_NETLIST) > $(OWN_SELFTEST)/slvt.v
 	$(call own_expect_miss,slvt_share,$(OWN_PYTHON) scripts/slvt_share.py $(OWN_SELFTEST)/slvt.v \
-	    --lef $(OWN_LEF) --max-pct $(OWN_SLVT_MAX_PCT) \
+	    --lef $(OWN_LEF) --max-pct $(OWN_SLVT_MAX_PCT) --key $(OWN_KEY)_slvt_share \
 	    --result $(OWN_SELFTEST)/slvt_share.txt --report $(OWN_SELFTEST)/slvt_share.rpt)
 	@awk '$$1 == "DIEAREA" { $$7 = 2 * $$7 } 1' $(OWN_DEF) > $(OWN_SELFTEST)/wide.def
 	$(call own_expect_miss,outline,$(OWN_PYTHON) scripts/outline.py $(OWN_SELFTEST)/wide.def $(OWN_OUTLINE_ARGS) \
@@ -419,7 +428,7 @@ own-selftest: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instances.json
 	@$(call GATE_SIM4_RUN,$(OWN_SIM4)/reset_x_tb.f,reset_x_tb,1) +core_reset_cycles=1 +cfg_reset_cycles=1 \
 	    > $(OWN_SELFTEST)/reset_x.sim.log 2>&1 || true
 	$(call own_expect_miss,reset_x,$(OWN_PYTHON) scripts/sim_result.py $(OWN_SELFTEST)/reset_x.sim.log \
-	    --key rse_reset_x --result $(OWN_SELFTEST)/reset_x.txt)
+	    --key $(OWN_KEY)_reset_x --result $(OWN_SELFTEST)/reset_x.txt)
 
 # Checks that tell used spare cells from unused ones
 OWN_FLOORPLAN = $(OWN_PYTHON) scripts/check_floorplan.py --settings $(OWN_SETTINGS) --platform $(OWN_PLATFORM) \
@@ -440,9 +449,19 @@ own-selftest-spares: $(OWN_NETLIST_DEP) $(OWN_DEF_DEP) $(OWN_START)
 	    $(OWN_SPARE_ARGS) --result $(OWN_SELFTEST)/spares_half_used.txt --report $(OWN_SELFTEST)/spares_half_used.rpt)
 	@grep -q 'spare_g001_nand2_1 is half used' $(OWN_SELFTEST)/spares_half_used.log \
 	    || { echo "selftest spares_half_used: the half used gate passed"; exit 1; }
+ifneq ($(OWN_SPARE_TIGHTEN),)
+	@sed -E '/^set spare_reach/s/([{ ])$(OWN_SPARE_TIGHTEN) [0-9.]+/\1$(OWN_SPARE_TIGHTEN) 5.0/' $(OWN_SETTINGS) \
+	    > $(OWN_SELFTEST)/tight_settings.tcl
+	@! cmp -s $(OWN_SETTINGS) $(OWN_SELFTEST)/tight_settings.tcl || { echo "selftest spares_reach: no reach was cut"; exit 1; }
+	$(call own_expect_miss,spares_reach,$(OWN_PYTHON) scripts/spare_check.py $(OWN_DEF) \
+	    $(subst --settings $(OWN_SETTINGS),--settings $(OWN_SELFTEST)/tight_settings.tcl,$(OWN_SPARE_ARGS)) \
+	    --result $(OWN_SELFTEST)/spares_reach.txt --report $(OWN_SELFTEST)/spares_reach.rpt)
+	@grep -q 'flops ($(OWN_SPARE_TIGHTEN)) beyond reach' $(OWN_SELFTEST)/spares_reach.log \
+	    || { echo "selftest spares_reach: the cut reach of $(OWN_SPARE_TIGHTEN) passed"; exit 1; }
+endif
 	@sed -E 's/\.CLK\([^)]*\)/.CLK(core_clk)/' $(OWN_NETLIST) > $(OWN_SELFTEST)/ungated.v
 	$(call own_expect_miss,gated_flops,$(OWN_PYTHON) scripts/gated_flops.py $(OWN_SELFTEST)/ungated.v \
-	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) \
+	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --min-pct $(OWN_GATED_MIN_PCT) --key $(OWN_KEY)_gated_flops \
 	    --result $(OWN_SELFTEST)/gated_flops.txt --report $(OWN_SELFTEST)/gated_flops.rpt)
 	@$(OWN_FLOORPLAN) $(OWN_DEF) > $(OWN_SELFTEST)/scan_flops_layout.log 2>&1; \
 	  grep -q '^PASS scan_coverage' $(OWN_SELFTEST)/scan_flops_layout.log \
@@ -476,7 +495,7 @@ own-selftest-hold: $(OWN_NETLIST_DEP)
 	  test $$before -gt 0 -a $$after -eq $$(( 8 * before )) \
 	    || { echo "selftest hold_buffers: $$before delay cells, $$after after the copy"; exit 1; }
 	$(call own_expect_miss,hold_buffers,$(OWN_PYTHON) scripts/hold_causes.py $(OWN_SELFTEST)/delayed.v \
-	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --max-total $(OWN_HOLD_MAX) \
+	    --lef $(OWN_LEF) --liberty $(OWN_TT_LIBS) --max-total $(OWN_HOLD_MAX) --key $(OWN_KEY)_hold_buffers \
 	    --result $(OWN_SELFTEST)/hold_buffers.txt --report $(OWN_SELFTEST)/hold_causes.rpt)
 
 # The limits without the figure of their last macro: the power summary
@@ -491,7 +510,7 @@ own-selftest-macros: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).instanc
 	    $(subst --macro-limits $(OWN_MACRO_LIMITS),--macro-limits $(OWN_SELFTEST)/macro_limits.toml,$(OWN_POWER_ARGS)) \
 	    --result $(OWN_SELFTEST)/power_macros.txt --report $(OWN_SELFTEST)/power_macros.rpt \
 	    > $(OWN_SELFTEST)/power_macros.log 2>&1; then echo "selftest power_macros: a bad input passed"; exit 1; fi
-	@grep -q '^FAIL rse_power_macros did not run: .*no power figure for' $(OWN_SELFTEST)/power_macros.log \
+	@grep -q '^FAIL $(OWN_KEY)_power_macros did not run: .*no power figure for' $(OWN_SELFTEST)/power_macros.log \
 	    || { echo "selftest power_macros: no miss reported"; tail -n 3 $(OWN_SELFTEST)/power_macros.log; exit 1; }
 	@echo "selftest power_macros: $$(grep '^FAIL' $(OWN_SELFTEST)/power_macros.log | head -n 1 | cut -c1-160)"
 

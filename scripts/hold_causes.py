@@ -268,6 +268,7 @@ def main():
     parser.add_argument("--report", help="file for the table and the buffers' list")
     parser.add_argument("--max-total", type=int, help="most hold buffers allowed")
     parser.add_argument("--result", help="result line of the own check")
+    parser.add_argument("--key", default="rse_hold_buffers")
     args = parser.parse_args()
     results = Results(args.result) if args.result else None
 
@@ -285,7 +286,7 @@ def main():
             found[name] = (*cause(design, chain_start(design, name), ends), ends)
     except (OSError, ValueError, KeyError, IndexError, RecursionError, nl.ReadError) as error:
         if results:
-            results.cannot_run("rse_hold_buffers", str(error))
+            results.cannot_run(args.key, str(error))
         sys.exit(f"hold_causes: {error}")
 
     counts = collections.Counter(item for item, _, _ in found.values())
@@ -327,9 +328,9 @@ def main():
 
     if results:
         if args.max_total is None:
-            results.cannot_run("rse_hold_buffers", "no --max-total given")
+            results.cannot_run(args.key, "no --max-total given")
         parts = ", ".join(f"{key.replace('_', ' ')} {counts[key]:,d}" for key, _ in CAUSES)
-        results.judge("rse_hold_buffers", len(buffers) <= args.max_total,
+        results.judge(args.key, len(buffers) <= args.max_total,
                       f"{len(buffers):,d} hold buffers and delay cells ({parts}); target at most {args.max_total:,d}")
         results.close()
 

@@ -331,14 +331,16 @@ def main():
     parser.add_argument("--reference-limits", help="limits file of that release")
     parser.add_argument("--reference-settings", help="layout settings that list that release's macros")
     parser.add_argument("--reference-cells-mw", type=float, help="that release's standard cells at full load")
+    parser.add_argument("--key-prefix", default="rse", help="level's prefix of the result keys")
     parser.add_argument("--result", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     results = Results(args.result)
+    power_key = args.key_prefix + "_power_"
     names = [name for name, _ in args.run]
     if args.full not in names:
-        results.cannot_run("rse_power_full", f"no run named {args.full}")
+        results.cannot_run(power_key + "full", f"no run named {args.full}")
     try:
         design = nl.Netlist(args.netlist)
         views = nl.read_lef(args.lef)
@@ -352,7 +354,7 @@ def main():
         runs = {name: (read_instances(prefix + ".instances.json"), read_ports(prefix + ".ports.tsv"),
                        read_window(prefix + ".window.txt")) for name, prefix in args.run}
     except (OSError, ValueError, KeyError, nl.ReadError) as error:
-        results.cannot_run("rse_power_full", str(error))
+        results.cannot_run(power_key + "full", str(error))
 
     # The layout's macros, counted in its netlist, and the reference's
     # from its layout settings, each priced by its own limits
@@ -372,17 +374,17 @@ def main():
             reference = macro_power(settings_macros(args.reference_settings),
                                     macro_figures(args.reference_limits), args.reference_limits)
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
-        results.cannot_run("rse_power_macros", str(error))
+        results.cannot_run(power_key + "macros", str(error))
 
     # The activity densities hold only at the clock that the constraints give
     try:
         sdc_period = sdc_period_ns(args.sdc, args.sdc_clock)
         simulated = {name: read_period(prefix + ".clock.txt") for name, prefix in args.run}
     except (OSError, ValueError) as error:
-        results.cannot_run("rse_power_period", str(error))
+        results.cannot_run(power_key + "period", str(error))
     # The simulator rounds each half period to its 1 ps precision
     apart = {name: period for name, period in simulated.items() if abs(period - sdc_period) > 0.0011}
-    results.judge("rse_power_period", not apart,
+    results.judge(power_key + "period", not apart,
                   f"{args.sdc_clock} simulated at " + ", ".join(f"{period:g} ns ({name})" for name, period
                                                                in simulated.items())
                   + f"; the constraints give {sdc_period:g} ns")
@@ -398,7 +400,7 @@ def main():
     for name, instance in design.instances.items():
         view = views.get(instance.master)
         if view is None:
-            results.cannot_run("rse_power_full", f"no LEF view of {instance.master}")
+            results.cannot_run(power_key + "full", f"no LEF view of {instance.master}")
         if nl.is_block(view):
             continue
         units_of[name] = driven_unit(name)
@@ -408,7 +410,7 @@ def main():
     for name, (instances, ports, window) in runs.items():
         missing = [instance for instance in units_of if instance not in instances]
         if missing:
-            results.cannot_run("rse_power_full", f"{name}: no power for {len(missing)} cells, e.g. {missing[0]}")
+            results.cannot_run(power_key + "full", f"{name}: no power for {len(missing)} cells, e.g. {missing[0]}")
         by_unit = collections.Counter()
         clock = 0.0
         for instance, unit_name in units_of.items():
@@ -462,25 +464,25 @@ def main():
 
     # Figures and limits
     window = full["window"]
-    results.note("rse_power_full",
+    results.note(power_key + "full",
                  f"{1e3 * full['total']:.2f} mW at TT, clock network {1e3 * full['clock']:.2f} mW, standard cells only "
                  f"with the macros left out, {window['run']} from {window['from_ns']} to {window['to_ns']} ns "
                  f"({ESTIMATE})")
     for name, limit in args.max_ratio_pct:
         if name not in table:
-            results.cannot_run(f"rse_power_{name}", f"no run named {name}")
+            results.cannot_run(power_key + name, f"no run named {name}")
         ratio = 100.0 * table[name]["total"] / full["total"]
-        results.judge(f"rse_power_{name}", ratio <= float(limit),
+        results.judge(power_key + name, ratio <= float(limit),
                       f"{ratio:.1f}% of full load, {1e3 * table[name]['total']:.2f} mW against "
                       f"{1e3 * full['total']:.2f} mW ({ESTIMATE}); limit {float(limit):g}%")
     lanes = 100.0 * full["units"][args.lane_unit] / full["total"]
-    results.judge("rse_power_lane_share", lanes >= args.min_lane_share_pct,
+    results.judge(power_key + "lane_share", lanes >= args.min_lane_share_pct,
                   f"{lanes:.1f}% of full-load power in the lanes and their own clock branches, "
                   f"{1e3 * full['units'][args.lane_unit]:.2f} mW ({ESTIMATE}); "
                   f"limit at least {args.min_lane_share_pct:.1f}%")
     # The rule's reason holds where a gate of the unit stops the spare; a
     # free-running leaf of the unit's own flops runs with or without it
-    results.note("rse_power_spare_leaves",
+    results.note(power_key + "spare_leaves",
                   f"{len(moved)} clock cells ({leaves} leaves) named by a unit with the spare flops left out, "
                   + ("every spare below them behind a gate of that unit" if not loose else
                      f"{len({name for name, _, _ in loose})} of them with a spare that no gate of that unit stops: "
@@ -494,9 +496,9 @@ def main():
             count, total = macro_totals(reference)
             text += (f"; {args.reference} {total:.2f} mW in {count} macros beside {args.reference_cells_mw:.2f} mW, "
                      f"{args.reference_cells_mw + total:.2f} mW together")
-        results.note("rse_power_macros", text)
+        results.note(power_key + "macros", text)
     if args.max_full_mw is not None:
-        results.judge("rse_power_at_grade", 1e3 * full["total"] <= args.max_full_mw,
+        results.judge(power_key + "at_grade", 1e3 * full["total"] <= args.max_full_mw,
                       f"{1e3 * full['total']:.2f} mW at full load ({ESTIMATE}); target at most {args.max_full_mw:g} mW")
     results.close()
 

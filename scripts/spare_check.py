@@ -11,7 +11,7 @@ import numpy
 import netlist as nl
 from results import Results
 from spares import (POOL_UNITS, SPARE_NAME, PoolSettings, functional_flops, load_layout, overlaps,
-                    read_plan)
+                    read_plan, unit_of)
 
 
 def main():
@@ -136,12 +136,23 @@ def main():
         results.cannot_run(args.key, f"no flops in {args.def_file}")
     numbers = sorted(centres)
     points = numpy.array([centres[number] for number in numbers]) if numbers else numpy.zeros((0, 2))
-    worst = {"lanes": (0.0, ""), "other": (0.0, "")}
+    # Sides of the rule: the lanes, each finer unit that the settings
+    # give a reach of its own, and the rest
+    finer = [unit for unit in settings.reach if unit not in ("lanes", "other")]
+    sides = ["lanes", *finer, "other"]
+    limits = {side: settings.reach[side] for side in sides}
+    labels = {"registers": "register file"}
+    worst = {side: (0.0, "") for side in sides}
     over = collections.Counter()
     for index, name in enumerate(names):
         distance = numpy.abs(points[:, 0] - flops[index, 0]) + numpy.abs(points[:, 1] - flops[index, 1])
         nearest = float(distance.min()) if len(distance) else float("inf")
-        side = "lanes" if units[index] == "lanes" else "other"
+        if units[index] == "lanes":
+            side = "lanes"
+        elif unit_of(name) in finer:
+            side = unit_of(name)
+        else:
+            side = "other"
         if nearest > worst[side][0]:
             worst[side] = (nearest, name)
         if nearest > settings.reach_of_flop(name):
@@ -184,9 +195,9 @@ def main():
     with open(args.report, "w") as report:
         report.write(f"layout {args.def_file}, plan {args.plan}\n\n")
         report.write(f"groups {len(groups)} of {len(planned)} planned, {count} cells, {area:.1f} um2\n")
-        for side, limit in (("lanes", settings.reach["lanes"]), ("other", settings.reach["other"])):
+        for side in sides:
             distance, name = worst[side]
-            report.write(f"largest flop to group distance, {side:5s} {distance:6.2f} um (limit {limit:g}), {name}\n")
+            report.write(f"largest flop to group distance, {labels.get(side, side):13s} {distance:6.2f} um (limit {limits[side]:g}), {name}\n")
         report.write(f"row spans: {dict(sorted(collections.Counter(spans.values()).items()))}\n\n")
         report.write("groups by unit\n")
         for unit in POOL_UNITS:
@@ -213,12 +224,13 @@ def main():
     for unit in POOL_UNITS:
         if per_unit[unit] < 2:
             faults.append(f"{unit} holds {per_unit[unit]} groups")
-    for side in ("lanes", "other"):
+    for side in sides:
         if over[side]:
             faults.append(f"{over[side]} flops ({side}) beyond reach, worst {worst[side][0]:.2f} um at {worst[side][1]}")
+    reach_text = "".join(f", {worst[side][0]:.2f} um in the {labels.get(side, side)} (limit {limits[side]:g})" for side in finer)
     text = (f"{len(groups)} groups, {count} cells, {area:.1f} um2; farthest flop {worst['lanes'][0]:.2f} um "
-            f"in the lanes (limit {settings.reach['lanes']:g}), {worst['other'][0]:.2f} um elsewhere "
-            f"(limit {settings.reach['other']:g}); at least {min(per_unit[unit] for unit in POOL_UNITS)} groups "
+            f"in the lanes (limit {limits['lanes']:g}){reach_text}, {worst['other'][0]:.2f} um elsewhere "
+            f"(limit {limits['other']:g}); at least {min(per_unit[unit] for unit in POOL_UNITS)} groups "
             f"a unit; at most {max(spans.values()) if spans else 0} rows a group")
     if faults:
         text += f"; {len(faults)} faults, first: {faults[0]}"
