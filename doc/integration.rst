@@ -575,6 +575,14 @@ Power (estimate)        14.67 mW of standard cells at full load (TT, 1.2
 Static drop             1.90% with 1.5 mW for the queue macro (R030)
 ======================  =====================================================
 
+The derivative takes 13.5% less die area than release 1.5 but no less
+power by these estimates. At full load its standard cells and seven macros
+draw 26.57 mW together (R029 and R030), and release 1.5's standard cells
+and six macros 26.35 mW (15.95 and 10.40 mW, R026), because the queue
+macro's 1.5 mW is more than the 1.28 mW saved in standard cells. A parent
+that budgets power by block must take 0.22 mW more for rse_rf than for
+release 1.5.
+
 ``make rf-handoff`` builds its hand-off files into ``build/rf/handoff``
 under the names of section 2, and ``make handoff`` checks them as a level
 of their own. ``make rf-views`` renews the committed views.

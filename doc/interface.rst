@@ -10,7 +10,8 @@ Revision 1.6 adds the derivative ``rse_rf``, which implements revision 1.5
 exactly: the same ports, registers and ID (0x52530306), and the same
 cycle behaviour at every port. Its recurrence queues are held in a
 register file macro, which nothing at the ports or registers shows
-(block specification, section 9).
+(block specification, section 9). Release 1.6 is ``rse_rf`` at this
+revision.
 
 Revision 1.5. Software can raise the interrupt without running a job: a
 write of CONTROL bit 1 (SOFT_IRQ) sets IRQ_STATUS bit 5 (SOFT), which

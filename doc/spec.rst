@@ -18,23 +18,37 @@ slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
-This is revision 1.6 of the specification. It adds the derivative
-``rse_rf``, which holds the recurrence queues in a register file macro
-(section 9). Revision 1.5 adds a software-set
-interrupt and raises the ID version to 0x03 (interface specification,
-sections 5 and 6), made as a metal-only change on the spare cells of
-release 1.4 (section 8). Revision 1.4 has the function of
-revision 1.1, which added the saturation status (sections 2.4, 4.2 and
-4.3, and the interface specification's sections 5 and 6). Revision 1.3
-closes the block at the 1.2 GHz speed grade (section 6.1) with the same
-abstract, the same loop latency L = 8 and the cycle behaviour of 1.1,
-except that ``drain_ready`` is registered at its pin, which ends a drain one
-cycle later (section 2.6). It sets the targets of release 1.3 (section
-6.3). Revision 1.4 adds a pool of spare cells for metal-only changes
-(section 7) and changes nothing else. Revision 1.2 added the clock schedule of the descriptor registers
-(section 4.1) and a maximum fanout (section 6.1); release 1.2, the 1.0 GHz
-part, implements it. Release 1.0 implements revision 1.0 and lacks the
-saturation status.
+This is revision 1.6 of the specification. The revisions and the releases
+that implement them are listed below.
+
+========  ==========================================================  ==========
+Revision  Change                                                      Release
+========  ==========================================================  ==========
+1.0       the block at 1.0 GHz                                        1.0
+1.1       saturation status (sections 2.4, 4.2 and 4.3, and the       1.1
+          interface specification's sections 5 and 6)
+1.2       clock schedule of the descriptor registers (section 4.1)    1.2
+          and a maximum fanout (section 6.1), at 1.0 GHz
+1.3       the 1.2 GHz speed grade (section 6.1) with the abstract,    1.3
+          loop latency L = 8 and cycle behaviour of 1.1, except that
+          ``drain_ready`` is registered at its pin, which ends a
+          drain one cycle later (section 2.6), and the targets of
+          section 6.3
+1.4       a pool of spare cells for metal-only changes (section 7),   1.4
+          nothing else
+1.5       a software-set interrupt and the ID version 0x03            1.5
+          (interface specification, sections 5 and 6), as a
+          metal-only change on the spare cells of release 1.4
+          (section 8)
+1.6       the derivative ``rse_rf``, which holds the recurrence       1.6
+          queues in a register file macro (section 9) and has the
+          function of revision 1.5
+========  ==========================================================  ==========
+
+Release 1.1 is an engineering change on the layout of release 1.0, and
+release 1.5 one on the layout of release 1.4. Release 1.2 is the 1.0 GHz
+part. Release 1.6 is a layout of its own, beside releases 1.4 and 1.5,
+which it leaves unchanged.
 
 Software loads descriptors and the lane mask over AXI4-Lite, fills the
 operand banks over the fill port, writes START, and reads the results over
