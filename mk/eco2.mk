@@ -19,12 +19,15 @@ eco2-force:
 # Patched copy
 # ----------------------------------------------------------------------------
 
-# Redone when the content of a copied file or a patch changes
+# Redone when the content of a copied file or a patch changes. The stamp
+# is written under a name of each shell's own, since the levels' rules may
+# run side by side and each checks this copy.
 $(ECO2_BUILD)/src.sha256: eco2-force
 	@mkdir -p $(@D)
-	@{ find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum; \
-	   sha256sum $(ECO2_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	  { find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum; \
+	    sha256sum $(ECO2_PATCHES); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO2_SRC)/applied.txt: $(ECO2_BUILD)/src.sha256
 	@rm -rf $(ECO2_SRC)

@@ -22,8 +22,9 @@ rf-force:
 # Redone when the 1.5 copy, a derivative file or the writer changes
 $(RF_BUILD)/src.sha256: eco2-src rf-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO2_BUILD)/src.sha256 $(RF_OWN) scripts/rf_design.py; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	  sha256sum $(ECO2_BUILD)/src.sha256 $(RF_OWN) scripts/rf_design.py > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(RF_SRC)/applied.txt: $(RF_BUILD)/src.sha256
 	@rm -rf $(RF_SRC)
