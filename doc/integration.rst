@@ -25,6 +25,8 @@ closed the function of release 1.1 at the 1.2 GHz grade with the same
 abstract. Sections 9 and 10 list what each changed for integration.
 Section 12 gives the derivative ``rse_rf``, a block of its own with the
 ports and registers of release 1.5 and its queues in a register file.
+It is release 1.6 (commit bb0f16f, signed off in R031 beside releases 1.4
+and 1.5).
 
 2 Hand-off views
 ================
@@ -577,7 +579,7 @@ Static drop             1.90% with 1.5 mW for the queue macro (R030)
 
 The derivative takes 13.5% less die area than release 1.5 but no less
 power by these estimates. At full load its standard cells and seven macros
-draw 26.57 mW together (R029 and R030), and release 1.5's standard cells
+draw 26.57 mW together (R029 to R031), and release 1.5's standard cells
 and six macros 26.35 mW (15.95 and 10.40 mW, R026), because the queue
 macro's 1.5 mW is more than the 1.28 mW saved in standard cells. A parent
 that budgets power by block must take 0.22 mW more for rse_rf than for
@@ -622,7 +624,7 @@ carry 67.2% of full-load power against a budget of two thirds
 (estimate). The readiness trial of a metal-only change (R022) is not
 part of the release.
 
-For rse_rf the same items apply (R030). The deck ran on 44 of its 216
+For rse_rf the same items apply (R030, R031). The deck ran on 44 of its 216
 windows, and 27,080 stock markers in 13 rules were not judged. The queue
 macro is a black box with a typical view only, like the SRAMs, and its
 power is the specification's 1.5 mW. Scan capture does not observe the

@@ -49,6 +49,7 @@ R028.1  43f7408   global route (rf)   +30.9     0        -8.8 id.  0         n/a
 R028.2  43f7408   global route (rf)   +37.3     0        -9.8 id.  0         n/a    2,994.2 rse_rf
 R029    22e1cdb   sign-off, record    +14.7     0        +8.0 FF   0         0      3,183.0 rse_rf
 R030    d48f5b4   sign-off PASS       +12.8     0        +8.6 FF   0         0      3,183.2 rse_rf
+R031    bb0f16f   release PASS, all   +12.8     0        +8.6 FF   0         0      3,183.2 rse_rf
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -96,3 +97,6 @@ tree, with placed slacks and the placement's cell area; R028.1 is kept.
 R029 is its first full pass with sign-off's slacks and area, which failed
 only the record item. R030 removes four clock buffers that drove nothing
 and passes sign-off with the record run.
+R031 is the release of 1.6 from a clean checkout, with releases 1.4 and
+1.5 rebuilt and signed off beside rse_rf; its row gives rse_rf's layout,
+and 1.4's and 1.5's read as in R026.
