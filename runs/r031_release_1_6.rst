@@ -159,16 +159,19 @@ reach cut to 5 um::
 ========================
 
 ``bash .ci/run`` with an empty home folder passed on a clean clone of
-bb0f16f in 772 s, against the aim of 20 minutes. That clone stood outside
+bb0f16f in 772 s, and on a clean clone of d3b3c17, which adds the stamp
+fix and these records, in 858 s, against the aim of 20 minutes. That clone stood outside
 the project's folder, so its lock item was not applicable, as in R030;
 the release clone above ran the lock item.
 
-6 Not run
-=========
+6 Not run or in part
+====================
 
-``make tb-gates-selftest`` was not run. No file that it reads (``rtl/``,
-``tb/``, ``sim/``, ``design.json``) changed since release 1.4, where it
-ran (R023). The queue checker's own limit of 20 printed reports applies
+No file that ``make tb-gates-selftest`` reads (``rtl/``, ``tb/``,
+``sim/``, ``design.json``) changed since release 1.4, where it ran
+(R023). It was still run in the release clone, beside the hand-off, and
+each of its twelve planted faults failed with the text of its check
+(2,848 s). The queue checker's own limit of 20 printed reports applies
 to the late-write case, so its claim that no other check fails rests on
 the printed reports and the bench's verdict. DRC ran on sign-off's sample
 of windows, the SRAMs and the queue macro are black boxes with typical
