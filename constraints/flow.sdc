@@ -20,10 +20,11 @@ unset_case_analysis [get_ports scan_en]
 
 
 # scan_en changes only between shift and capture, which the test clock runs
-# at 200 MHz: sign-off times those paths in the shift mode with 3,000 ps,
-# and the functional mode holds scan_en low, which an extra bench run
-# asserts. Timed here in one functional cycle, its 9,400 loads took a
-# buffer tree of 1,740 cells and 138 um2. The layout gives it three core_clk
-# cycles (2,499 ps), which is still less than the shift mode allows.
+# at 200 MHz: the shift mode times those paths within 3,000 ps (its 5,000 ps
+# period less the port's 2,000 ps budget), and the functional mode holds
+# scan_en low, which an extra bench run asserts. Timed here in one
+# functional cycle, its 9,400 loads took a buffer tree of 1,740 cells and
+# 138 um2. The layout gives it three core_clk cycles (2,499 ps less the
+# functional budget of 416.5 ps), which is less than the shift mode allows.
 set_multicycle_path -setup 3 -start -from [get_ports scan_en]
 set_multicycle_path -hold  2 -start -from [get_ports scan_en]

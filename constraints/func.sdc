@@ -79,7 +79,8 @@ set_output_delay {*}$core -min 0   $drain_outputs
 set_output_delay {*}$core -max 550 [get_ports {done irq}]
 set_output_delay {*}$core -min 0   [get_ports {done irq}]
 
-# core_clk: reset and scan
+# core_clk: reset and scan. scan_en is held low in this mode, so its delay
+# serves only the layout flow, which frees it (flow.sdc).
 set core_half [get_ports {core_rst_n scan_en scan_in[*]}]
 set_input_delay  {*}$core -max 416.5 $core_half
 set_input_delay  {*}$core -min 0   $core_half

@@ -27,9 +27,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# scan_en is held high to time the chains alone, from scan_in through every
-# scan flop to scan_out, with every clock gate held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its paths to every scan flop's
+# SE pin and every clock gate's test pin are timed against its budget
+# below, beside the chains from scan_in through every scan flop to scan_out.
+# Its change between shift and capture is then timed at the test clock.
 
 # ----------------------------------------------------------------------------
 # Drive, load and derates
