@@ -61,7 +61,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Equivalence of the netlist with the RTL
 # ----------------------------------------------------------------------------
 # The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real folder with its inputs one level below.
+# so it runs in the real folder with its inputs one level below. Its exit
+# code is kept as one word in outcome.txt (equal, unequal, undecided,
+# refused or failed), so that a selftest can tell a difference found from
+# a run that gave no answer.
 
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES  ?= $(SYNTH_STAGES)
@@ -70,6 +73,9 @@ EQ_DIR     := build/eqcheck
 EQ_PAIRS   ?=
 EQ_WALL_S  ?= 3600
 EQ_THREADS ?= 4
+
+# Versions behind a verdict, for the rules that stamp their inputs
+EQ_VERSIONS = { gatesyn --version && eqcheck --version; }
 
 .PHONY: eqcheck equivalence
 eqcheck: $(EQ_DIR)/verdict.txt
@@ -96,6 +102,8 @@ $(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/to
 	@cd $$(realpath $(EQ_DIR)) && /usr/bin/time -f "wall %e s, peak %M kB" -o time.txt \
 	  eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' run.log > verdict.new; cat time.txt >> verdict.new; \
+	  case $$status in 0) outcome=equal ;; 1) outcome=unequal ;; 2) outcome=undecided ;; \
+	    3|4) outcome=refused ;; *) outcome=failed ;; esac; echo $$outcome > outcome.txt; \
 	  cat verdict.new; test $$status -eq 0 && mv verdict.new verdict.txt
 
 # ----------------------------------------------------------------------------
