@@ -16,6 +16,7 @@ include mk/metal.mk
 include mk/eco2.mk
 include mk/eco2_bench.mk
 include mk/rf.mk
+include mk/placed_equivalence.mk
 include mk/rf_bench.mk
 include tb/tb.mk
 include mk/signoff.mk
@@ -46,7 +47,8 @@ bench: tb-all tb-gates
 
 CI_SIGNOFF_CORES ?= 5
 
-.PHONY: test ci ci-rse ci-signoff ci-eco2 ci-early ci-layout ci-rf ci-rf-signoff ci-rf-layout ci-rf-early
+.PHONY: test ci ci-rse ci-signoff ci-eco2 ci-early ci-layout ci-rf ci-rf-signoff ci-rf-layout ci-rf-early \
+        ci-rf-equivalence
 
 ci-signoff:
 	signoff run signoff/rse.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -56,7 +58,9 @@ ci-layout: layout-place layout-check layout-check-selftest
 ci-early: $(LAYOUT_BUILD)/9_place.def
 	signoff run signoff/rse.toml -j $(CI_SIGNOFF_CORES) --early $(LAYOUT_BUILD)/9_place.def --out build/signoff/early
 
-ci-rse: model-test ci-signoff synth equivalence ci-layout ci-early
+# The placed netlist is proved equal to the RTL, since the placement
+# stages change it (scan, spares, buffers and sizes)
+ci-rse: model-test ci-signoff synth equivalence-placed equivalence-placed-selftest ci-layout ci-early
 
 # Engineering change 2: the patched copy, its model tests and its bench
 ci-eco2: eco2-src eco2-model-test
@@ -75,7 +79,10 @@ ci-rf-early: ci-rf-layout
 ci-rf-signoff: rf-src
 	signoff run signoff/rse_rf.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rf
 
-ci-rf: ci-rf-signoff rf-equivalence ci-rf-layout ci-rf-early
+ci-rf-equivalence: ci-rf-layout
+	$(MAKE) --no-print-directory rf-equivalence-placed
+
+ci-rf: ci-rf-signoff ci-rf-layout ci-rf-early ci-rf-equivalence
 
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-rse ci-eco2 ci-rf

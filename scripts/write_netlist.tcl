@@ -30,6 +30,20 @@ foreach bterm [$block getBTerms] {
     incr renamed
 }
 
-write_verilog $out.part
+# Taps and fill left out on request, as in the final stage's netlist
+set physical {}
+if {[info exists ::env(LOGIC_ONLY)] && $::env(LOGIC_ONLY)} {
+    set physical [list $tap_master]
+    foreach flavor [netlist_flavors $def] {
+        foreach cell $fill_cells { lappend physical ${cell}_ASAP7_75t_$flavor }
+    }
+}
+set left_out 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $physical} { incr left_out }
+}
+
+write_verilog -remove_cells $physical $out.part
 file rename -force $out.part $out
-puts "netlist $out, [llength [$block getInsts]] instances, $renamed nets renamed"
+puts "netlist $out, [expr {[llength [$block getInsts]] - $left_out}] instances, $left_out taps and fill left out,\
+    $renamed nets renamed"
