@@ -17,12 +17,14 @@ include mk/eco2.mk
 include mk/eco2_bench.mk
 include mk/rf.mk
 include mk/placed_equivalence.mk
+include mk/eco3.mk
 include mk/rf_bench.mk
 include tb/tb.mk
 include mk/signoff.mk
 include mk/rf_own.mk
 include mk/handoff.mk
 include mk/rf_signoff.mk
+include mk/eco3_signoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and testbench
@@ -50,7 +52,7 @@ CI_SIGNOFF_CORES ?= 5
 .PHONY: test ci ci-rse ci-signoff ci-eco2 ci-early ci-layout ci-rf ci-rf-signoff ci-rf-layout ci-rf-early \
         ci-rf-equivalence
 
-ci-signoff:
+ci-signoff: eco3-src-rse
 	signoff run signoff/rse.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-layout: layout-place layout-check layout-check-selftest
@@ -63,7 +65,7 @@ ci-early: $(LAYOUT_BUILD)/9_place.def
 ci-rse: model-test ci-signoff synth equivalence-placed equivalence-placed-selftest ci-layout ci-early
 
 # Engineering change 2: the patched copy, its model tests and its bench
-ci-eco2: eco2-src eco2-model-test
+ci-eco2: eco2-src eco2-model-test eco3-src-rse_eco2
 	signoff run signoff/rse_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
 
 # The derivative rse_rf. Its layout rules run sub-makes on one folder, so
@@ -76,7 +78,7 @@ ci-rf-layout: rf-synth
 ci-rf-early: ci-rf-layout
 	signoff run signoff/rse_rf.toml -j $(CI_SIGNOFF_CORES) --early $(RF_BUILD)/flow/9_place.def --out build/signoff/early_rf
 
-ci-rf-signoff: rf-src
+ci-rf-signoff: eco3-src-rse_rf
 	signoff run signoff/rse_rf.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rf
 
 ci-rf-equivalence: ci-rf-layout
@@ -93,33 +95,19 @@ test: ci
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# make signoff rebuilds the block to GDS from the RTL, then runs the
-# sign-off command and the project's own checks on the routed layout,
-# then the same for engineering change 2 on that layout.
-# The own checks run even when the command fails. Each half builds the
-# layout through layout-locked, so the two may also run side by side.
+# make signoff rebuilds every level to GDS from the RTL: release 1.4,
+# release 1.5's change on it and the derivative rse_rf, each with
+# engineering change 3 in metal (mk/eco3.mk). For each level it then runs
+# the sign-off command and the project's own checks on the changed layout
+# (mk/eco3_signoff.mk). The own checks run even when the command fails.
 
-.PHONY: signoff signoff-command signoff-own
+.PHONY: signoff
 
-# The views read the routed database and never make it, so they are
-# made once the layout stands
-signoff-command: layout-locked
-	$(MAKE) handoff-views
-	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-own: layout-locked
-	$(MAKE) own-checks OWN_DEF=$(LAYOUT_BUILD)/final.def OWN_SPEF=$(LAYOUT_BUILD)/final.spef \
-	  OWN_CHAINS=$(LAYOUT_BUILD)/11_scan_chains.txt
-
-# Release 1.5's change follows on the 1.4 layout, with its own sign-off
-# configuration and own checks (mk/eco2.mk), then the derivative rse_rf
-# on its own layout (mk/rf_signoff.mk)
 signoff:
 	@status=0; \
-	$(MAKE) signoff-command || status=1; \
-	$(MAKE) signoff-own || status=1; \
-	$(MAKE) eco2-signoff || status=1; \
-	$(MAKE) rf-signoff || status=1; \
+	$(MAKE) eco3-signoff-rse || status=1; \
+	$(MAKE) eco3-signoff-rse_eco2 || status=1; \
+	$(MAKE) eco3-signoff-rse_rf || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

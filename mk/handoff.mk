@@ -6,7 +6,7 @@
 HANDOFF          ?= build/handoff
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_COMMIT   := views
-HANDOFF_HEADER   := Generated from the routed layout by mk/handoff.mk (make views)
+HANDOFF_HEADER   := Generated from the routed layout by mk/handoff.mk (make eco3-views)
 
 # The routed layout is read and never made here: the stamps below change
 # with its content alone, so no layout stage reruns for the views
@@ -31,7 +31,7 @@ HANDOFF_FILES    := rse.gds rse.lef $(HANDOFF_LIBS) rse.v rse_physical.v rse_spa
                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rse_$(mode)_$(corner).sdc)) \
                     rse_power_TT.rpt
 
-.PHONY: handoff handoff-level handoff-views views handoff-parent handoff-force
+.PHONY: handoff handoff-level handoff-views handoff-parent handoff-force
 
 handoff-force:
 
@@ -300,11 +300,11 @@ handoff-level: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # ----------------------------------------------------------------------------
 
 # Each level of the hand-off names its folder and its list of files, and
-# its make include makes handoff depend on the rule that builds it. Later
-# levels add themselves in the same way (rse_rf in build/rf/handoff).
-HANDOFF_LEVELS    := rse $(HANDOFF_LEVELS)
-HANDOFF_FOLDER_rse = $(HANDOFF)
-HANDOFF_LIST_rse   = $(HANDOFF_FILES)
+# makes handoff depend on the rule that builds it (mk/eco3_signoff.mk,
+# which hands off the levels after engineering change 3)
+HANDOFF_LIST_rse      = $(HANDOFF_FILES)
+HANDOFF_LIST_rse_eco2 = $(HANDOFF_FILES)
+HANDOFF_LIST_rse_rf   = $(HANDOFF_FILES)
 
 # Level $(1) with folder $(2) and list $(3): every file is there, is not
 # empty, and is as the level's manifest gives it
@@ -330,7 +330,7 @@ handoff_levels_check = \
 
 .PHONY: handoff-check handoff-check-selftest
 
-handoff: handoff-level
+handoff:
 	@$(handoff_levels_check)
 
 handoff-check:
@@ -365,15 +365,6 @@ handoff-check-selftest:
 
 # The views that sign-off compares with the committed ones
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-
-# views/ holds the abstract, the timing views and the list of spare
-# cells, committed for a parent; this rule refreshes them from the build
-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	@mkdir -p $(HANDOFF_COMMIT)
-	@for file in $(HANDOFF_VIEWS); do \
-	  if cmp -s $(HANDOFF)/$$file $(HANDOFF_COMMIT)/$$file; then echo "$(HANDOFF_COMMIT)/$$file unchanged"; \
-	  else cp $(HANDOFF)/$$file $(HANDOFF_COMMIT)/$$file; echo "$(HANDOFF_COMMIT)/$$file updated"; fi; \
-	done
 
 # ----------------------------------------------------------------------------
 # Parent load test

@@ -3,15 +3,31 @@
 # ------------------------------------------------------------------
 
 include = "signoff/rse.limits.toml"
-design  = "design.json"
+
+# Release 1.4's sources with engineering change 3 (make eco3-src)
+design  = "build/eco3/rse/src/design.json"
 
 # cfg_clk is core_clk divided by two outside the block, edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# files.synth is the patched RTL through the release's synthesis script,
+# the reference for equivalence with the changed layout
 [files]
-synth = "build/synth/rse.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/eco3/rse/synth/rse.v"
+def   = "build/eco3/rse/flow/final.def"
+gds   = "build/eco3/rse/flow/final.gds"
+
+# ------------------------------------------------------------------
+# Change against the 1.4 routed layout
+# ------------------------------------------------------------------
+
+# Engineering change 3 is wired onto spare cells of release 1.4 by the
+# held-wire route, which changes M1 to M5 and V1 to V4 alone
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "engineering change 3 is a metal-only change on spare cells of release 1.4, in the masks of M1 to M5 and V1 to V4"
 
 # ------------------------------------------------------------------
 # Modes
@@ -50,8 +66,10 @@ model = ["sim/fakeram_256x64.sv"]
 # rest on. The main bench may not reach inside the design, so these run here.
 [[extra_bench]]
 top      = "rse_gate_tb"
-files    = ["tb/rse_tb.sv", "tb/rse_gate_checks.sv", "tb/rse_saturation_checks.sv", "tb/rse_gate_tb.sv"]
-plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1", "+test=model",
+files    = ["build/eco3/rse/src/tb/rse_tb.sv", "build/eco3/rse/src/tb/rse_gate_checks.sv",
+            "build/eco3/rse/src/tb/rse_saturation_checks.sv", "build/eco3/rse/src/tb/rse_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1",
+            "+test=model +cases=build/eco3/rse/src/tests/cases/model_jobs.hex",
             "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
 
 # A core reset acting on the edge of a drain's last transfer aborts the
@@ -61,7 +79,7 @@ plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+te
 # phases.
 [[extra_bench]]
 top      = "rse_drain_reset_tb"
-files    = ["tb/rse_drain_reset_tb.sv"]
+files    = ["build/eco3/rse/src/tb/rse_drain_reset_tb.sv"]
 plusargs = ["+case=all"]
 
 # ------------------------------------------------------------------
@@ -110,27 +128,33 @@ workload = "test=workload"
 figure = "cell_area_um2"
 max    = 5700
 
+# Bound from the change's edit stage (make eco3-allowance-rse): 21
+# touched nets, of them 6 tie nets, and 3 (10%) for mends in metal
+[[goal]]
+figure = "nets_rerouted"
+max    = 24
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
-# make views copies them from the build of make handoff
+# make eco3-views copies them from the build of make handoff
 [[rebuilt]]
 committed = "views/rse.lef"
-built     = "build/handoff/rse.lef"
+built     = "build/eco3/rse/handoff/rse.lef"
 
 [[rebuilt]]
 committed = "views/rse_SS.lib"
-built     = "build/handoff/rse_SS.lib"
+built     = "build/eco3/rse/handoff/rse_SS.lib"
 
 [[rebuilt]]
 committed = "views/rse_TT.lib"
-built     = "build/handoff/rse_TT.lib"
+built     = "build/eco3/rse/handoff/rse_TT.lib"
 
 [[rebuilt]]
 committed = "views/rse_FF.lib"
-built     = "build/handoff/rse_FF.lib"
+built     = "build/eco3/rse/handoff/rse_FF.lib"
 
 [[rebuilt]]
 committed = "views/rse_spares.csv"
-built     = "build/handoff/rse_spares.csv"
+built     = "build/eco3/rse/handoff/rse_spares.csv"

@@ -5,8 +5,8 @@
 include = "signoff/rse_eco2.limits.toml"
 name    = "rse_eco2"
 
-# The patched copy that make eco2-src writes: RTL, bench and model
-design  = "build/eco2/src/design.json"
+# Release 1.5's copy with engineering change 3 (make eco3-src)
+design  = "build/eco3/rse_eco2/src/design.json"
 
 # cfg_clk is core_clk divided by two outside the block, edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
@@ -14,22 +14,23 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # files.synth is the patched RTL through the release's synthesis script,
 # the reference for equivalence with the changed layout
 [files]
-synth = "build/eco2/synth/rse.v"
-def   = "build/eco2/flow/final.def"
-gds   = "build/eco2/flow/final.gds"
+synth = "build/eco3/rse_eco2/synth/rse.v"
+def   = "build/eco3/rse_eco2/flow/final.def"
+gds   = "build/eco3/rse_eco2/flow/final.gds"
 
 # ------------------------------------------------------------------
 # Change against the 1.4 routed layout
 # ------------------------------------------------------------------
 
 # The base layers of release 1.4 stay: the same cells in the same
-# places, fill and spares included. The held-wire route changes M1 to M5
-# and V1 to V4 alone, so every layer from V5 up is kept.
+# places, fill and spares included. Release 1.5's change and engineering
+# change 3 on it are held-wire routes that change M1 to M5 and V1 to V4
+# alone, so every layer from V5 up is kept.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.5 is a metal-only change on spare cells of release 1.4, in the masks of M1 to M5 and V1 to V4"
+reason = "release 1.5 and engineering change 3 are metal-only changes on spare cells of release 1.4, in the masks of M1 to M5 and V1 to V4"
 
 # ------------------------------------------------------------------
 # Modes
@@ -67,10 +68,10 @@ model = ["sim/fakeram_256x64.sv"]
 # layout's multicycle paths from scan_en rest on.
 [[extra_bench]]
 top      = "rse_gate_tb"
-files    = ["build/eco2/src/tb/rse_tb.sv", "build/eco2/src/tb/rse_gate_checks.sv",
-            "build/eco2/src/tb/rse_saturation_checks.sv", "build/eco2/src/tb/rse_gate_tb.sv"]
+files    = ["build/eco3/rse_eco2/src/tb/rse_tb.sv", "build/eco3/rse_eco2/src/tb/rse_gate_checks.sv",
+            "build/eco3/rse_eco2/src/tb/rse_saturation_checks.sv", "build/eco3/rse_eco2/src/tb/rse_gate_tb.sv"]
 plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1",
-            "+test=model +cases=build/eco2/src/tests/cases/model_jobs.hex",
+            "+test=model +cases=build/eco3/rse_eco2/src/tests/cases/model_jobs.hex",
             "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
 
 # A core reset on the edge of a drain's last transfer aborts the drain,
@@ -78,7 +79,7 @@ plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+te
 # sections 3 and 6)
 [[extra_bench]]
 top      = "rse_drain_reset_tb"
-files    = ["build/eco2/src/tb/rse_drain_reset_tb.sv"]
+files    = ["build/eco3/rse_eco2/src/tb/rse_drain_reset_tb.sv"]
 plusargs = ["+case=all"]
 
 # ------------------------------------------------------------------
@@ -126,13 +127,13 @@ workload = "test=workload"
 figure = "cell_area_um2"
 max    = 5700
 
-# Bound set before the change's route from the edit stage's plan (make
-# eco2-allowance, run R024): 56 touched nets, of them 5 tie nets, 4 clock
-# leaves and 3 scan nets, none with wiring at V5 or above, and 6 (10%)
-# for nets that a mend in metal may add
+# Release 1.5's bound of 62, set before its route from its edit stage's
+# plan (make eco2-allowance, run R024), and 26 for engineering change 3
+# from its own (make eco3-allowance-rse_eco2): 23 touched nets, of them 8
+# tie nets, and 3 (10%) for mends in metal
 [[goal]]
 figure = "nets_rerouted"
-max    = 62
+max    = 88
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -143,20 +144,20 @@ max    = 62
 # that release 1.4's stay as they are.
 [[rebuilt]]
 committed = "views/rse.lef"
-built     = "build/eco2/handoff/rse.lef"
+built     = "build/eco3/rse_eco2/handoff/rse.lef"
 
 [[rebuilt]]
 committed = "views/rse_eco2_SS.lib"
-built     = "build/eco2/handoff/rse_SS.lib"
+built     = "build/eco3/rse_eco2/handoff/rse_SS.lib"
 
 [[rebuilt]]
 committed = "views/rse_eco2_TT.lib"
-built     = "build/eco2/handoff/rse_TT.lib"
+built     = "build/eco3/rse_eco2/handoff/rse_TT.lib"
 
 [[rebuilt]]
 committed = "views/rse_eco2_FF.lib"
-built     = "build/eco2/handoff/rse_FF.lib"
+built     = "build/eco3/rse_eco2/handoff/rse_FF.lib"
 
 [[rebuilt]]
 committed = "views/rse_eco2_spares.csv"
-built     = "build/eco2/handoff/rse_spares.csv"
+built     = "build/eco3/rse_eco2/handoff/rse_spares.csv"

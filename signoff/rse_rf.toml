@@ -5,16 +5,30 @@
 include = "signoff/rse_rf.limits.toml"
 name    = "rse_rf"
 
-# Release 1.5's copy with the queue store laid over it (make rf-src)
-design  = "build/rf/src/design.json"
+# The derivative's copy with engineering change 3 (make eco3-src)
+design  = "build/eco3/rse_rf/src/design.json"
 
 # cfg_clk is core_clk divided by two outside the block, edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# files.synth is the patched RTL through the derivative's synthesis, the
+# reference for equivalence with the changed layout
 [files]
-synth = "build/rf/synth/rse.v"
-def   = "build/rf/flow/final.def"
-gds   = "build/rf/flow/final.gds"
+synth = "build/eco3/rse_rf/synth/rse.v"
+def   = "build/eco3/rse_rf/flow/final.def"
+gds   = "build/eco3/rse_rf/flow/final.gds"
+
+# ------------------------------------------------------------------
+# Change against the routed layout of rse_rf
+# ------------------------------------------------------------------
+
+# Engineering change 3 is wired onto spare cells of rse_rf by the
+# held-wire route, which changes M1 to M5 and V1 to V4 alone
+[frozen]
+start  = "build/rf/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "engineering change 3 is a metal-only change on spare cells of rse_rf, in the masks of M1 to M5 and V1 to V4"
 
 # ------------------------------------------------------------------
 # Modes
@@ -55,10 +69,10 @@ model = ["rf/sim/fakeregfile_128x64.sv"]
 # stale-head checker among them
 [[extra_bench]]
 top      = "rse_gate_tb"
-files    = ["build/rf/src/tb/rse_tb.sv", "rf/tb/rse_gate_checks.sv",
-            "build/rf/src/tb/rse_saturation_checks.sv", "build/rf/src/tb/rse_gate_tb.sv"]
+files    = ["build/eco3/rse_rf/src/tb/rse_tb.sv", "rf/tb/rse_gate_checks.sv",
+            "build/eco3/rse_rf/src/tb/rse_saturation_checks.sv", "build/eco3/rse_rf/src/tb/rse_gate_tb.sv"]
 plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+test=random +seed=1",
-            "+test=model +cases=build/rf/src/tests/cases/model_jobs.hex",
+            "+test=model +cases=build/eco3/rse_rf/src/tests/cases/model_jobs.hex",
             "+test=conflicts", "+test=errors", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=both_resets"]
 
 # A core reset on the edge of a drain's last transfer aborts the drain,
@@ -66,7 +80,7 @@ plusargs = ["+test=workload", "+test=idle", "+test=two_lane", "+test=lone", "+te
 # sections 3 and 6)
 [[extra_bench]]
 top      = "rse_drain_reset_tb"
-files    = ["build/rf/src/tb/rse_drain_reset_tb.sv"]
+files    = ["build/eco3/rse_rf/src/tb/rse_drain_reset_tb.sv"]
 plusargs = ["+case=all"]
 
 # ------------------------------------------------------------------
@@ -115,27 +129,33 @@ workload = "test=workload"
 figure = "cell_area_um2"
 max    = 4300
 
+# Bound from the change's edit stage (make eco3-allowance-rse_rf): 21
+# touched nets, of them 6 tie nets, and 3 (10%) for mends in metal
+[[goal]]
+figure = "nets_rerouted"
+max    = 24
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
-# make rf-views copies them from the build of make rf-handoff
+# make eco3-views copies them from the build of make handoff
 [[rebuilt]]
 committed = "views/rse_rf.lef"
-built     = "build/rf/handoff/rse.lef"
+built     = "build/eco3/rse_rf/handoff/rse.lef"
 
 [[rebuilt]]
 committed = "views/rse_rf_SS.lib"
-built     = "build/rf/handoff/rse_SS.lib"
+built     = "build/eco3/rse_rf/handoff/rse_SS.lib"
 
 [[rebuilt]]
 committed = "views/rse_rf_TT.lib"
-built     = "build/rf/handoff/rse_TT.lib"
+built     = "build/eco3/rse_rf/handoff/rse_TT.lib"
 
 [[rebuilt]]
 committed = "views/rse_rf_FF.lib"
-built     = "build/rf/handoff/rse_FF.lib"
+built     = "build/eco3/rse_rf/handoff/rse_FF.lib"
 
 [[rebuilt]]
 committed = "views/rse_rf_spares.csv"
-built     = "build/rf/handoff/rse_spares.csv"
+built     = "build/eco3/rse_rf/handoff/rse_spares.csv"
