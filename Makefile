@@ -18,6 +18,7 @@ include mk/eco2_bench.mk
 include mk/rf.mk
 include mk/placed_equivalence.mk
 include mk/eco3.mk
+include mk/eco3_bench.mk
 include mk/rf_bench.mk
 include tb/tb.mk
 include mk/signoff.mk
