@@ -26,22 +26,27 @@ abstract. Sections 9 and 10 list what each changed for integration.
 Section 12 gives the derivative ``rse_rf``, a block of its own with the
 ports and registers of release 1.5 and its queues in a register file.
 It is release 1.6 (commit bb0f16f, signed off in R031 beside releases 1.4
-and 1.5).
+and 1.5). Releases 1.4.1, 1.5.1 and 1.6.1 are those three layouts with one
+metal-only change, which stops the port handshakes on the first edge of a
+reset (section 13). They are the levels ``rse``, ``rse_eco2`` and
+``rse_rf`` of the hand-off.
 
 2 Hand-off views
 ================
 
-``make handoff`` builds the views below into ``build/handoff/`` from the
-routed layout, and lists them with their checksums in ``manifest.sha256``.
-Each release on the layout is a level of the hand-off with its own folder
-and list of files, and ``make handoff`` fails unless every file of every
+``make handoff`` builds the views below from each level's routed layout
+into ``build/eco3/LEVEL/handoff/``, and lists them with their checksums in
+``manifest.sha256``. Each level of the hand-off has its own folder and
+list of files, and ``make handoff`` fails unless every file of every
 level is present, not empty and as its manifest lists it. ``make
 handoff-check`` runs this check alone, and ``make handoff-check-selftest``
 shows it failing on a copy of a level with one file taken out and one
 emptied.
-``make views`` copies the abstract, the three timing views and the list
-of spare cells into ``views/``, where they are committed, and sign-off
-checks the committed copies equal to the build.
+``make eco3-views`` copies the abstract, the three timing views and the
+list of spare cells of each level into ``views/``, where they are
+committed under the level's prefix (``rse_eco2`` keeps the abstract of
+``rse``, which it must equal), and sign-off checks the committed copies
+equal to the build.
 
 ======================  ====================  ===========================================
 View                    File                  Content and how it is built
@@ -238,10 +243,13 @@ Reset       Clock     Minimum length      Effect
 ==========  ========  ==================  ===============================================
 core_rst_n  core_clk  2 core_clk cycles   aborts a waiting or running job and drain,
                                           clears the pipeline, iterators, queues and
-                                          fill buffer. The registers keep their values.
-cfg_rst_n   cfg_clk   2 cfg_clk cycles    resets the registers and interrupt state and
-                                          holds every AXI ready and valid and ``irq``
-                                          low. A job or drain runs to its end.
+                                          fill buffer, and holds ``fill_ready`` low from
+                                          the first edge that samples it low. The
+                                          registers keep their values.
+cfg_rst_n   cfg_clk   2 cfg_clk cycles    resets the registers and interrupt state,
+                                          holds every AXI ready and valid low from the
+                                          first edge that samples it low, and drives
+                                          ``irq`` low. A job or drain runs to its end.
 both        both      2 cfg_clk cycles    power-up state
 ==========  ========  ==================  ===============================================
 
@@ -284,14 +292,17 @@ fill_ready                          out   core_clk  400
 drain_ready                         in    core_clk  450
 drain_valid, drain_data             out   core_clk  450
 done, irq                           out   core_clk  550
-core_rst_n, scan_en, scan_in        in    core_clk  416.5
+core_rst_n, scan_in                 in    core_clk  416.5
 scan_out                            out   core_clk  416.5
 s_axil_* inputs                     in    cfg_clk   1,000
 cfg_rst_n                           in    cfg_clk   833
 s_axil_* outputs                    out   cfg_clk   1,000
 ==================================  ====  ========  ===========
 
-In the scan shift mode every port has a budget of 2,000 ps. In both modes
+``scan_en`` is held low in the functional mode, so the functional files
+time no path from it. In the scan shift mode every port has a budget of
+2,000 ps, and the shift files time ``scan_en`` to every scan flop and
+clock gate within it. In both modes
 every input is timed with a BUFx2_ASAP7_75t_R driving it and every output
 with a load of 4 fF, so the parent must drive each input no weaker and load
 each output no more.
@@ -337,7 +348,10 @@ is what remains, 2.16% (15.1 mV) with these figures.
 The block has full scan with eight chains from ``scan_in[i]`` to
 ``scan_out[i]`` and 9,241 scan flops (R021). The 127 spare flops are in no
 chain. The chains are shifted
-at 200 MHz with ``scan_en`` high, which opens every clock gate. Both clocks
+at 200 MHz with ``scan_en`` high, which opens every clock gate. ``scan_en``
+changes between shift and capture within its 2,000 ps budget of the shift
+mode, which times its buffer tree to the 9,455 SE and test enable pins
+(R032). Both clocks
 must pulse at 200 MHz during shift, with aligned rising edges, because
 chain 7 passes from core_clk to cfg_clk flops. The chains are listed below.
 
@@ -519,14 +533,12 @@ Clocks, power           insertion 324.3 and 316.1 ps at SS; 15.95 mW at
                         full load at 1.2 GHz (estimate), as in 1.4
 ======================  =====================================================
 
-``make handoff`` builds the views of release 1.5 in ``build/eco2/handoff``
-beside those of 1.4, under the file names of section 2, and checks them
-as a level of their own. The power report counts each of the 22 used
-spares with the unit whose function it took, that of the cells it
-drives: 19 with the register file (both flops among them) and 3 with
-control. ``make
-eco2-views`` renews the committed 1.5 views and checks that the abstract
-equals ``views/rse.lef``.
+``make eco2-handoff`` builds the views of release 1.5 in
+``build/eco2/handoff`` under the file names of section 2. The power report
+counts each of the 22 used spares with the unit whose function it took,
+that of the cells it drives: 19 with the register file (both flops among
+them) and 3 with control. The committed views under ``rse_eco2`` are
+those of release 1.5.1 (section 13).
 
 The change was made with the function mode of the metal-only stage
 (``make eco2-layout``). A patch file (``eco/soft_irq_patch.tcl``) names
@@ -585,11 +597,48 @@ macro's 1.5 mW is more than the 1.28 mW saved in standard cells. A parent
 that budgets power by block must take 0.22 mW more for rse_rf than for
 release 1.5.
 
-``make rf-handoff`` builds its hand-off files into ``build/rf/handoff``
-under the names of section 2, and ``make handoff`` checks them as a level
-of their own. ``make rf-views`` renews the committed views.
+``make handoff`` builds the hand-off files of release 1.6.1 into
+``build/eco3/rse_rf/handoff`` under the names of section 2, as its level
+``rse_rf``. ``make rf-handoff`` builds those of release 1.6 into
+``build/rf/handoff``.
 
-13 What sign-off did not check
+13 Releases 1.4.1, 1.5.1 and 1.6.1
+==================================
+
+Releases 1.4.1, 1.5.1 and 1.6.1 are releases 1.4, 1.5 and 1.6 with
+engineering change 3, made in metal on each one's routed layout
+(specification, section 10). ``fill_ready`` falls after the first
+core_clk edge that samples core_rst_n low, and every ready and valid of
+the AXI4-Lite slave after the first cfg_clk edge that samples cfg_rst_n
+low (interface specification, revision 1.7). A DMA or AXI master that
+stops on a low ready then transfers nothing on the edge where the reset
+takes effect. Everything else that a parent sees is that of the release
+below it, as listed.
+
+======================  =====================================================
+Item                    Change in releases 1.4.1, 1.5.1 and 1.6.1
+======================  =====================================================
+Function, ID            as releases 1.4, 1.5 and 1.6 (ID version 0x02, 0x03
+                        and 0x03), but for the handshakes above
+Pins, outline           unchanged; the abstracts differ from those of the
+                        releases below in their header line alone
+Masks                   M1 to M5 and V1 to V4; cells, places, fill and every
+                        layer from V5 up are kept (21, 76 and 21 nets
+                        rerouted against releases 1.4, 1.4 and 1.6)
+Spare cells             8 used in each: five AO22 as AND2, two buffers and
+                        one inverter, marked in each level's spare list
+Timing views            renewed: ``views/rse_*.lib``, ``views/rse_eco2_*.lib``
+                        and ``views/rse_rf_*.lib``
+Slack inside            setup +3.5, +2.4 and +12.8 ps at SS, hold +7.4, +7.4
+                        and +8.6 ps at FF (R033)
+Clocks, power           as releases 1.4, 1.5 and 1.6 (R033)
+======================  =====================================================
+
+The setup slack of 1.4.1 and 1.5.1 lies on the path from core_rst_n to its
+registered copy, inside the block. The port budget of core_rst_n is
+unchanged.
+
+14 What sign-off did not check
 ==============================
 
 The sign-off command's verdict on the release layout is given in R021
@@ -623,6 +672,10 @@ The project's own checks all pass on the release layout (R021); the lanes
 carry 67.2% of full-load power against a budget of two thirds
 (estimate). The readiness trial of a metal-only change (R022) is not
 part of the release.
+
+The same items apply to the levels after engineering change 3 (R033),
+where the deck ran on 50 of the 247 windows of rse and rse_eco2 and 44 of
+the 216 of rse_rf and found no violation.
 
 For rse_rf the same items apply (R030, R031). The deck ran on 44 of its 216
 windows, and 27,080 stock markers in 13 rules were not judged. The queue

@@ -6,6 +6,15 @@
 Warbler-RSE interface specification
 ===================================
 
+Revision 1.7 sets when the port handshakes stop at a reset. ``fill_ready``
+falls after the first core_clk edge that samples core_rst_n low, and every
+ready and valid of the AXI4-Lite slave after the first cfg_clk edge that
+samples cfg_rst_n low (sections 2 and 4), so that no transfer completes on
+the edge where a reset takes effect inside the block. Releases 1.4.1, 1.5.1
+and 1.6.1 implement this revision on releases 1.4, 1.5 and 1.6, whose
+function they otherwise keep. In those three releases the readies and
+valids fall one edge of their clock later.
+
 Revision 1.6 adds the derivative ``rse_rf``, which implements revision 1.5
 exactly: the same ports, registers and ID (0x52530306), and the same
 cycle behaviour at every port. Its recurrence queues are held in a
@@ -72,12 +81,14 @@ s_axil_r*           out    32, 2   cfg_clk   1000 ps   read data, response, vali
 s_axil_rready       in     1       cfg_clk   1000 ps
 done                out    1       core_clk  550 ps    job finished, one cycle
 irq                 out    1       core_clk  550 ps    interrupt, level, high
-scan_en             in     1       core_clk  416.5 ps  scan shift enable
+scan_en             in     1       core_clk  2.0 ns    scan shift enable, timed in
+                                                       the scan shift mode
 scan_in             in     8       core_clk  416.5 ps  scan chain inputs
 scan_out            out    8       core_clk  416.5 ps  scan chain outputs
 ==================  =====  ======  ========  ========  =========================
 
-``scan_en`` must be low in functional use. The scan ports are stitched by the
+``scan_en`` must be low in functional use, where the constraints hold it
+low, so its budget is that of the scan shift mode. The scan ports are stitched by the
 layout flow. ``scan_out`` is low in the RTL, while in the layout each scan
 output shows the last flop of its chain in functional use too, so it has
 no functional meaning.
@@ -93,7 +104,9 @@ to that word, replacing it.
 A beat to an operand bank that a job owns (from START acceptance to the end
 of the job) is held in a two-entry fill buffer and written when the job ends.
 ``fill_ready`` is low while the buffer holds a beat and during a core reset,
-and rises in the cycle after both have cleared. Because ``fill_ready`` is
+from the first core_clk edge that samples core_rst_n low, and rises in the
+cycle after both have cleared. A beat that transfers on that first edge is
+written. Because ``fill_ready`` is
 registered, up to two beats can transfer after the first held beat. Beats to
 the other bank are written at once. A beat that transfers before the cycle in
 which the core accepts START is written before the job's first read. A core
@@ -160,7 +173,8 @@ reads as zero and ignores writes, with OKAY. The next write is accepted only
 after the previous write's response has completed, and the same holds for
 reads. A refused START or
 drain-start is answered with SLVERR (``bresp`` = 2). While cfg_rst_n is
-asserted every ready and valid of the slave is low.
+asserted every ready and valid of the slave is low, from the first cfg_clk
+edge that samples it low.
 
 5 Registers
 ===========

@@ -18,7 +18,7 @@ slow corner (SS, 0.63 V, 100 C), with six SRAM macros and, at NUM_QUEUES = 6,
 about 24,000 standard cells after synthesis. The first estimate of 48,000
 cells is corrected in section 6.4.
 
-This is revision 1.6 of the specification. The revisions and the releases
+This is revision 1.7 of the specification. The revisions and the releases
 that implement them are listed below.
 
 ========  ==========================================================  ==========
@@ -43,12 +43,18 @@ Revision  Change                                                      Release
 1.6       the derivative ``rse_rf``, which holds the recurrence       1.6
           queues in a register file macro (section 9) and has the
           function of revision 1.5
+1.7       ``fill_ready`` and the AXI4-Lite readies and valids low     1.4.1,
+          from the first edge of a reset (section 4.3), as a          1.5.1,
+          metal-only change on the spare cells of releases 1.4, 1.5   1.6.1
+          and 1.6 (section 10)
 ========  ==========================================================  ==========
 
 Release 1.1 is an engineering change on the layout of release 1.0, and
 release 1.5 one on the layout of release 1.4. Release 1.2 is the 1.0 GHz
 part. Release 1.6 is a layout of its own, beside releases 1.4 and 1.5,
-which it leaves unchanged.
+which it leaves unchanged. Releases 1.4.1, 1.5.1 and 1.6.1 are one
+engineering change on the layouts of releases 1.4, 1.5 and 1.6, and are
+the levels ``rse``, ``rse_eco2`` and ``rse_rf`` of the hand-off.
 
 Software loads descriptors and the lane mask over AXI4-Lite, fills the
 operand banks over the fill port, writes START, and reads the results over
@@ -434,19 +440,26 @@ Reset       Effect                                      Minimum length
 core_rst_n  aborts a waiting or running job and drain,  2 core_clk cycles
             clears valids, iterators, queue pointers
             and the fill buffer, holds ``fill_ready``
-            and ``drain_valid`` low. Registers keep
-            their values; IRQ_STATUS.ABORTED is set if
-            a job or drain was aborted. The job's
-            saturation flag is cleared, and an aborted
-            job never sets SATURATED.
+            low from the first edge that samples it
+            low, and ``drain_valid`` low. Registers
+            keep their values; IRQ_STATUS.ABORTED is
+            set if a job or drain was aborted. The
+            job's saturation flag is cleared, and an
+            aborted job never sets SATURATED.
 cfg_rst_n   resets the registers and IRQ state, holds   2 cfg_clk cycles
-            every AXI ready and valid low and drives
+            every AXI ready and valid low from the
+            first edge that samples it low, and drives
             ``irq`` low. A waiting or running job and
             drain finish, and ``done`` still rises.
             SOFT and IRQ_ENABLE[5] are cleared; a core
             reset leaves them as they are.
 both        power-up state                              2 cfg_clk cycles
 ==========  ==========================================  ==================
+
+``fill_ready`` and the AXI handshake flops take the reset pin as well as
+its registered copy, which reaches the logic behind them one edge later.
+They fall on the first edge that samples the reset low, so no transfer
+completes on the edge where the registered reset clears that logic.
 
 The core reset must last two core_clk cycles so that a cfg_clk edge sees it
 and refuses a START or drain-start that would otherwise be lost. The cfg
@@ -1005,3 +1018,60 @@ Own checks                      scan shift through all eight chains,
                                 four-state reset, spare pool, outline,
                                 floorplan
 ==============================  ==========================================
+
+10 Engineering change 3
+=======================
+
+10.1 Change
+-----------
+
+The fill port's ready and the AXI4-Lite slave's readies and valids fall on
+the first edge of their clock that samples their reset low (section 4.3,
+interface specification, revision 1.7). Each of the five flops of the
+slave's handshake (``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+``s_axil_arready`` and ``s_axil_rvalid``) and ``fill_ready`` loads its
+next state ANDed with the reset pin. Nothing else changes in function,
+cycle behaviour, timing budgets, outline, pins or base layers.
+
+The change is made in metal alone on the routed databases of releases 1.4,
+1.5 and 1.6, as releases 1.4.1, 1.5.1 and 1.6.1, using spare cells only.
+The RTL and testbench changes are patches applied to a copy of each
+release's sources, which still rebuild the released databases and views
+exactly. Each patched RTL, synthesized by its release's script, is the
+reference for equivalence.
+
+10.2 Logic
+----------
+
+One patch script serves the three layouts. It finds the registers and the
+spares by query, and an AO22 spare with its B inputs left on their tie
+stands for each AND2. The terms are listed below.
+
+==========================  ================================================
+Term                        Function
+==========================  ================================================
+``fill_ready`` next         the released term, and core_rst_n
+Handshake flop next         the released term, and cfg_rst_n; ``awready``
+                            and ``wready`` share one term
+core_rst_n                  the input buffer's output, carried to the fill
+                            port by two spare buffers, one beside the input
+                            buffer and one halfway
+cfg_rst_n                   the registered reset's input after its hold
+                            cells, inverted by a spare
+==========================  ================================================
+
+The two spare buffers keep the long route to the fill port off the input
+buffer's net, whose other load is the registered reset's path. The slave's
+flops sit beside the cfg_rst_n pin, and its registered reset's input
+reaches them with that path's hold cells in it. The masks are those of
+section 8.3: M1 to M5 and V1 to V4 alone.
+
+10.3 Targets
+------------
+
+The targets of each release are those of the release that it changes, on
+the changed layout. The bound on rerouted nets is the touched nets of the
+patch with a margin of 10% for mends, counted by the edit stage from the
+patch alone. For release 1.5.1 it adds to release 1.5's own bound, since
+both changes are counted against the layout of release 1.4.
+

@@ -50,6 +50,9 @@ R028.2  43f7408   global route (rf)   +37.3     0        -9.8 id.  0         n/a
 R029    22e1cdb   sign-off, record    +14.7     0        +8.0 FF   0         0      3,183.0 rse_rf
 R030    d48f5b4   sign-off PASS       +12.8     0        +8.6 FF   0         0      3,183.2 rse_rf
 R031    bb0f16f   release PASS, all   +12.8     0        +8.6 FF   0         0      3,183.2 rse_rf
+R033    9963376   ECO sign-off PASS   +3.5      0        +7.4 FF   0         0      5,682.3 rse
+R033    9963376   ECO sign-off PASS   +2.4      0        +7.4 FF   0         0      5,682.3 rse_eco2
+R033    9963376   ECO sign-off PASS   +12.8     0        +8.6 FF   0         0      3,183.2 rse_rf
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -100,3 +103,8 @@ and passes sign-off with the record run.
 R031 is the release of 1.6 from a clean checkout, with releases 1.4 and
 1.5 rebuilt and signed off beside rse_rf; its row gives rse_rf's layout,
 and 1.4's and 1.5's read as in R026.
+R032 records that the shift mode did not time scan_en and that CI proved
+the synthesized netlist rather than the placed one, and changes no
+layout, so it needs no row. R033 is engineering change 3 on the layouts
+of releases 1.4, 1.5 and 1.6, one row a level with sign-off's slacks,
+after its timing figures were recorded anew.
