@@ -613,7 +613,8 @@ the AXI4-Lite slave after the first cfg_clk edge that samples cfg_rst_n
 low (interface specification, revision 1.7). A DMA or AXI master that
 stops on a low ready then transfers nothing on the edge where the reset
 takes effect. Everything else that a parent sees is that of the release
-below it, as listed.
+below it, as listed. The three are commit fea8228, signed off from a
+clean checkout in R034.
 
 ======================  =====================================================
 Item                    Change in releases 1.4.1, 1.5.1 and 1.6.1

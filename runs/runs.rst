@@ -53,6 +53,7 @@ R031    bb0f16f   release PASS, all   +12.8     0        +8.6 FF   0         0  
 R033    9963376   ECO sign-off PASS   +3.5      0        +7.4 FF   0         0      5,682.3 rse
 R033    9963376   ECO sign-off PASS   +2.4      0        +7.4 FF   0         0      5,682.3 rse_eco2
 R033    9963376   ECO sign-off PASS   +12.8     0        +8.6 FF   0         0      3,183.2 rse_rf
+R034    fea8228   release PASS, all   +3.5      0        +7.4 FF   0         0      5,682.3 rse
 ======  ========  ==================  ========  =======  ========  ========  =====  ================
 
 "est." is synthesis's own layout estimate, and "id." a slack with ideal
@@ -108,3 +109,5 @@ the synthesized netlist rather than the placed one, and changes no
 layout, so it needs no row. R033 is engineering change 3 on the layouts
 of releases 1.4, 1.5 and 1.6, one row a level with sign-off's slacks,
 after its timing figures were recorded anew.
+R034 is the release of 1.4.1, 1.5.1 and 1.6.1 from a clean checkout; its
+row gives rse, and rse_eco2 and rse_rf read as in R033.
