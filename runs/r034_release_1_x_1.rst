@@ -72,3 +72,5 @@ CI (``bash .ci/run`` with an empty home folder) passed on a clean clone of
 fea8228 in 345 s, with the placed netlists of rse and rse_rf proved equal
 and the selftest's planted fault found. The lock item is not applicable
 there, as that clone stands apart from the project's folder.
+CI passed again on a clean clone of 25b7cdb, which adds only this record
+and the documents' release names, in 336 s.
