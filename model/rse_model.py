@@ -64,7 +64,8 @@ def storage_registers():
         REG_IRQ_ENABLE: (IRQ_BITS, 0),
         REG_JOB:        (0x111, 0),
         REG_LANE_MASK:  (0xFF, 0xFF),
-        REG_DRAIN:      (0x101FFFF, 0),
+        # DRAIN also stores bits 23:17, which have no effect
+        REG_DRAIN:      (0x1FFFFFF, 0),
     }
     for base in ITERATOR_BASE.values():
         registers[base + BASE_OFFSET] = (0xFF, 0)

@@ -465,6 +465,15 @@ def test_refused_drain_start_leaves_drain_register():
     assert model.read_register(REG_DRAIN) == 1 << 24 | 4 << 8 | 3
 
 
+def test_drain_register_keeps_bits_23_to_17():
+    model = RseModel()
+    assert model.write_register(REG_DRAIN, 0xFFFE0105) == RESP_OKAY
+    assert model.read_register(REG_DRAIN) == 0x01FE0105
+    model.run()
+    assert model.write_register(REG_DRAIN, 0x00000000) == RESP_SLVERR
+    assert model.read_register(REG_DRAIN) == 0x01FE0105
+
+
 def test_drain_waits_for_job_and_job_for_drain():
     model = RseModel()
     model.fill(0x000, lane0(1))
