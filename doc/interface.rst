@@ -10,7 +10,7 @@ Revision 1.7 sets when the port handshakes stop at a reset. ``fill_ready``
 falls after the first core_clk edge that samples core_rst_n low, and every
 ready and valid of the AXI4-Lite slave after the first cfg_clk edge that
 samples cfg_rst_n low (sections 2 and 4), so that no transfer completes on
-the edge where a reset takes effect inside the block. Releases 1.4.1, 1.5.1
+the edge where a reset acts inside the block. Releases 1.4.1, 1.5.1
 and 1.6.1 implement this revision on releases 1.4, 1.5 and 1.6, whose
 function they otherwise keep. In those three releases the readies and
 valids fall one edge of their clock later.
@@ -109,8 +109,10 @@ cycle after both have cleared. A beat that transfers on that first edge is
 written. Because ``fill_ready`` is
 registered, up to two beats can transfer after the first held beat. Beats to
 the other bank are written at once. A beat that transfers before the cycle in
-which the core accepts START is written before the job's first read. A core
-reset discards held beats.
+which the core accepts START is written before the job's first read. Held
+beats are written one per core_clk cycle on the edges after the one on which
+``done`` rises, and a core reset discards those not written by the first edge
+on which it acts.
 
 3 Result drain port
 ===================
@@ -163,6 +165,10 @@ handshake after one cfg_clk cycle and is held until ``s_axil_bready``. The
 read data follows the address handshake after one cfg_clk cycle and is held
 until ``s_axil_rready``. A read and a write in the same cycle are both
 accepted, and the read returns the register's value from before the write.
+A write takes effect on the cfg_clk edge on which its response rises, and a
+START or drain-start is checked then, against the state before that edge.
+Read data, the live bits of STATUS included, is the state just before the
+cfg_clk edge on which it rises.
 
 WSTRB selects the bytes written to a storage register. START acts when
 WSTRB[0] is set and WDATA[0] is 1, SOFT_IRQ when WSTRB[0] is set and
@@ -179,7 +185,10 @@ edge that samples it low.
 5 Registers
 ===========
 
-The registers are listed below. Reset values apply after cfg_rst_n.
+The registers are listed below. Reset values apply after cfg_rst_n. Bits
+outside a register's fields read as zero and ignore writes, except DRAIN bits
+23:17, which an accepted drain-start writes like the fields and which have no
+effect.
 
 ======  ============  ======  =====================================  ==========
 Offset  Name          Access  Fields                                 Reset
@@ -222,10 +231,13 @@ still refused with code 3, and the same holds for drains and code 5.
 Bits   Field         Meaning
 =====  ============  ======================================================
 0      JOB_WAITING   a job is accepted and waits for a drain of its bank
-1      JOB_RUNNING   a job is running
+1      JOB_RUNNING   a job is running, until the edge on which ``done``
+                     rises
 2      DRAIN_WAIT    a drain waits for the job that writes its bank
 3      DRAIN_RUN     a drain is streaming
-4      CORE_RESET    the core is in reset
+4      CORE_RESET    set after the first core_clk edge that samples
+                     core_rst_n low, clear after the first that samples it
+                     high
 11:8   ERROR         code of the last refused START or drain-start
 =====  ============  ======================================================
 
@@ -265,13 +277,21 @@ cleared by a write of 1 to bit 5 of IRQ_STATUS with WSTRB[0] and by a cfg
 reset. A core reset leaves it as it is. CONTROL reads as zero.
 
 ``irq`` is high while any of IRQ_STATUS bits 5:0 is set together with its
-IRQ_ENABLE bit. It follows the registers one core_clk cycle later.
+IRQ_ENABLE bit. It follows the registers one core_clk cycle later. JOB_DONE,
+with SATURATED, is set on the first cfg_clk edge after the edge on which
+``done`` rises, and ABORTED on the first cfg_clk edge after the first edge on
+which the core reset acts. When the first core_clk edge that samples
+core_rst_n low comes at most four core_clk edges after the write response of
+an accepted START, or at most two after that of an accepted drain-start,
+ABORTED is set on the first cfg_clk edge after that edge instead.
 
 6 Requests that meet on one resource
 ====================================
 
 The outcomes below hold wherever two requests meet on one address or
-resource. Every other pair of requests is independent.
+resource. Every other pair of requests is independent. A reset acts on the
+edge after the first edge that samples it low. From that edge on, the logic
+behind it is reset on every edge that follows an edge sampling it low.
 
 ======================================  =====================================
 Request and what it meets               Outcome
@@ -300,9 +320,11 @@ Write to IRQ_STATUS in the cycle in     the new event's bit stays set
 which an event sets a bit
 cfg reset during a waiting or running   the job runs to its end and ``done``
 job                                     rises; IRQ_STATUS stays clear
+cfg reset during a waiting or running   the drain runs to its end;
+drain                                   DRAIN_DONE stays clear
 Core reset during a job or drain        both end; IRQ_STATUS.ABORTED is set
 START accepted in the cycle before a    the job is aborted by the reset, and
-core reset takes effect                 IRQ_STATUS.ABORTED is set
+core reset acts                         IRQ_STATUS.ABORTED is set
 Core reset acting on the edge of a      the job or drain counts as aborted:
 job's last result write or a drain's    ``done`` does not rise, DRAIN_DONE
 last word transfer                      stays clear and ABORTED is set

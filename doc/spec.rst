@@ -149,8 +149,8 @@ saturated to the signed 32-bit range:
 Results are packed in emission order, even results in bits 31:0 and odd ones
 in bits 63:32 of a result word. A word is written to the result bank at the
 RES address when it is full or, for the last result of an odd count, with a
-zero upper half. ``done`` rises for one core_clk cycle after the job's last
-result word has been written.
+zero upper half. ``done`` is high for the core_clk cycle after the edge that
+writes the job's last result word.
 
 A job saturates when any result that it writes to its result bank takes
 the overflow case of sat32, whatever its EMIT bit. Partials that are not
@@ -185,7 +185,8 @@ starts nothing and is answered with SLVERR.
 
 An accepted job waits while a drain of its result bank is waiting or
 running, and then runs. From its acceptance until it ends the job owns its
-operand bank in both streams and its result bank.
+operand bank in both streams and its result bank. A job ends on the edge on
+which ``done`` rises, or on the first edge on which a core reset acts.
 
 2.6 Drain
 ---------
