@@ -106,9 +106,10 @@ of the job) is held in a two-entry fill buffer and written when the job ends.
 ``fill_ready`` is low while the buffer holds a beat and during a core reset,
 from the first core_clk edge that samples core_rst_n low, and rises in the
 cycle after both have cleared. A beat that transfers on that first edge is
-written. Because ``fill_ready`` is
-registered, up to two beats can transfer after the first held beat. Beats to
-the other bank are written at once. A beat that transfers before the cycle in
+written, or, to the operand bank of a waiting or running job, held and
+discarded by the reset. Because ``fill_ready`` is registered, up to two
+beats can transfer after the first held beat. Beats to the other bank are
+written at once. A beat that transfers before the cycle in
 which the core accepts START is written before the job's first read. Held
 beats are written one per core_clk cycle on the edges after the one on which
 ``done`` rises, and a core reset discards those not written by the first edge
@@ -165,8 +166,10 @@ handshake after one cfg_clk cycle and is held until ``s_axil_bready``. The
 read data follows the address handshake after one cfg_clk cycle and is held
 until ``s_axil_rready``. A read and a write in the same cycle are both
 accepted, and the read returns the register's value from before the write.
-A write takes effect on the cfg_clk edge on which its response rises, and a
-START or drain-start is checked then, against the state before that edge.
+A write takes effect on the cfg_clk edge after its handshake, on which its
+response rises, and also when that edge is the first to sample cfg_rst_n low
+and the response stays low. A START or drain-start is checked on that edge,
+against the state before it.
 Read data, the live bits of STATUS included, is the state just before the
 cfg_clk edge on which it rises.
 
